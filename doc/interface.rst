@@ -1,0 +1,571 @@
+====================
+Angora-PCS interface
+====================
+
+Angora-PCS takes requests and configuration packets on a valid/ready link at
+the west edge and returns credits there. At the east edge it drives two row
+and two column command slots to the PHY each clk_sch cycle, with a data-path
+tag beside each column slot, and it runs the PHY's initialization and update
+handshakes. Test, reset and strap pins are on the south edge. Packet, credit,
+tag and DFI word formats are given in *Angora-PCS specification* (Addresses
+and formats).
+
+
+Ports
+=====
+
+Every synchronous port is launched and captured on the rising edge of its
+clock. West budgets count from the mean clock arrival at the port registers.
+East budgets count from the clock at the east pins, clk_hbm_a in func_hi and
+clk_hbm_b in func_lo, because the PHY captures on the PLL output itself. Every
+output is held 40 ps past the edge, and every input may change from 0 ps after
+the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 10 7 20 34
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Budget (func_hi, func_lo)
+     - Description
+   * - ``clk_fab``
+     - 1
+     - in
+     - 
+     - west
+     - 1.0 GHz
+     - NoC clock, asynchronous to the others
+   * - ``fab_req_valid``
+     - 1
+     - in
+     - clk_fab
+     - west
+     - 400 ps input delay
+     - A packet is offered
+   * - ``fab_req_data``
+     - 52
+     - in
+     - clk_fab
+     - west
+     - 400 ps input delay
+     - Request or configuration packet
+   * - ``fab_req_ready``
+     - 1
+     - out
+     - clk_fab
+     - west
+     - 400 ps output delay
+     - The block takes the packet at this edge. Flop output.
+   * - ``fab_crd_valid``
+     - 1
+     - out
+     - clk_fab
+     - west
+     - 400 ps output delay
+     - A credit word is present for one cycle
+   * - ``fab_crd_data``
+     - 48
+     - out
+     - clk_fab
+     - west
+     - 400 ps output delay
+     - Credit word
+   * - ``clk_hbm_a``
+     - 1
+     - in
+     - 
+     - east
+     - 800 MHz
+     - PHY PLL clock for 6.4 Gb/s
+   * - ``clk_hbm_b``
+     - 1
+     - in
+     - 
+     - east
+     - 600 MHz
+     - PHY PLL clock for 4.8 Gb/s
+   * - ``dfi_row_p0``
+     - 27
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Row word of the first command clock
+   * - ``dfi_row_p1``
+     - 27
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Row word of the second command clock
+   * - ``dfi_col_p0``
+     - 11
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Column word of pseudo-channel 0
+   * - ``dfi_col_p1``
+     - 11
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Column word of pseudo-channel 1
+   * - ``dp_tag_p0``
+     - 25
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Tag of the command in ``dfi_col_p0``
+   * - ``dp_tag_p1``
+     - 25
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Tag of the command in ``dfi_col_p1``
+   * - ``dfi_init_start``
+     - 1
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - Frequency change request to the PHY
+   * - ``dfi_frequency``
+     - 1
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - 0 for the clk_hbm_a rate, 1 for the clk_hbm_b rate
+   * - ``dfi_phyupd_ack``
+     - 1
+     - out
+     - clk_sch
+     - east
+     - 560 ps, 750 ps output delay
+     - PHY update acknowledge
+   * - ``dfi_init_complete``
+     - 1
+     - in
+     - clk_sch
+     - east
+     - 500 ps, 670 ps input delay
+     - PHY initialized. Synchronized before use.
+   * - ``dfi_phyupd_req``
+     - 1
+     - in
+     - clk_sch
+     - east
+     - 500 ps, 670 ps input delay
+     - PHY update request. Synchronized before use.
+   * - ``clk_scan``
+     - 1
+     - in
+     - 
+     - south
+     - 100 MHz
+     - Scan shift clock
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - south
+     - static
+     - 1 selects clk_scan for every flop
+   * - ``scan_en``
+     - 1
+     - in
+     - clk_scan
+     - south
+     - shift only
+     - Scan enable
+   * - ``scan_in``
+     - 48
+     - in
+     - clk_scan
+     - south
+     - shift only
+     - Chain inputs
+   * - ``scan_out``
+     - 48
+     - out
+     - clk_scan
+     - south
+     - shift only
+     - Chain outputs
+   * - ``rst_fab_n``
+     - 1
+     - in
+     - 
+     - south
+     - asynchronous
+     - clk_fab reset, active low, at least 20 ns
+   * - ``rst_sch_n``
+     - 1
+     - in
+     - 
+     - south
+     - asynchronous
+     - clk_sch reset, active low, at least 5 ns
+   * - ``strap_rate_lo``
+     - 1
+     - in
+     - 
+     - south
+     - static
+     - Rate after reset, 1 for clk_hbm_b
+
+``strap_rate_lo`` must be stable while ``rst_sch_n`` is low and must name a
+running PLL. In the functional modes ``test_mode`` and ``scan_en`` are 0.
+
+
+Request link
+============
+
+A packet is transferred at a rising clk_fab edge where ``fab_req_valid`` and
+``fab_req_ready`` are both high. The front end may offer a packet at any time
+and may withdraw it. One packet can be transferred each cycle.
+
+``fab_req_ready`` is high only when all of these hold:
+
+* neither reset is active, and the clk_fab side has left reset,
+* ``sched_open`` is high (the post-reset sequence has finished, and after a
+  clk_fab reset the old epoch has drained),
+* the ingress FIFO has at least two free words.
+
+The ingress checks each packet and forwards a failing one as illegal, which
+returns an error credit with its ID and adds one to ``ILLEGAL_COUNT``. A packet
+is illegal when any of these holds:
+
+* ptype is 3,
+* a configuration packet has addr[27:24] other than zero,
+* a configuration packet names an address that is not in the register table,
+* a configuration write names a read-only register.
+
+A request packet always produces two column commands, two tags and, unless a
+clk_fab reset has made it old, one completion credit. A configuration write
+produces nothing on the credit channel. A configuration read returns one
+read-back credit. For configuration packets the write, qos and wbuf fields are
+ignored, and addr[15:0] of a read is ignored.
+
+
+Credit channel
+==============
+
+``fab_crd_valid`` is high for one clk_fab cycle for each credit word. There is
+no back-pressure, so the front end takes a word in every cycle in which one is
+offered. Words leave at most one a clk_fab cycle, and on average no faster
+than one a clk_sch cycle.
+
+Credits leave in this order:
+
+* Completions leave in the order their last column commands reached the port.
+  When both slots complete in one cycle, pseudo-channel 0's completion goes
+  first.
+* Read-back and error credits leave in packet order.
+* Between a completion and a read-back or error credit, the order is free.
+* After a clk_sch reset, the reset credit is the first word, and it arrives
+  before ``fab_req_ready`` rises.
+
+When the completion queue could overflow, ``pcs_credit`` holds column commands
+rather than drop a completion.
+
+On a reset credit the front end reclaims every outstanding ID and
+write-buffer pointer. A reset credit may also arrive when nothing is
+outstanding (after both resets), and then it changes nothing.
+
+
+Command port
+============
+
+Each clk_sch cycle drives two row words, two column words and two tags from
+output registers. Row slot p0 is the first command clock and p1 the second.
+Column slot p0 carries pseudo-channel 0 and p1 pseudo-channel 1. A tag belongs
+to the column command of its slot in the same cycle, and its valid bit is high
+exactly when that column op is RD or WR.
+
+Each request issues column {pair, 0} with half 0 and then column {pair, 1}
+with half 1 in its pseudo-channel's slot, at least tCCD_L apart. The completion
+of a request is produced by its half 1. Commands obey every spacing in
+*Angora-PCS specification* (Timing parameters), measured in command clocks
+from the slot in which each command appears. An activate appears as ACT in p0
+and ACT2 in p1 of one cycle. PREA, SRE and SRX appear for both
+pseudo-channels in one cycle, PC0 in p0 and PC1 in p1.
+
+The testbench's PHY model should capture every slot, and it may check that
+fields a command does not use are zero.
+
+
+PHY handshakes
+==============
+
+``dfi_init_complete`` is expected low while the PHY initializes, and high
+otherwise. After a clk_sch reset the scheduler waits for it before it issues
+anything. On a rate switch the scheduler sets ``dfi_frequency``, raises
+``dfi_init_start`` one cycle later on the old clock, and waits for
+``dfi_init_complete`` to fall. It then switches clk_sch, lowers
+``dfi_init_start`` on the new clock, and waits for ``dfi_init_complete`` to
+rise. ``dfi_frequency`` changes only in that sequence and after a clk_sch
+reset.
+
+When ``dfi_phyupd_req`` rises, no new command is granted. ``dfi_phyupd_ack``
+rises once the last command has left the port, and it falls in the cycle after
+the synchronized request is seen low. Commands resume then. A request that
+arrives during a rate switch or the post-reset sequence is acknowledged after
+that sequence. With ``REF_LIMIT`` at 8 an update must end within about 200 ns
+at the reset timing values. See *Angora-PCS specification* (Refresh).
+
+
+Resets
+======
+
+Both reset pins are asynchronous. Their internal effect and the derivation of
+their minimum lengths are given in *Angora-PCS specification* (Resets). This
+section gives what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - ``rst_fab_n`` low
+     - ``rst_sch_n`` low
+     - After the reset
+   * - ``fab_req_ready``
+     - 0 from the first clk_fab edge
+     - 0 within four clk_fab edges
+     - Rises when ``sched_open`` is seen high
+   * - ``fab_crd_valid``
+     - 0 from the first clk_fab edge
+     - 0 within four clk_fab edges
+     - Credits resume
+   * - ``fab_crd_data``
+     - 0 from the first clk_fab edge
+     - 0 within four clk_fab edges
+     - 
+   * - Row and column ops, tag valids
+     - Old-epoch commands go on
+     - Idle at once (asynchronous)
+     - Idle until the first command
+   * - Other east word fields
+     - Old-epoch commands go on
+     - Hold their last value
+     - 0 from the first clk_sch edge
+   * - ``dfi_init_start``, ``dfi_phyupd_ack``
+     - Unchanged
+     - Hold their last value
+     - 0 from the first clk_sch edge
+   * - ``dfi_frequency``
+     - Unchanged
+     - Holds its last value
+     - ``strap_rate_lo`` from the first clk_sch edge
+
+A clk_fab reset drops every packet still in the ingress FIFO and every credit
+not yet delivered. Requests already queued issue as old-epoch commands with
+their old IDs on the tags, and return no credit. ``fab_req_ready`` stays low
+until no old entry is left and ``DATA_DRAIN`` clk_sch cycles have passed since
+the last old column command. Until then the front end must discard read data
+and refill no write buffer.
+
+A clk_sch reset drops every queued request, every credit not yet delivered and
+any request accepted within four clk_fab edges after ``rst_sch_n`` falls. It
+resets the registers. The PHY must be reset with it and must hold
+``dfi_init_complete`` low before ``rst_sch_n`` rises, or the post-reset
+sequence would start on a stale status. Credits already in the credit FIFO may
+still be delivered in the first four clk_fab cycles. The reset credit then
+tells the front end to reclaim everything outstanding.
+
+A packet offered in the first cycle in which ``fab_req_ready`` is high after
+any reset is accepted and handled like any other.
+
+
+Registers
+=========
+
+Registers are reached with configuration packets (register address in
+addr[23:16], write data in addr[15:0]). They are written and read at stage D,
+in order with requests. A read returns the register's value before any update
+at the same edge, so a count that moves at that edge is seen at the next read.
+Unused bits read as zero and ignore writes. All registers are reset by
+``rst_sch_n`` and kept through a clk_fab reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xA701
+     - [15:0] design identifier
+   * - 0x01
+     - STATUS
+     - RO
+     - see fields
+     - [0] open source (1 clk_hbm_b), strap value after reset. [1] rate switch
+       running. [2] PHY update running. [15:3] zero.
+   * - 0x02
+     - RATE_SEL
+     - RW
+     - strap
+     - [0] requested rate (1 for 600 MHz). Reads the last value executed, not
+       the open source.
+   * - 0x03
+     - QOS_URGENT
+     - RW
+     - 12
+     - [3:0] a request with QoS at or above this value is urgent
+   * - 0x04
+     - WAIT_LIMIT
+     - RW
+     - 256
+     - [9:0] clk_sch cycles after which a bank's oldest entry makes the bank
+       urgent
+   * - 0x05
+     - BYPASS_LIMIT
+     - RW
+     - 8
+     - [3:0] hit requests that may pass an older miss before the row closes
+   * - 0x06
+     - REF_LIMIT
+     - RW
+     - 8
+     - [3:0] refresh postponement limit. A written 0 becomes 1 and a value
+       above 8 becomes 8.
+   * - 0x07
+     - ERR_INJECT
+     - RW
+     - 0
+     - [0] arm. The next request allocated after the write has its descriptor
+       parity bit inverted, and the bit clears.
+   * - 0x08
+     - PERR_COUNT
+     - RO
+     - 0
+     - [15:0] descriptor reads that failed parity, saturating
+   * - 0x09
+     - ILLEGAL_COUNT
+     - RO
+     - 0
+     - [15:0] illegal packets, saturating
+   * - 0x0A
+     - DATA_DRAIN
+     - RW
+     - 32
+     - [15:0] clk_sch cycles after the last old column command before the link
+       reopens
+   * - 0x10 + i
+     - TIMING_HI[i]
+     - RW
+     - see note
+     - [15:0] parameter i in nCK at 1.6 GHz
+   * - 0x20 + i
+     - TIMING_LO[i]
+     - RW
+     - see note
+     - [15:0] parameter i in nCK at 1.2 GHz
+
+The parameter index i, its name and both reset values are in the timing set
+table of *Angora-PCS specification* (Timing parameters), which also gives the
+legal range of each value.
+
+A parity error does not stop a command. The command issues as read from the
+store, its tag carries perr, the request's completion carries perr, and
+``PERR_COUNT`` counts each failing read, so an injected error counts twice.
+``DATA_DRAIN`` must cover the PHY's read and write latency and the data path's
+return, counted from the column command at the port.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two requests to one address (any mix of read and write)
+     - Issue in arrival order, both halves of the first before either half of
+       the second. Completions follow the same order.
+   * - Two requests to one open row of one bank
+     - Issue in arrival order.
+   * - Requests to different rows of one bank
+     - Hits to the open row may pass an older miss, up to ``BYPASS_LIMIT``
+       requests. Then the row closes and the oldest miss's row opens. Misses
+       are served in arrival order of their rows' oldest entries.
+   * - Requests to different banks
+     - Order free, within the pick rules, ``WAIT_LIMIT`` and the direction hold.
+   * - Two outstanding requests with one ID
+     - Both are served. Two completions with that ID return in the order of
+       their last column commands.
+   * - Target bank queue full
+     - The packet waits at the FIFO head, and every later packet waits behind
+       it, whatever its bank or type. ``fab_req_ready`` falls when the FIFO
+       fills.
+   * - Configuration write behind or ahead of requests
+     - Executed in packet order at D. Requests ahead are allocated under the
+       old value, but commands issued after the write use the new value.
+   * - Write to a register of the active timing set with requests queued
+     - Used from the second cycle after D. An interval that spans the change
+       meets at least the smaller of the old and new values.
+   * - Write to the inactive timing set
+     - No effect until a rate switch makes it active.
+   * - ``QOS_URGENT`` write with requests queued
+     - Entries keep the urgency set at their allocation.
+   * - ``REF_LIMIT`` lowered below a pseudo-channel's debt
+     - The pointed bank's refresh becomes urgent at once.
+   * - Configuration read after a write to the same register
+     - Returns the written value.
+   * - Configuration read of a counter in the cycle its event occurs
+     - Returns the value before the event.
+   * - ``RATE_SEL`` write equal to the open source
+     - Register updated, no sequence, no change at the port.
+   * - ``RATE_SEL`` write different from the open source
+     - Rate switch. Later packets are still dispatched while it runs.
+   * - ``RATE_SEL`` write during a rate switch or PHY update
+     - Held at the FIFO head, with the packets behind it, until the sequence
+       has finished, then executed and compared with the open source.
+   * - ``ERR_INJECT`` write and a request in consecutive packets
+     - The first request after the write gets the inverted parity bit.
+   * - ``dfi_phyupd_req`` during a rate switch or the post-reset sequence
+     - Acknowledged after the sequence has finished.
+   * - Refresh at its limit and traffic to that bank
+     - A pending second half issues first, then the bank is precharged and
+       refreshed before any other row command of its pseudo-channel.
+   * - Completions on both slots in one cycle
+     - Both are queued, pseudo-channel 0 first.
+   * - Completion and read-back or error credit ready together
+     - Both are delivered, order free.
+   * - Credit FIFO full or completion queue near full
+     - Column commands are held. No credit is dropped.
+   * - ``rst_fab_n`` during traffic
+     - Ingress FIFO and undelivered credits dropped. Queued requests issue as
+       old-epoch commands without credit. The link reopens after the drain.
+   * - ``rst_sch_n`` during traffic
+     - East port idle at once. Queued requests, undelivered credits and packets
+       accepted in the next four clk_fab edges dropped. Reset credit, then the
+       link reopens.
+   * - Both resets, released in either order
+     - As ``rst_sch_n``. The reset credit reaches the reset front end, which has
+       nothing to reclaim.
+   * - Second ``rst_fab_n`` while the old epoch drains
+     - The epoch does not change again. The queued entries stay old and still
+       return no credit.
+   * - ``rst_fab_n`` while clk_sch is stopped in a rate switch
+     - Taken when clk_sch restarts, given the 20 ns minimum length.
+   * - First packet after a reset ends
+     - Accepted in the first cycle with ``fab_req_ready`` high and handled
+       normally.
