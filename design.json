@@ -79,7 +79,8 @@
       "+test=reset_sch",
       "+test=reset_both",
       "+test=config",
-      "+test=order_illegal_parity"
+      "+test=order_illegal_parity",
+      "+test=direction_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,55 @@
+# Angora-PCS constraints shared by every mode: drive, load and on-chip variation
+
+set_units -time ps -capacitance fF
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Bound on every asynchronous crossing and input: one clk_fab period, the
+# fastest clock, less the capturing register's setup
+set async_bound 1000
+
+# corner
+if {[info exists ::SIGNOFF_ROLE]} {
+  set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+  set corner_role [dict get {SS slow WC slow TT typical TC typical FF fast BC fast} $::env(SIGNOFF_CORNER)]
+} else {
+  set corner_role any
+}
+
+# clock uncertainty
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {fab_req_ready fab_crd_valid fab_crd_data[*]}]
+set_load 10 [get_ports {dfi_row_p0[*] dfi_row_p1[*] dfi_col_p0[*] dfi_col_p1[*] dfi_init_start dfi_frequency dfi_phyupd_ack}]
+set_load 10 [get_ports {dp_tag_p0[*] dp_tag_p1[*]}]
+set_load 5 [get_ports {scan_out[*]}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The descriptor store macro has only a typical view. Its delays are derated by
+# the kit's spread from TT to SS (40% late) and to FF (25% early), and by 10%
+# on the side that the corner does not stretch. The flow loads both corners in
+# one session, so it takes the wide derate on both sides.
+set macro_derate [dict get {
+  slow    {0.90 1.40}
+  typical {0.90 1.10}
+  fast    {0.75 1.10}
+  any     {0.75 1.40}
+} $corner_role]
+set_timing_derate -early -cell_delay [lindex $macro_derate 0] [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay [lindex $macro_derate 1] [get_lib_cells */fakeregfile_32x46]
+
+# clock tree
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,108 @@
+# Angora-PCS flow settings, by stage
+
+DESIGN := angora_pcs
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 8
+
+# kit views
+# LVT first: it gives the flops, clock cells and taps. SLVT is for the loop.
+# The RTL instantiates a few RVT clock cells by hand, so their views are loaded
+# too, and RVT is barred from every optimization step.
+VT_TAGS := LVT SLVT RVT
+SYNTH_VT_TAGS := LVT SLVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+MACRO_NAME := fakeregfile_32x46
+MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+# The macro has a typical view only, so both corners use it.
+MACRO_LIB := $(LIB_DIR)/$(MACRO_NAME).lib
+
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),SS)) $(MACRO_LIB)
+FAST_LIBS := $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),FF)) $(MACRO_LIB)
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT_TAGS),$(call cell_libs,$(vt),SS))
+SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+TIE_HI := TIEHIx1_ASAP7_75t_L H
+TIE_LO := TIELOx1_ASAP7_75t_L L
+BUFFER_CELL := BUFx2_ASAP7_75t_L
+TAP_CELL := TAPCELL_ASAP7_75t_L
+SITE := asap7sc7p5t
+
+# constraints
+# FLOW_SDC drives optimization; every mode in MODES gets a placed timing report.
+SDC_DIR ?= constraints
+MODES := func_hi func_lo scan_shift
+FLOW_SDC ?= $(SDC_DIR)/func_hi.sdc
+
+# synthesis
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+QUEUE_DEPTH ?= 6
+SYNTH_CLOCK_PS := 1250
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+ADDER_EXTRA_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# floorplan
+CORE_UTILIZATION ?= 53
+# die width over die height, long axis west to east
+DIE_ASPECT ?= 2
+CORE_MARGIN := 1.08
+MACRO_CHANNEL ?= 8
+MACRO_HALO ?= 2
+# share of the core width for the west and east strips
+WEST_STRIP_UM ?= 14
+EAST_STRIP_UM ?= 10
+MIN_ROUTING_LAYER := M2
+MIN_CLK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER ?= M7
+PIN_LAYER_EW := M4
+PIN_LAYER_NS := M5
+TAP_DISTANCE := 25
+
+# scan
+SCAN_CHAIN_MAX := 300
+SCAN_CHAINS := 48
+SCAN_ENABLE := scan_en
+SCAN_CLOCK := clk_scan
+CLOCK_PORTS := clk_fab clk_hbm_a clk_hbm_b clk_scan
+# domain=its clock ports
+SCAN_DOMAINS := clk_sch=clk_hbm_a+clk_hbm_b clk_fab=clk_fab
+# cells kept off the chains by name, beside the asynchronous-reset flops
+SCAN_EXCLUDE := u_clock_switch\. u_reset_sync
+# first stage of every two-flop synchronizer
+SYNC_FIRST_STAGE := \.meta(\\?\[[0-9]+\\?\])?_reg$$
+
+# power grid
+PDN_RAIL_WIDTH := 0.018
+PDN_M5_WIDTH := 0.12
+PDN_M5_PITCH := 5.4
+PDN_M6_WIDTH := 0.288
+PDN_M6_PITCH := 5.4
+PDN_M7_WIDTH := 0.544
+PDN_M7_PITCH := 10.8
+PDN_MACRO_M5_PITCH := 1.92
+# V6 arrays at the default pitch break the deck's cut spacing.
+PDN_V6_CUT_PITCH := 0.08
+
+# placement
+# Unit groups by instance name, for the regions and the picture. A bank's
+# index is {pc, bank group, bank}.
+UNITS_WEST := ^u_(ingress|ingress_fifo|credit_fifo|dispatch|config|credit|rate_ctrl|fab_test_mux|fab_reset_sync|fab_|sch_clean|sched_open)
+UNITS_EAST := ^(u_issue|u_clock_switch|u_hbm_._reset_sync|u_open_._sync|u_dfi_status_sync)
+UNITS_CENTER := ^u_scheduler\.(g_pc\[[01]\]\.u_(arbiter|refresh)|u_bus_grant)
+UNITS_BANK := ^u_scheduler\.g_bank\[([0-9]+)\]
+PLACE_DENSITY ?= 0.62
+PLACE_TIMING_DRIVEN ?= 1
+PLACE_ROUTABILITY_DRIVEN ?= 1
+PLACE_REGIONS ?= 0
+PLACE_REPAIR_TIMING ?= 1
+SETUP_MARGIN_PS := 0

@@ -1,0 +1,195 @@
+# Floorplan: scan flops, outline, macros, taps, keep-outs and pins
+source flow/load.tcl
+
+read_verilog $::env(STAGE_INPUT)
+link_design $design
+source flow/scan_swap.tcl
+read_constraints $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(SITE)]
+  if { $site != "NULL" } {
+    break
+  }
+}
+set row_height [expr { double([$site getHeight]) / $dbu }]
+set site_width [expr { double([$site getWidth]) / $dbu }]
+set margin $::env(CORE_MARGIN)
+
+# outline
+# The area counts the scan netlist, the macros and an estimate of the taps: one
+# every TAP_DISTANCE in every row, and two end caps a row.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set tap_area [expr { double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu }]
+set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
+set aspect $::env(DIE_ASPECT)
+set tap_estimate 0.0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set core_area [expr { ($cell_area + $tap_estimate) / $utilization }]
+  # (aspect * h - 2m) * (h - 2m) = core area, h the die height
+  set b [expr { -2.0 * $margin * ($aspect + 1) }]
+  set c [expr { 4.0 * $margin * $margin - $core_area }]
+  set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect) }]
+  set rows [expr { ($die_height - 2 * $margin) / $row_height }]
+  set die_width [expr { $aspect * $die_height }]
+  set tap_estimate [expr { $rows * (($die_width - 2 * $margin) / $::env(TAP_DISTANCE) + 2) * $tap_area }]
+}
+
+# A north macro sits flush with the core edge and on the M4 tracks only when
+# the row count is 4 modulo 8, so the count is rounded to the nearest such one.
+set rows [expr { 8 * round(($rows - 4) / 8.0) + 4 }]
+set core_height [expr { $rows * $row_height }]
+set die_height [expr { $core_height + 2 * $margin }]
+set die_width [expr { $aspect * $die_height }]
+set core_width [expr { $die_width - 2 * $margin }]
+set sites [expr { round($core_width / $site_width) }]
+if { abs($sites * $site_width - $core_width) > 0.0005 } {
+  utl::error FLW 10 "Core width $core_width um is off the site grid."
+}
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
+  $die_width $die_height $core_width $core_height $rows $sites]
+puts [format "outline: scan netlist and macros %.1f um2, taps about %.1f um2, target %.0f%%" \
+  $cell_area $tap_estimate $::env(CORE_UTILIZATION)]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set core [$block getCoreArea]
+set core_left [expr { double([$core xMin]) / $dbu }]
+set core_right [expr { double([$core xMax]) / $dbu }]
+set core_bottom [expr { double([$core yMin]) / $dbu }]
+set core_top [expr { double([$core yMax]) / $dbu }]
+
+# descriptor store macros
+# Bank group g has a column between the west and east strips. Its macros sit
+# against the column's east side with their pins facing west, pseudo-channel 0
+# flush with the north edge and pseudo-channel 1 mirrored at the south edge.
+set column_width [expr { ($core_right - $core_left - $::env(WEST_STRIP_UM) - $::env(EAST_STRIP_UM)) / 4.0 }]
+set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
+set placed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] != $::env(MACRO_NAME) } {
+    continue
+  }
+  set name [$inst getName]
+  if { ![regexp {u_desc_pc([01])_bg([0-3])} $name -> pc bank_group] } {
+    utl::error FLW 11 "Macro $name has no pseudo-channel and bank group in its name."
+  }
+  if { [dict exists $placed $pc$bank_group] } {
+    utl::error FLW 12 "Macros $name and [dict get $placed $pc$bank_group] share one place."
+  }
+  dict set placed $pc$bank_group $name
+  set width [expr { double([$master getWidth]) / $dbu }]
+  set height [expr { double([$master getHeight]) / $dbu }]
+  set column_right [expr { $core_left + $::env(WEST_STRIP_UM) + ($bank_group + 1) * $column_width }]
+  set x [expr { $core_left + floor(($column_right - $halo - $width - $core_left) / $site_width) * $site_width }]
+  if { $pc == 0 } {
+    set y [expr { $core_top - $height }]
+    set orientation R0
+  } else {
+    set y $core_bottom
+    set orientation MX
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts [format "macro %s at (%.3f, %.3f) %s" $name $x $y $orientation]
+
+  # Pin-side channel: rows stay for hold buffers and pin access, but global
+  # placement keeps logic out of it.
+  set channel_bottom [expr { max($core_bottom, $y - $halo) }]
+  set channel_top [expr { min($core_top, $y + $height + $halo) }]
+  create_blockage -soft -region [list [expr { $x - $channel }] $channel_bottom [expr { $x - $halo }] $channel_top]
+}
+if { [dict size $placed] != 8 } {
+  utl::error FLW 13 "Found [dict size $placed] descriptor store macros, expected 8."
+}
+check_macros
+
+# taps, and rows cut around the macros
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins
+# Ports are found by name prefix and spread evenly along their span, in the
+# order given.
+proc port_names { patterns } {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc spread_pins { names side low high } {
+  set layer [expr { $side in {west east} ? $::env(PIN_LAYER_EW) : $::env(PIN_LAYER_NS) }]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr { ($high - $low) / [llength $names] }]
+  set index 0
+  foreach name $names {
+    set along [expr { $low + ($index + 0.5) * $step }]
+    switch $side {
+      west { set location [list 0 $along] ; set size {0.192 0.024} }
+      east { set location [list [expr { double([$die xMax]) / $dbu }] $along] ; set size {0.192 0.024} }
+      south { set location [list $along 0] ; set size {0.024 0.192} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+set middle [expr { ($core_bottom + $core_top) / 2 }]
+set center [expr { ($core_left + $core_right) / 2 }]
+
+# west: credits below the clock, requests above
+spread_pins clk_fab west [expr { $middle - 0.5 }] [expr { $middle + 0.5 }]
+spread_pins [port_names fab_crd_*] west $core_bottom [expr { $middle - 1 }]
+spread_pins [port_names fab_req_*] west [expr { $middle + 1 }] $core_top
+
+# east: the PHY clocks and status at the middle beside the clock switch,
+# slot 0 above and slot 1 below
+spread_pins {clk_hbm_b clk_hbm_a} east [expr { $middle - 1 }] [expr { $middle + 1 }]
+spread_pins [port_names {dfi_init_* dfi_frequency dfi_phyupd_*}] east [expr { $middle - 6 }] [expr { $middle - 1 }]
+spread_pins [port_names {dfi_*_p0 dp_*_p0}] east [expr { $middle + 1 }] $core_top
+spread_pins [port_names {dfi_*_p1 dp_*_p1}] east $core_bottom [expr { $middle - 6 }]
+
+# south: test controls, resets and strap at the middle, scan data either side
+# Each chain's input and output stand side by side.
+spread_pins [port_names {clk_scan test_mode scan_en rst_* strap_*}] south [expr { $center - 5 }] [expr { $center + 5 }]
+set chains $::env(SCAN_CHAINS)
+set first_half {}
+set second_half {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  if { $chain < $chains / 2 } {
+    lappend first_half "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend second_half "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+spread_pins $first_half south $core_left [expr { $center - 5 }]
+spread_pins $second_half south [expr { $center + 5 }] $core_right
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    puts "Port [$bterm getName] has no place."
+    incr unplaced
+  }
+}
+if { $unplaced > 0 } {
+  utl::error FLW 14 "$unplaced ports have no place."
+}
+
+report_area
+write_checkpoint

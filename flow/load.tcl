@@ -1,0 +1,270 @@
+# Kit views, corners and the checks that every stage shares
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+suppress_message PPL 70
+
+# The macro view serves both corners, and the RVT fast view lacks an arc that
+# its slow view has: both warnings are expected.
+suppress_message STA 1140
+suppress_message STA 1111
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+
+proc read_checkpoint {} {
+  read_db $::env(STAGE_INPUT)
+}
+
+proc write_checkpoint {} {
+  write_db $::stage_dir/$::design.odb
+  write_verilog $::stage_dir/$::design.v
+}
+
+# Reads an SDC and stops on any object pattern that matches nothing.
+proc read_constraints { sdc } {
+  if { ![file exists $sdc] } {
+    utl::error FLW 1 "Constraints $sdc not found."
+  }
+  utl::redirectStringBegin
+  set failed [catch { read_sdc $sdc } message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if { $failed } {
+    utl::error FLW 2 "Reading $sdc failed: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no valid|is empty)} $log]
+  if { $unmatched > 0 } {
+    utl::error FLW 3 "$sdc: $unmatched pattern(s) match nothing."
+  }
+}
+
+proc check_constrained {} {
+  set report $::stage_dir/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set errors 0
+  foreach {pattern what} {
+    {There (?:are|is) ([0-9]+) unconstrained endpoint} "unconstrained endpoints"
+    {There (?:are|is) ([0-9]+) unclocked register} "unclocked register pins"
+  } {
+    if { [regexp $pattern $text -> count] } {
+      puts "$count $what, see $report."
+      incr errors $count
+    }
+  }
+  if { $errors > 0 } {
+    utl::error FLW 4 "Constraints leave $errors endpoints unchecked."
+  }
+}
+
+# Macros must lie inside the core, on the manufacturing grid, with their pins on
+# the routing tracks, and apart from each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [expr { [$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1 }]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if { ![$inst isPlaced] } {
+      puts "Macro $name is not placed."
+      incr errors
+      continue
+    }
+    lassign [$inst getOrigin] x y
+    if { $x % $grid != 0 || $y % $grid != 0 } {
+      puts "Macro $name is off the manufacturing grid."
+      incr errors
+    }
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      puts "Macro $name lies outside the core."
+      incr errors
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if { $other != $inst && [string compare $name [$other getName]] < 0 &&
+           [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+           [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+        puts "Macro $name overlaps [$other getName]."
+        incr errors
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        set track [$block findTrackGrid $layer]
+        if { $track == "NULL" } {
+          continue
+        }
+        set center [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        if { [$layer getDirection] == "HORIZONTAL" &&
+             [lsearch [$track getGridY] $center] < 0 } {
+          puts "Macro $name pin [[$iterm getMTerm] getName] is off the [$layer getName] tracks."
+          incr errors
+        }
+      }
+    }
+  }
+  if { $errors > 0 } {
+    utl::error FLW 5 "$errors macro placement errors."
+  }
+  return [llength $macros]
+}
+
+# Every supply pin must sit on a supply net of its own kind.
+proc check_supply {} {
+  set errors 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type ni {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != $type } {
+        if { $errors < 20 } {
+          puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net."
+        }
+        incr errors
+      }
+    }
+  }
+  if { $errors > 0 } {
+    utl::error FLW 6 "$errors supply pins unconnected."
+  }
+}
+
+proc report_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr { [$core dx] * [$core dy] }]
+  set cells 0
+  set cell_area 0
+  set macro_area 0
+  set tap_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { [$master getWidth] * [$master getHeight] }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+    } elseif { [$master getType] == "CORE_WELLTAP" } {
+      set tap_area [expr { $tap_area + $area }]
+    } else {
+      incr cells
+      set cell_area [expr { $cell_area + $area }]
+    }
+  }
+  set micron2 [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
+  set used [expr { double($cell_area + $macro_area + $tap_area) / $core_area }]
+  puts [format "cells %d  cell area %.1f um2  taps %.1f um2  macros %.1f um2  core %.1f um2  utilization %.1f%%" \
+    $cells [expr { $cell_area / $micron2 }] [expr { $tap_area / $micron2 }] \
+    [expr { $macro_area / $micron2 }] [expr { $core_area / $micron2 }] [expr { 100 * $used }]]
+}
+
+# Clock ports that reach a net, traced back through buffers, inverters, muxes
+# and the clock input of each clock gate
+array set roots {}
+proc clock_roots { net } {
+  global roots
+  if { [info exists roots($net)] } {
+    return $roots($net)
+  }
+  set roots($net) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(DFF|SDF|DHL|DLL)} $master] } {
+      continue
+    }
+    if { [string match ICG* $master] } {
+      set inputs [list [$inst findITerm CLK]]
+    } else {
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          lappend inputs $input
+        }
+      }
+    }
+    foreach input $inputs {
+      if { [$input getNet] != "NULL" } {
+        lappend found {*}[clock_roots [$input getNet]]
+      }
+    }
+  }
+  set roots($net) [lsort -unique $found]
+  return $roots($net)
+}
+
+# Scan domain of a flop: its clock ports less the scan clock, which reaches
+# every flop in shift.
+proc scan_domain { inst } {
+  set key {}
+  foreach root [clock_roots [[$inst findITerm CLK] getNet]] {
+    if { $root in $::env(CLOCK_PORTS) && $root != $::env(SCAN_CLOCK) } {
+      lappend key $root
+    }
+  }
+  foreach entry $::env(SCAN_DOMAINS) {
+    lassign [split $entry =] domain ports
+    if { [lsort [split $ports +]] == [lsort $key] } {
+      return $domain
+    }
+  }
+  return {}
+}
+
+# setup at the slow corner, hold at the fast one, and the worst paths
+proc write_timing_report { file title } {
+  set wns [sta::worst_slack -max -scene slow]
+  set tns [sta::total_negative_slack -max -scene slow]
+  set hold [sta::worst_slack -min -scene fast]
+  set out [open $file w]
+  puts $out "mode $title"
+  puts $out [format "wns_ps %.1f" $wns]
+  puts $out [format "tns_ps %.1f" $tns]
+  puts $out [format "hold_wns_fast_ps %.1f" $hold]
+  close $out
+  puts [format "timing %s: wns %.1f ps, tns %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+    $title $wns $tns $hold]
+  report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

@@ -1,0 +1,49 @@
+# Placement: port buffers, global placement, scan chains, repair, legalization
+source flow/load.tcl
+read_checkpoint
+read_constraints $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
+
+# global placement
+set options {}
+if { $::env(PLACE_TIMING_DRIVEN) } {
+  lappend options -timing_driven
+}
+if { $::env(PLACE_ROUTABILITY_DRIVEN) } {
+  lappend options -routability_driven
+}
+global_placement -density $::env(PLACE_DENSITY) {*}$options
+
+source flow/scan_stitch.tcl
+
+# repair
+set tie_lo [lindex $::env(TIE_LO) 0]
+set tie_hi [lindex $::env(TIE_HI) 0]
+repair_tie_fanout -separation 4 [get_lib_pins */$tie_lo/[lindex $::env(TIE_LO) 1]]
+repair_tie_fanout -separation 4 [get_lib_pins */$tie_hi/[lindex $::env(TIE_HI) 1]]
+estimate_parasitics -placement
+repair_design
+if { $::env(PLACE_REPAIR_TIMING) } {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+}
+
+# legalization
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# stage checks
+check_supply
+check_macros
+check_constrained
+
+# reports
+report_area
+write_timing_report $stage_dir/timing_flow.rpt [file rootname [file tail $::env(FLOW_SDC)]]
+write_checkpoint
+write_def $stage_dir/$design.def

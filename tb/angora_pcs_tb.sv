@@ -1,0 +1,1707 @@
+// Angora-PCS top-level testbench
+module angora_pcs_tb;
+  import pcs_pkg::*;
+  import pcs_ref_pkg::*;
+
+  // packet kinds at the west port
+  localparam int KIND_REQUEST = 0;
+  localparam int KIND_WRITE_REG = 1;
+  localparam int KIND_READ_REG = 2;
+  localparam int KIND_ILLEGAL = 3;
+
+  // traffic patterns
+  localparam int PATTERN_NONE = 0;
+  localparam int PATTERN_STREAM = 1;
+  localparam int PATTERN_RANDOM = 2;
+  localparam int PATTERN_READ15 = 3;
+  localparam int PATTERN_SAME = 4;
+  localparam int PATTERN_TWO_BANKS = 5;
+
+  // minimum reset lengths of the specification
+  localparam realtime RESET_FAB_MIN_NS = 20.0;
+  localparam realtime RESET_SCH_MIN_NS = 5.0;
+
+  // clk_fab edges after a reset pin falls in which the credit port may still
+  // deliver. The request port must take nothing while either pin is low.
+  localparam int FAB_RESET_EDGES = 1;
+  localparam int SCH_RESET_EDGES = 4;
+
+  localparam int AGE_LIMIT = 5000;
+
+  typedef struct {
+    req_pkt_t packet;
+    int kind;
+  } send_item_t;
+
+  // run settings
+  string test_name;
+  realtime period_a;
+  realtime period_b;
+  realtime period_fab;
+  realtime period_scan;
+  int unsigned seed;
+  bit verbose;
+
+  // clocks
+  logic clk_fab;
+  logic clk_hbm_a;
+  logic clk_hbm_b;
+  logic clk_scan;
+  realtime fab_stretch;
+  realtime edge_a;
+  realtime edge_b;
+  realtime edge_fab;
+
+  // ports
+  logic fab_req_valid;
+  logic [REQ_W-1:0] fab_req_data;
+  logic fab_req_ready;
+  logic fab_crd_valid;
+  logic [CRD_W-1:0] fab_crd_data;
+  logic [DFI_ROW_W-1:0] dfi_row_p0;
+  logic [DFI_ROW_W-1:0] dfi_row_p1;
+  logic [DFI_COL_W-1:0] dfi_col_p0;
+  logic [DFI_COL_W-1:0] dfi_col_p1;
+  logic dfi_init_start;
+  logic dfi_frequency;
+  logic dfi_phyupd_ack;
+  logic dfi_init_complete;
+  logic dfi_phyupd_req;
+  logic [DP_TAG_W-1:0] dp_tag_p0;
+  logic [DP_TAG_W-1:0] dp_tag_p1;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic rst_fab_n;
+  logic rst_sch_n;
+  logic strap_rate_lo;
+
+  angora_pcs dut (
+    .clk_fab(clk_fab),
+    .fab_req_valid(fab_req_valid),
+    .fab_req_data(fab_req_data),
+    .fab_req_ready(fab_req_ready),
+    .fab_crd_valid(fab_crd_valid),
+    .fab_crd_data(fab_crd_data),
+    .clk_hbm_a(clk_hbm_a),
+    .clk_hbm_b(clk_hbm_b),
+    .dfi_row_p0(dfi_row_p0),
+    .dfi_row_p1(dfi_row_p1),
+    .dfi_col_p0(dfi_col_p0),
+    .dfi_col_p1(dfi_col_p1),
+    .dfi_init_start(dfi_init_start),
+    .dfi_frequency(dfi_frequency),
+    .dfi_phyupd_ack(dfi_phyupd_ack),
+    .dfi_init_complete(dfi_init_complete),
+    .dfi_phyupd_req(dfi_phyupd_req),
+    .dp_tag_p0(dp_tag_p0),
+    .dp_tag_p1(dp_tag_p1),
+    .clk_scan(clk_scan),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rst_fab_n(rst_fab_n),
+    .rst_sch_n(rst_sch_n),
+    .strap_rate_lo(strap_rate_lo)
+  );
+
+  // reference model
+  pcs_ref_channel channel;
+  pcs_ref_scoreboard scoreboard;
+
+  // register shadow, as the block will have executed it at the next packet
+  logic [15:0] shadow [256];
+  bit shadow_known [256];
+  logic [15:0] timing_hi [NUM_TIMING];
+  logic [15:0] timing_lo [NUM_TIMING];
+  int injected;
+
+  int error_count;
+  int error_limit;
+  bit finished;
+
+  // east port state seen by the bench
+  int port_clock;
+  bit switching;
+  int switch_target;
+  int switch_count;
+  longint cycle;
+  realtime last_change;
+  realtime sch_fall_time;
+  realtime sch_release_time;
+  bit powered;
+  realtime frequency_changed_at;
+  bit frequency_pending;
+  realtime init_start_rise;
+  realtime ack_fall_deadline;
+
+  // PHY model
+  int phy_epoch;
+  int frequency_changes;
+  int phy_updates;
+
+  // front end
+  send_item_t send_queue [$];
+  bit id_busy [4096];
+  int next_id;
+  int pattern;
+  int gap_percent;
+  int write_percent;
+  longint stream_index;
+  logic [ROW_W-1:0] stream_row;
+  logic [27:0] same_addresses [4];
+  bit inject_next;
+  int illegal_sent;
+  bit reset_credit_due;
+  bit fab_epoch_old;
+  bit port_reopened;
+  int fab_reset_edges;
+  int sch_reset_edges;
+
+  // measurements
+  longint columns_total;
+  longint window_columns;
+  bit window_open;
+  realtime window_start;
+  bit probe_active;
+  bit probe_contended;
+  longint probe_cycle;
+  int probe_bank;
+  int probe_latency;
+  realtime probe_phase;
+  longint refresh_seen_cycle [NUM_PC];
+
+  // reporting
+  function automatic void error(string text);
+    error_count++;
+    if (error_count <= error_limit) begin
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    if (verbose) begin
+      $display("%0.3f ns cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  function automatic void collect();
+    while (channel.errors.size() > 0) begin
+      error({"channel: ", channel.errors.pop_front()});
+    end
+    while (scoreboard.errors.size() > 0) begin
+      error({"scoreboard: ", scoreboard.errors.pop_front()});
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    scoreboard.final_check();
+    collect();
+    $display("requests %0d accepted, %0d completed, %0d column commands, REFpb %0d and %0d, %0d rate switches, %0d PHY updates",
+             scoreboard.accepted, scoreboard.completed, columns_total, channel.refresh_count[0],
+             channel.refresh_count[1], switch_count, phy_updates);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    clk_fab = 0;
+    clk_hbm_a = 0;
+    clk_hbm_b = 0;
+    clk_scan = 0;
+    fab_stretch = 0;
+    if (!$value$plusargs("period_ns=%f", period_a)) begin
+      period_a = 1.25;
+    end
+    period_b = 1.667;
+    period_fab = 1.0;
+    period_scan = 10.0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    fork
+      begin
+        #(0.137);
+        forever begin
+          clk_hbm_a = 1;
+          #(period_a / 2);
+          clk_hbm_a = 0;
+          #(period_a / 2);
+        end
+      end
+      begin
+        #(0.411);
+        forever begin
+          clk_hbm_b = 1;
+          #(period_b / 2);
+          clk_hbm_b = 0;
+          #(period_b / 2);
+        end
+      end
+      begin
+        #(0.293);
+        forever begin
+          edge_fab = $realtime;
+          clk_fab = 1;
+          #(period_fab / 2);
+          clk_fab = 0;
+          #(period_fab / 2 + fab_stretch);
+          fab_stretch = 0;
+        end
+      end
+      begin
+        forever begin
+          #(period_scan / 2);
+          clk_scan = ~clk_scan;
+        end
+      end
+    join_none
+  end
+
+  function automatic realtime port_period();
+    return port_clock == 1 ? period_b : period_a;
+  endfunction
+
+  // east port: unused fields are zero once clk_sch has run after a reset
+  function automatic void check_fields(dfi_row_t r0, dfi_row_t r1, dfi_col_t c0, dfi_col_t c1);
+    dfi_row_t words [2];
+    dfi_col_t columns [2];
+    words[0] = r0;
+    words[1] = r1;
+    columns[0] = c0;
+    columns[1] = c1;
+    for (int slot = 0; slot < 2; slot++) begin
+      dfi_row_t w;
+      w = words[slot];
+      case (w.op)
+        ROW_NOP: begin
+          if (w != '0) begin
+            error($sformatf("row NOP in p%0d with fields set (%07h)", slot, w));
+          end
+        end
+        ROW_PRE, ROW_REFPB: begin
+          if (w.row != '0) begin
+            error($sformatf("%s in p%0d with a row field", row_op_name(w.op), slot));
+          end
+        end
+        ROW_PREA, ROW_SRE, ROW_SRX: begin
+          if (w.bg != '0 || w.ba != '0 || w.row != '0) begin
+            error($sformatf("%s in p%0d with bank or row fields", row_op_name(w.op), slot));
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (columns[slot].op == COL_NOP && columns[slot] != '0) begin
+        error($sformatf("column NOP in p%0d with fields set", slot));
+      end
+    end
+  endfunction
+
+  // east port: command checker
+  function automatic bit command_present(dfi_row_t r0, dfi_row_t r1, dfi_col_t c0, dfi_col_t c1, dp_tag_t t0,
+                                         dp_tag_t t1);
+    return r0.op != ROW_NOP || r1.op != ROW_NOP || c0.op != COL_NOP || c1.op != COL_NOP || t0.valid || t1.valid;
+  endfunction
+
+  function automatic void row_slot(longint position, dfi_row_t word);
+    if (word.op == ROW_REFPB) begin
+      refresh_seen_cycle[word.pc] = cycle;
+      note($sformatf("REFpb %s, debt before %0d, next interval in %0d nCK", bank_name({word.pc, word.bg, word.ba}),
+                     channel.refresh_owed[word.pc], channel.refresh_tick[word.pc] - position));
+    end
+    if (word.op == ROW_ACT) begin
+      scoreboard.activate({word.pc, word.bg, word.ba}, word.row, cycle);
+    end
+    if (word.op == ROW_ACT || word.op == ROW_PRE) begin
+      note($sformatf("%s %s row %0h", row_op_name(word.op), bank_name({word.pc, word.bg, word.ba}), word.row));
+    end
+    channel.row_command(position, word);
+  endfunction
+
+  function automatic void column_slot(int pc, dfi_col_t word, dp_tag_t tag);
+    logic [ROW_W-1:0] row;
+    if (word.op == 2'd3) begin
+      error($sformatf("unused column opcode 3 in slot p%0d", pc));
+      return;
+    end
+    if (word.op == COL_NOP) begin
+      if (tag.valid) begin
+        error($sformatf("data-path tag p%0d valid without a column command", pc));
+      end
+      return;
+    end
+    row = channel.column_command(2 * cycle + pc, pc, word);
+    note($sformatf("%s %s row %0h col %0d ID %0h", word.op == COL_WR ? "WR" : "RD",
+                   bank_name({pc[0], word.bg, word.ba}), row, word.col, tag.id));
+    scoreboard.column(pc, word, tag, row, cycle, $realtime, port_reopened);
+    columns_total++;
+    if (window_open) begin
+      window_columns++;
+    end
+  endfunction
+
+  function automatic void east_edge(int source);
+    dfi_row_t r0;
+    dfi_row_t r1;
+    dfi_col_t c0;
+    dfi_col_t c1;
+    dp_tag_t t0;
+    dp_tag_t t1;
+    bit busy;
+    bit pair_op;
+    if (finished || (source != port_clock && !switching)) begin
+      return;
+    end
+    r0 = dfi_row_p0;
+    r1 = dfi_row_p1;
+    c0 = dfi_col_p0;
+    c1 = dfi_col_p1;
+    t0 = dp_tag_p0;
+    t1 = dp_tag_p1;
+    busy = command_present(r0, r1, c0, c1, t0, t1);
+    if (source == port_clock) begin
+      cycle++;
+      channel.advance(2 * cycle);
+    end
+    if (!powered) begin
+      return;
+    end
+
+    if (!rst_sch_n) begin
+      if (busy) begin
+        error("command or tag valid on the east port while rst_sch_n is low");
+      end
+      collect();
+      return;
+    end
+
+    // after a clk_sch reset the east fields clear on the first clk_sch edge
+    if ($realtime - sch_release_time > 15.0) begin
+      check_fields(r0, r1, c0, c1);
+      if ($realtime - sch_release_time < 16.0 + port_period()) begin
+        if (dfi_frequency != strap_rate_lo || dfi_init_start || dfi_phyupd_ack) begin
+          error("dfi_frequency, dfi_init_start or dfi_phyupd_ack not at its reset value after rst_sch_n");
+        end
+      end
+    end
+    if (frequency_pending && $realtime - frequency_changed_at > 2 * port_period() + 0.01) begin
+      frequency_pending = 0;
+      error("dfi_frequency changed outside a rate switch");
+    end
+    if (ack_fall_deadline > 0 && $realtime > ack_fall_deadline && dfi_phyupd_ack) begin
+      ack_fall_deadline = 0;
+      error("dfi_phyupd_ack still high four cycles after dfi_phyupd_req fell");
+    end
+
+    if (!busy) begin
+      collect();
+      return;
+    end
+    if (switching) begin
+      error("command during the DFI frequency change");
+    end
+    if (!dfi_init_complete) begin
+      error("command while dfi_init_complete is low");
+    end
+    if (dfi_phyupd_ack) begin
+      error("command while dfi_phyupd_ack is high");
+    end
+
+    // latency probe: the activate that the probe needs, alone on the port
+    if (probe_active) begin
+      if (r0.op == ROW_ACT && int'({r0.pc, r0.bg, r0.ba}) == probe_bank) begin
+        probe_active = 0;
+        probe_latency = int'(cycle - probe_cycle);
+      end else begin
+        probe_contended = 1;
+      end
+    end
+
+    // PREA, SRE and SRX go to both pseudo-channels in one cycle
+    pair_op = r0.op == ROW_PREA || r0.op == ROW_SRE || r0.op == ROW_SRX;
+    if (pair_op && (r1.op != r0.op || r0.pc != 0 || r1.pc != 1)) begin
+      error($sformatf("%s for PC%0d in p0 without the same command for PC1 in p1", row_op_name(r0.op), r0.pc));
+    end else if (!pair_op && (r1.op == ROW_PREA || r1.op == ROW_SRE || r1.op == ROW_SRX)) begin
+      error($sformatf("%s in p1 without the same command for PC0 in p0", row_op_name(r1.op)));
+    end
+
+    // row slots
+    if (r0.op == ROW_ACT) begin
+      if (r1.op != ROW_ACT2 || r1.pc != r0.pc || r1.bg != r0.bg || r1.ba != r0.ba || r1.row != r0.row) begin
+        error($sformatf("ACT in p0 without a matching ACT2 in p1 (p1 %s)", row_op_name(r1.op)));
+      end
+      row_slot(2 * cycle, r0);
+    end else begin
+      if (r0.op == ROW_ACT2) begin
+        error("ACT2 in row slot p0");
+      end else if (r0.op != ROW_NOP) begin
+        row_slot(2 * cycle, r0);
+      end
+      if (r1.op == ROW_ACT || r1.op == ROW_ACT2) begin
+        error($sformatf("%s in row slot p1", row_op_name(r1.op)));
+      end
+    end
+
+    // column slots, in position order
+    column_slot(0, c0, t0);
+    if (r0.op != ROW_ACT && r1.op != ROW_NOP && r1.op != ROW_ACT && r1.op != ROW_ACT2) begin
+      row_slot(2 * cycle + 1, r1);
+    end
+    column_slot(1, c1, t1);
+    collect();
+  endfunction
+
+  always @(posedge clk_hbm_a) begin
+    edge_a = $realtime;
+    #0.001;
+    east_edge(0);
+  end
+
+  always @(posedge clk_hbm_b) begin
+    edge_b = $realtime;
+    #0.001;
+    east_edge(1);
+  end
+
+  // clk_sch seen through the change times of the east outputs: every change
+  // sits on an edge of the running source, and two rising edges less than a
+  // period apart would need a phase shorter than half of it
+  always @(dfi_row_p0 or dfi_row_p1 or dfi_col_p0 or dfi_col_p1 or dp_tag_p0 or dp_tag_p1 or dfi_init_start or
+           dfi_phyupd_ack or dfi_frequency) begin
+    realtime now;
+    realtime minimum;
+    now = $realtime;
+    minimum = period_a < period_b ? period_a : period_b;
+    if (powered && rst_sch_n && now > sch_fall_time && now > sch_release_time) begin
+      bit on_a;
+      bit on_b;
+      on_a = (now - edge_a) < 0.0005;
+      on_b = (now - edge_b) < 0.0005;
+      if (!(on_a || on_b)) begin
+        error("east outputs change away from every clk_hbm edge");
+      end else if (!switching && !(port_clock == 0 ? on_a : on_b)) begin
+        error($sformatf("east outputs change on clk_hbm_%s while the scheduler runs on clk_hbm_%s",
+                        on_a ? "a" : "b", port_clock == 0 ? "a" : "b"));
+      end
+      if (last_change > sch_release_time && now != last_change && now - last_change < minimum - 0.002) begin
+        error($sformatf("east outputs change %0.3f ns apart, so a clk_sch phase is shorter than %0.3f ns",
+                        now - last_change, minimum / 2));
+      end
+      last_change = now;
+    end
+  end
+
+  // PHY model: reset and initialization
+  always @(negedge rst_sch_n) begin
+    phy_epoch++;
+    dfi_init_complete = 0;
+    #0.001;
+    if (powered && command_present(dfi_row_p0, dfi_row_p1, dfi_col_p0, dfi_col_p1, dp_tag_p0, dp_tag_p1)) begin
+      error("east port not idle at once when rst_sch_n falls");
+    end
+  end
+
+  always @(posedge rst_sch_n) begin
+    fork
+      phy_set_init_complete(phy_epoch, 60.0, 1);
+    join_none
+  end
+
+  task automatic phy_set_init_complete(int epoch, realtime delay, logic value);
+    #(delay);
+    if (epoch == phy_epoch && rst_sch_n) begin
+      dfi_init_complete = value;
+    end
+  endtask
+
+  // PHY model: DFI frequency change
+  always @(dfi_frequency) begin
+    realtime now;
+    now = $realtime;
+    note($sformatf("dfi_frequency %0d", dfi_frequency));
+    #0.001;
+    if (powered && !finished) begin
+      if (!rst_sch_n) begin
+        error("dfi_frequency changes while rst_sch_n is low");
+      end else if (now - sch_release_time < 15.0) begin
+        if (dfi_frequency != strap_rate_lo) begin
+          error("dfi_frequency does not return to strap_rate_lo after rst_sch_n");
+        end
+      end else if (dfi_init_start && init_start_rise < now) begin
+        error("dfi_frequency changes while dfi_init_start is high");
+      end else begin
+        frequency_changed_at = now;
+        frequency_pending = 1;
+      end
+    end
+  end
+
+  always @(posedge dfi_init_start) begin
+    realtime now;
+    now = $realtime;
+    init_start_rise = now;
+    note("dfi_init_start rises");
+    #0.002;
+    if (rst_sch_n && powered && !finished) begin
+      frequency_changes++;
+      switch_target = dfi_frequency;
+      if (!frequency_pending) begin
+        error("dfi_init_start rises without a new dfi_frequency");
+      end else if (now - frequency_changed_at < port_period() - 0.002 ||
+                   now - frequency_changed_at > port_period() + 0.002) begin
+        error($sformatf("dfi_init_start rises %0.3f ns after dfi_frequency changed, one cycle required",
+                        now - frequency_changed_at));
+      end
+      frequency_pending = 0;
+      if (!channel.all_self_refresh()) begin
+        error("dfi_init_start rises before both pseudo-channels are in self-refresh");
+      end
+      if (int'(dfi_frequency) == port_clock) begin
+        error("DFI frequency change to the rate already running");
+      end
+      if (!dfi_init_complete) begin
+        error("dfi_init_start rises while dfi_init_complete is low");
+      end
+      if (dfi_phyupd_ack) begin
+        error("rate switch during a PHY update");
+      end
+      switching = 1;
+      fork
+        phy_set_init_complete(phy_epoch, 15.0, 0);
+      join_none
+    end
+  end
+
+  always @(negedge dfi_init_start) begin
+    note("dfi_init_start falls");
+    if (rst_sch_n && switching && !finished) begin
+      bit on_new;
+      if (dfi_init_complete) begin
+        error("dfi_init_start falls before the PHY lowered dfi_init_complete");
+      end
+      on_new = switch_target == 1 ? ($realtime - edge_b) < 0.0005 : ($realtime - edge_a) < 0.0005;
+      if (!on_new) begin
+        error("dfi_init_start does not fall on the new clock");
+      end
+      port_clock = switch_target;
+      switching = 0;
+      switch_count++;
+      load_timing();
+      fork
+        phy_set_init_complete(phy_epoch, 25.0, 1);
+      join_none
+    end
+  end
+
+  // PHY model: update handshake
+  always @(posedge dfi_phyupd_ack) begin
+    note("dfi_phyupd_ack rises");
+    if (powered && rst_sch_n) begin
+      if (!dfi_phyupd_req) begin
+        error("dfi_phyupd_ack rises without dfi_phyupd_req");
+      end
+      if (switching || channel.self_refresh[0] || channel.self_refresh[1]) begin
+        error("dfi_phyupd_ack rises during a rate switch");
+      end
+    end
+  end
+
+  always @(negedge dfi_phyupd_req) begin
+    ack_fall_deadline = $realtime + 5 * port_period();
+  end
+
+  always @(negedge dfi_phyupd_ack) begin
+    note("dfi_phyupd_ack falls");
+    ack_fall_deadline = 0;
+  end
+
+  // timing set of the running clock, into the channel model
+  function automatic void load_timing();
+    for (int i = 0; i < NUM_TIMING; i++) begin
+      channel.timing[i] = port_clock == 1 ? timing_lo[i] : timing_hi[i];
+    end
+    channel.ref_limit = shadow[REG_REF_LIMIT];
+    scoreboard.bypass_limit = shadow[REG_BYPASS_LIMIT];
+  endfunction
+
+  // register shadow at reset
+  function automatic void shadow_reset();
+    for (int i = 0; i < 256; i++) begin
+      shadow[i] = '0;
+      shadow_known[i] = 0;
+    end
+    shadow[REG_ID] = ID_VALUE;
+    shadow[REG_STATUS] = {15'd0, strap_rate_lo};
+    shadow[REG_RATE_SEL] = {15'd0, strap_rate_lo};
+    shadow[REG_QOS_URGENT] = QOS_URGENT_RESET;
+    shadow[REG_WAIT_LIMIT] = WAIT_LIMIT_RESET;
+    shadow[REG_BYPASS_LIMIT] = BYPASS_LIMIT_RESET;
+    shadow[REG_REF_LIMIT] = REF_LIMIT_RESET;
+    shadow[REG_ERR_INJECT] = '0;
+    shadow[REG_PERR_COUNT] = '0;
+    shadow[REG_ILLEGAL_COUNT] = '0;
+    shadow[REG_DATA_DRAIN] = DATA_DRAIN_RESET;
+    for (int i = 0; i <= REG_DATA_DRAIN; i++) begin
+      shadow_known[i] = 1;
+    end
+    for (int i = 0; i < NUM_TIMING; i++) begin
+      timing_hi[i] = TIMING_HI_RESET[i];
+      timing_lo[i] = TIMING_LO_RESET[i];
+      shadow[REG_TIMING_HI + i] = TIMING_HI_RESET[i];
+      shadow[REG_TIMING_LO + i] = TIMING_LO_RESET[i];
+      shadow_known[REG_TIMING_HI + i] = 1;
+      shadow_known[REG_TIMING_LO + i] = 1;
+    end
+    illegal_sent = 0;
+    injected = 0;
+    inject_next = 0;
+  endfunction
+
+  function automatic bit register_exists(logic [7:0] address);
+    return address <= REG_DATA_DRAIN || (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) ||
+           (address >= REG_TIMING_LO && address < REG_TIMING_LO + NUM_TIMING);
+  endfunction
+
+  function automatic bit register_writable(logic [7:0] address);
+    return register_exists(address) && address != REG_ID && address != REG_STATUS && address != REG_PERR_COUNT &&
+           address != REG_ILLEGAL_COUNT;
+  endfunction
+
+  // front end: IDs and packets
+  function automatic logic [ID_W-1:0] allocate_id();
+    for (int k = 0; k < 4096; k++) begin
+      int id;
+      id = (next_id + k) % 4096;
+      if (!id_busy[id]) begin
+        id_busy[id] = 1;
+        next_id = (id + 1) % 4096;
+        return id[ID_W-1:0];
+      end
+    end
+    error("front end ran out of IDs");
+    return '0;
+  endfunction
+
+  function automatic void push_request(logic [27:0] addr, logic write, logic [3:0] qos);
+    send_item_t item;
+    item.packet.ptype = PTYPE_REQUEST;
+    item.packet.wbuf = $urandom_range(31);
+    item.packet.qos = qos;
+    item.packet.id = allocate_id();
+    item.packet.write = write;
+    item.packet.addr = addr;
+    item.kind = KIND_REQUEST;
+    send_queue.push_back(item);
+  endfunction
+
+  function automatic void push_config(int kind, logic [1:0] ptype, logic [27:0] addr);
+    send_item_t item;
+    item.packet.ptype = ptype;
+    item.packet.wbuf = $urandom_range(31);
+    item.packet.qos = $urandom_range(15);
+    item.packet.id = allocate_id();
+    item.packet.write = $urandom_range(1);
+    item.packet.addr = addr;
+    item.kind = kind;
+    send_queue.push_back(item);
+  endfunction
+
+  function automatic void push_write_reg(logic [7:0] address, logic [15:0] value);
+    push_config(register_writable(address) ? KIND_WRITE_REG : KIND_ILLEGAL, PTYPE_CFG_WRITE,
+                {4'h0, address, value});
+  endfunction
+
+  function automatic void push_read_reg(logic [7:0] address);
+    push_config(register_exists(address) ? KIND_READ_REG : KIND_ILLEGAL, PTYPE_CFG_READ,
+                {4'h0, address, 16'(($urandom_range(3) == 0) ? $urandom_range(65535) : 0)});
+  endfunction
+
+  // next packet of the running traffic pattern
+  function automatic void push_traffic();
+    int bank;
+    logic [ROW_W-1:0] row;
+    logic [PAIR_W-1:0] pair;
+    case (pattern)
+      PATTERN_STREAM: begin
+        bank = int'(stream_index % 32);
+        pair = (stream_index / 32) % 16;
+        push_request(make_addr(bank, stream_row, pair), $urandom_range(99) < write_percent, $urandom_range(15));
+        stream_index++;
+      end
+      PATTERN_RANDOM: begin
+        bank = $urandom_range(31);
+        row = stream_row + $urandom_range(2);
+        pair = $urandom_range(15);
+        push_request(make_addr(bank, row, pair), $urandom_range(99) < write_percent, $urandom_range(15));
+      end
+      PATTERN_READ15: begin
+        bank = 1 + int'(stream_index % 15);
+        pair = (stream_index / 15) % 16;
+        push_request(make_addr(bank, stream_row, pair), 0, 4'hF);
+        stream_index++;
+      end
+      PATTERN_TWO_BANKS: begin
+        bank = 4 * int'(stream_index % 2);
+        pair = (stream_index / 2) % 16;
+        push_request(make_addr(bank, stream_row, pair), $urandom_range(99) < write_percent, $urandom_range(15));
+        stream_index++;
+      end
+      PATTERN_SAME: begin
+        push_request(same_addresses[$urandom_range(3)], $urandom_range(1), $urandom_range(15));
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // a packet taken by the port
+  function automatic void accepted(send_item_t item);
+    logic [7:0] address;
+    bit dropped;
+    address = item.packet.addr[23:16];
+    dropped = !rst_sch_n || !rst_fab_n;
+    note($sformatf("accept kind %0d ID %0h address %07h write %0d%s", item.kind, item.packet.id, item.packet.addr,
+                   item.packet.write, dropped ? " (dropped by the reset)" : ""));
+    if (dropped) begin
+      if (item.kind == KIND_REQUEST) begin
+        scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
+                          0, cycle, 1);
+      end
+      return;
+    end
+    case (item.kind)
+      KIND_REQUEST: begin
+        scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
+                          inject_next, cycle, 0);
+        if (inject_next) begin
+          injected++;
+          inject_next = 0;
+          shadow[REG_ERR_INJECT] = '0;
+        end
+      end
+      KIND_WRITE_REG: begin
+        id_busy[item.packet.id] = 0;
+        write_register(address, item.packet.addr[15:0]);
+      end
+      KIND_READ_REG: begin
+        if (address == REG_STATUS) begin
+          shadow[REG_STATUS] = {15'd0, port_clock[0]};
+        end
+        scoreboard.accept_config(item.packet.id, 0, address, shadow_known[address], shadow[address]);
+      end
+      default: begin
+        scoreboard.accept_config(item.packet.id, 1, address, 0, '0);
+        illegal_sent++;
+        shadow[REG_ILLEGAL_COUNT] = illegal_sent;
+      end
+    endcase
+  endfunction
+
+  // tREFIpb is a maximum, every other value a minimum
+  function automatic void loosen(int index, logic [15:0] value);
+    if (index == T_REFIPB ? value > channel.timing[index] : value < channel.timing[index]) begin
+      channel.timing[index] = value;
+    end
+  endfunction
+
+  // Writes take effect some cycles after acceptance, so the model keeps the
+  // looser of the old and new values until load_timing is called again.
+  function automatic void write_register(logic [7:0] address, logic [15:0] value);
+    case (address)
+      REG_RATE_SEL, REG_ERR_INJECT: begin
+        value = value & 16'h0001;
+      end
+      REG_QOS_URGENT, REG_BYPASS_LIMIT: begin
+        value = value & 16'h000F;
+      end
+      REG_WAIT_LIMIT: begin
+        value = value & 16'h03FF;
+      end
+      REG_REF_LIMIT: begin
+        value = value & 16'h000F;
+        value = value == 0 ? 16'd1 : value > 8 ? 16'd8 : value;
+      end
+      default: begin
+      end
+    endcase
+    shadow[address] = value;
+    if (address == REG_ERR_INJECT) begin
+      inject_next = value[0];
+    end else if (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) begin
+      int i;
+      i = address - REG_TIMING_HI;
+      if (port_clock == 0) begin
+        loosen(i, value);
+      end
+      timing_hi[i] = value;
+    end else if (address >= REG_TIMING_LO && address < REG_TIMING_LO + NUM_TIMING) begin
+      int i;
+      i = address - REG_TIMING_LO;
+      if (port_clock == 1) begin
+        loosen(i, value);
+      end
+      timing_lo[i] = value;
+    end else if (address == REG_REF_LIMIT && value > channel.ref_limit) begin
+      channel.ref_limit = value;
+    end else if (address == REG_BYPASS_LIMIT && value > scoreboard.bypass_limit) begin
+      scoreboard.bypass_limit = value;
+    end
+  endfunction
+
+  // credit port
+  function automatic void take_credit(crd_word_t word);
+    note($sformatf("credit type %0d ID %0h value %04h register %02h", word.ctype, word.id, word.value,
+                   word.reg_addr));
+    if (word.ctype == CTYPE_RESET) begin
+      if (word[45:0] != '0) begin
+        error("reset credit with fields set");
+      end
+      if (!reset_credit_due) begin
+        error("reset credit without a clk_sch reset");
+      end
+      reset_credit_due = 0;
+      scoreboard.reset_credits++;
+      reclaim_ids();
+      return;
+    end
+    if (reset_credit_due && !scoreboard.grace) begin
+      error("credit after a clk_sch reset ahead of the reset credit");
+    end
+    scoreboard.credit(word);
+    id_busy[word.id] = 0;
+  endfunction
+
+  // On a reset credit the front end reclaims every outstanding ID and starts
+  // again from the oldest, so that reuse is exercised.
+  function automatic void reclaim_ids();
+    int first;
+    first = -1;
+    foreach (scoreboard.requests[s]) begin
+      if (first < 0) begin
+        first = scoreboard.requests[s].id;
+      end
+    end
+    scoreboard.reset_sch();
+    foreach (id_busy[i]) begin
+      id_busy[i] = 0;
+    end
+    foreach (send_queue[i]) begin
+      id_busy[send_queue[i].packet.id] = 1;
+    end
+    if (first >= 0) begin
+      next_id = first;
+    end
+  endfunction
+
+  // west port, sampled on the accepting edge and driven 200 ps after it
+  always @(posedge clk_fab) begin
+    bit ready;
+    bit valid;
+    bit drop;
+    ready = fab_req_ready;
+    valid = fab_req_valid;
+    if (powered && !finished) begin
+      if (!rst_fab_n) begin
+        fab_reset_edges++;
+      end
+      if (!rst_sch_n) begin
+        sch_reset_edges++;
+        if (sch_reset_edges > SCH_RESET_EDGES) begin
+          scoreboard.grace = 0;
+        end
+      end
+      if (ready && ((!rst_fab_n && fab_reset_edges > FAB_RESET_EDGES) ||
+                    (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
+        error("fab_req_ready high while a reset is asserted");
+      end
+      if ((fab_crd_valid || fab_crd_data != '0) && ((!rst_fab_n && fab_reset_edges > FAB_RESET_EDGES) ||
+                                                    (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
+        error($sformatf("credit port not cleared while a reset is asserted (valid %0d data %012h)", fab_crd_valid, fab_crd_data));
+      end
+      if (valid && ready) begin
+        if (send_queue.size() == 0) begin
+          error("bench lost its head packet");
+        end else begin
+          send_item_t item;
+          item = send_queue.pop_front();
+          if (!rst_fab_n || !rst_sch_n) begin
+            error($sformatf("packet ID %0h accepted while %s is low", item.packet.id, rst_sch_n ? "rst_fab_n" :
+                            "rst_sch_n"));
+          end
+          if (reset_credit_due && rst_sch_n) begin
+            error("packet accepted after a clk_sch reset before the reset credit");
+          end
+          if (fab_epoch_old && !port_reopened && rst_fab_n) begin
+            port_reopened = 1;
+            scoreboard.drop_unissued_old();
+            if (scoreboard.old_last_time > 0 &&
+                $realtime - scoreboard.old_last_time < (shadow[REG_DATA_DRAIN] - 3) * port_period()) begin
+              error($sformatf("port reopened %0.3f ns after the last column command of the old epoch",
+                              $realtime - scoreboard.old_last_time));
+            end
+          end
+          if (probe_bank >= 0 && item.kind == KIND_REQUEST && addr_bank(item.packet.addr) == probe_bank) begin
+            probe_active = 1;
+            probe_cycle = cycle;
+            probe_phase = $realtime - (port_clock == 1 ? edge_b : edge_a);
+          end
+          accepted(item);
+        end
+      end
+      if (fab_crd_valid && rst_fab_n) begin
+        take_credit(fab_crd_data);
+      end
+      if (cycle % 64 == 0 && scoreboard.oldest_cycle() >= 0 && cycle - scoreboard.oldest_cycle() > AGE_LIMIT) begin
+        error($sformatf("a request has waited over %0d cycles", AGE_LIMIT));
+      end
+      collect();
+      while (pattern != PATTERN_NONE && send_queue.size() < 4) begin
+        push_traffic();
+      end
+    end
+    #0.2;
+    drop = gap_percent > 0 && $urandom_range(99) < gap_percent;
+    fab_req_valid = send_queue.size() > 0 && !drop;
+    fab_req_data = send_queue.size() > 0 ? send_queue[0].packet : '0;
+  end
+
+  // waiting helpers
+  task automatic give_up(longint deadline, string what);
+    if (cycle > deadline) begin
+      error({"timed out waiting for ", what});
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    longint deadline;
+    deadline = cycle + count;
+    while (cycle < deadline) begin
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic wait_open(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(fab_req_ready && rst_fab_n && rst_sch_n)) begin
+      @(posedge clk_fab);
+      if (cycle > deadline) begin
+        error("port did not open after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    pattern = PATTERN_NONE;
+    while (send_queue.size() > 0 || scoreboard.outstanding() > 0) begin
+      @(posedge clk_fab);
+      if (cycle > deadline) begin
+        error($sformatf("%0d packets still outstanding after %0d cycles", scoreboard.outstanding() +
+                        send_queue.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic config_write(logic [7:0] address, logic [15:0] value);
+    push_write_reg(address, value);
+    push_read_reg(address);
+    drain(4000);
+    wait_cycles(4);
+    load_timing();
+  endtask
+
+  // resets
+  function automatic void reset_fab_asserted();
+    note("rst_fab_n falls");
+    fab_reset_edges = 0;
+    scoreboard.forget_old();
+    scoreboard.reset_fab();
+    if (rst_sch_n) begin
+      fab_epoch_old = 1;
+    end
+    port_reopened = 0;
+    inject_next = 0;
+    send_queue.delete();
+    fab_req_valid = 0;
+    foreach (id_busy[i]) begin
+      id_busy[i] = 0;
+    end
+    probe_active = 0;
+  endfunction
+
+  function automatic void reset_sch_asserted();
+    note("rst_sch_n falls");
+    sch_reset_edges = 0;
+    sch_fall_time = $realtime;
+    scoreboard.forget_old();
+    scoreboard.reset_sch();
+    scoreboard.grace = 1;
+    fab_epoch_old = 0;
+    reset_credit_due = 1;
+    switching = 0;
+    frequency_pending = 0;
+    shadow_reset();
+    // The PHY re-initializes the stack, so the model forgets it when the rate
+    // or self-refresh left it in a state that the reset cannot account for.
+    if (port_clock != strap_rate_lo || channel.self_refresh[0] || channel.self_refresh[1]) begin
+      channel.stack_reset();
+    end else begin
+      channel.refresh_restart();
+    end
+    port_clock = strap_rate_lo;
+    load_timing();
+    probe_active = 0;
+  endfunction
+
+  task automatic reset_pulse(bit fab, bit sch, realtime fab_length, realtime sch_length);
+    // keep the pin's edge off the clk_fab edge, where its order is undefined
+    if ($realtime - edge_fab < 0.01) begin
+      #(0.3);
+    end
+    note($sformatf("reset fab %0d (%0.3f ns) sch %0d (%0.3f ns)", fab, fab_length, sch, sch_length));
+    if (sch) begin
+      rst_sch_n = 0;
+      reset_sch_asserted();
+    end
+    if (fab) begin
+      rst_fab_n = 0;
+      reset_fab_asserted();
+    end
+    // a request waits at the port through the release
+    if (send_queue.size() == 0) begin
+      push_request(make_addr($urandom_range(31), $urandom_range(7), $urandom_range(15)), $urandom_range(1), 4'h2);
+    end
+    fork
+      if (fab) begin
+        #(fab_length);
+        rst_fab_n = 1;
+        note("rst_fab_n rises");
+      end
+      if (sch) begin
+        #(sch_length);
+        rst_sch_n = 1;
+        sch_release_time = $realtime;
+        note("rst_sch_n rises");
+      end
+    join
+  endtask
+
+  task automatic power_up();
+    rst_fab_n = 0;
+    rst_sch_n = 0;
+    shadow_reset();
+    port_clock = strap_rate_lo;
+    load_timing();
+    reset_credit_due = 1;
+    #(100.0);
+    powered = 1;
+    sch_release_time = $realtime;
+    rst_fab_n = 1;
+    rst_sch_n = 1;
+    wait_open(20000);
+    if (reset_credit_due) begin
+      error("port opened without a reset credit");
+    end
+  endtask
+
+  // PHY update handshake
+  task automatic phy_update_begin();
+    longint deadline;
+    dfi_phyupd_req = 1;
+    phy_updates++;
+    deadline = cycle + 4000;
+    while (!dfi_phyupd_ack) begin
+      @(posedge clk_fab);
+      if (cycle > deadline) begin
+        error("dfi_phyupd_ack never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic phy_update_end();
+    dfi_phyupd_req = 0;
+    wait_cycles(8);
+  endtask
+
+  task automatic phy_update(realtime hold);
+    phy_update_begin();
+    #(hold);
+    phy_update_end();
+  endtask
+
+  // rate switches seen at the port
+  task automatic wait_switches(int count, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (switch_count < count || switching || !dfi_init_complete) begin
+      @(posedge clk_fab);
+      if (cycle > deadline) begin
+        error($sformatf("rate switch %0d did not finish", count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // throughput over a steady-state window, refresh included
+  task automatic measure_throughput(string figure, int warmup, int length);
+    realtime elapsed;
+    real gbytes;
+    wait_cycles(warmup);
+    window_columns = 0;
+    window_start = $realtime;
+    window_open = 1;
+    wait_cycles(length);
+    window_open = 0;
+    elapsed = $realtime - window_start;
+    gbytes = 32.0 * window_columns / elapsed;
+    $display("FIGURE %s %0.2f", figure, gbytes);
+    $display("window %0.1f ns, %0d column commands, %0.3f per cycle", elapsed, window_columns,
+             window_columns * 1.0 / length);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    pattern = PATTERN_STREAM;
+    write_percent = 0;
+    stream_row = 19'h00123;
+    measure_throughput(strap_rate_lo ? "throughput_lo_gbytes_per_s" : "throughput_hi_gbytes_per_s", 800, 3200);
+    drain(4000);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int samples;
+    bit phase_seen [25];
+    int phases;
+    config_write(REG_TIMING_HI + T_REFIPB, 16'd8000);
+    wait_cycles(400);
+    worst = 0;
+    samples = 0;
+    // Each probe stretches one clk_fab low phase so that the accepting edge
+    // falls at its own offset after a clk_sch edge, in steps of 1/32 period.
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      realtime next_phase;
+      realtime target;
+      wait_cycles(4);
+      @(posedge clk_fab);
+      next_phase = $realtime + period_fab - edge_a;
+      while (next_phase >= period_a) begin
+        next_phase -= period_a;
+      end
+      target = i * period_a / NUM_BANKS;
+      fab_stretch = target - next_phase;
+      if (fab_stretch < 0) begin
+        fab_stretch += period_a;
+      end
+      probe_bank = i;
+      probe_latency = -1;
+      probe_contended = 0;
+      push_request(make_addr(i, 19'h00777 + i, i % 16), i % 3 == 0, 4'h3);
+      drain(2000);
+      if (probe_latency < 0) begin
+        error($sformatf("no ACT for the probe to bank %0d", i));
+      end else if (!probe_contended && refresh_seen_cycle[i / 16] + 20 < probe_cycle) begin
+        samples++;
+        phase_seen[int'(probe_phase / 0.05) % 25] = 1;
+        if (probe_latency > worst) begin
+          worst = probe_latency;
+        end
+      end
+      probe_bank = -1;
+    end
+    phases = 0;
+    foreach (phase_seen[k]) begin
+      phases += phase_seen[k];
+    end
+    $display("latency probes %0d of %0d without refresh nearby, %0d of 25 clk_fab phase steps of 50 ps", samples,
+             NUM_BANKS, phases);
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 10) begin
+      error($sformatf("latency %0d cycles, limit 10", worst));
+    end
+    if (samples < NUM_BANKS / 2) begin
+      error("too few latency probes");
+    end
+  endtask
+
+  // Twice the traffic that banks 0 and 4 can serve keeps both queues full,
+  // so the refresh pointer waits at each of them until the limit.
+  task automatic saturate_pc0(int limit, int length);
+    config_write(REG_REF_LIMIT, limit[15:0]);
+    channel.refresh_owed_max[0] = 0;
+    pattern = PATTERN_TWO_BANKS;
+    write_percent = 20;
+    stream_row = 19'h00042 + limit;
+    wait_cycles(length);
+    // The model starts its interval count at the last REFpb of the post-reset
+    // flush, which may be up to one interval after the block's own count, so
+    // the debt it sees can be one short of the block's.
+    $display("REF_LIMIT %0d: largest debt of PC0 %0d", limit, channel.refresh_owed_max[0]);
+    if (channel.refresh_owed_max[0] < limit - 1) begin
+      error($sformatf("PC0 refreshes were not postponed to the limit of %0d under traffic", limit));
+    end
+  endtask
+
+  task automatic test_refresh_limit();
+    saturate_pc0(8, 2200);
+    phy_update(40.0);
+    saturate_pc0(2, 1000);
+    phy_update(60.0);
+    saturate_pc0(1, 800);
+    drain(4000);
+    pattern = PATTERN_RANDOM;
+    write_percent = 40;
+    wait_cycles(600);
+    drain(4000);
+  endtask
+
+  task automatic wait_switching(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!switching) begin
+      @(posedge clk_fab);
+      if (cycle > deadline) begin
+        error("no rate switch after writing the rate select");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_rate_switch();
+    longint start;
+    pattern = PATTERN_RANDOM;
+    write_percent = 30;
+    stream_row = 19'h01000;
+    wait_cycles(300);
+
+    // rewriting the running rate starts nothing
+    push_write_reg(REG_RATE_SEL, 16'd0);
+    push_read_reg(REG_STATUS);
+    wait_cycles(600);
+    if (frequency_changes != 0) begin
+      error("writing the running rate started a rate switch");
+    end
+
+    // 800 to 600 MHz with requests queued, a write back to 800 MHz while
+    // that sequence runs, and a PHY update request during it
+    push_write_reg(REG_RATE_SEL, 16'd1);
+    wait_switching(20000);
+    push_write_reg(REG_RATE_SEL, 16'd0);
+    fork
+      phy_update(30.0);
+    join_none
+    wait_switches(1, 20000);
+    if (port_clock != 1) begin
+      error("first rate switch did not reach 600 MHz");
+    end
+    wait_switches(2, 20000);
+    if (port_clock != 0) begin
+      error("rate select written during the sequence did not take effect");
+    end
+    wait_cycles(300);
+
+    // a rate switch waits for a PHY update
+    phy_update_begin();
+    push_write_reg(REG_RATE_SEL, 16'd1);
+    wait_cycles(100);
+    if (switch_count != 2 || switching) begin
+      error("rate switch started during a PHY update");
+    end
+    phy_update_end();
+    wait_switches(3, 20000);
+    wait_cycles(400);
+
+    // a clk_fab reset while clk_sch is stopped for the switch back
+    push_read_reg(REG_RATE_SEL);
+    push_read_reg(REG_STATUS);
+    push_write_reg(REG_RATE_SEL, 16'd0);
+    wait_switching(20000);
+    start = cycle;
+    while (dfi_init_complete) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the PHY to lower dfi_init_complete");
+    end
+    reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+    pattern = PATTERN_RANDOM;
+    wait_switches(4, 20000);
+    wait_open(20000);
+    wait_cycles(300);
+    drain(8000);
+    if (port_clock != 0) begin
+      error("scheduler did not return to 800 MHz");
+    end
+  endtask
+
+  function automatic realtime random_length(realtime minimum);
+    return $urandom_range(3) == 0 ? minimum + $urandom_range(20) : minimum;
+  endfunction
+
+  // one reset at a random time in random traffic, which the front end
+  // sometimes offers and withdraws
+  task automatic reset_in_traffic(bit fab, bit sch, int order);
+    realtime fab_length;
+    realtime sch_length;
+    gap_percent = order == 1 ? 30 : 0;
+    pattern = PATTERN_RANDOM;
+    write_percent = 40;
+    stream_row = $urandom_range(1000);
+    wait_cycles(100 + $urandom_range(400));
+    #($urandom_range(999) * 0.001);
+    fab_length = RESET_FAB_MIN_NS;
+    sch_length = RESET_SCH_MIN_NS;
+    if (fab && sch) begin
+      // release order: clk_sch first, together, clk_fab first
+      sch_length = order == 0 ? RESET_SCH_MIN_NS : order == 1 ? RESET_FAB_MIN_NS : RESET_FAB_MIN_NS + 7.3;
+    end
+    reset_pulse(fab, sch, fab_length, sch_length);
+    wait_open(20000);
+    wait_cycles(100 + $urandom_range(200));
+    gap_percent = 0;
+  endtask
+
+  // One request alone and a reset a given number of clk_fab cycles after
+  // the port takes it, or after its last column command, so that the reset
+  // meets each step of the transfer through the ingress or the credit FIFO.
+  task automatic reset_in_transfer(bit fab, bit sch, int offset, bit after_command);
+    longint start;
+    longint start_cycle;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    start_cycle = cycle;
+    start = columns_total;
+    push_request(make_addr($urandom_range(31), $urandom_range(7), $urandom_range(15)), $urandom_range(1), 4'h1);
+    while (send_queue.size() > 0) begin
+      @(posedge clk_fab);
+      give_up(start_cycle + 4000, "the port to take a request");
+    end
+    if (after_command) begin
+      while (columns_total < start + 2) begin
+        @(posedge clk_fab);
+        give_up(start_cycle + 4000, "the column commands of a request");
+      end
+    end
+    repeat (offset) begin
+      @(posedge clk_fab);
+    end
+    #(0.05 + $urandom_range(800) * 0.001);
+    reset_pulse(fab, sch, RESET_FAB_MIN_NS, RESET_SCH_MIN_NS);
+    wait_open(20000);
+    drain(8000);
+  endtask
+
+  task automatic test_reset(bit fab, bit sch);
+    // a clk_sch reset at 600 MHz restarts at the strap rate
+    if (sch) begin
+      pattern = PATTERN_RANDOM;
+      push_write_reg(REG_RATE_SEL, 16'd1);
+      wait_switches(1, 20000);
+      wait_cycles(200);
+    end
+    for (int i = 0; i < 6; i++) begin
+      reset_in_traffic(fab, sch, i % 3);
+    end
+    drain(8000);
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_in_transfer(fab, sch, offset, 0);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_in_transfer(fab, sch, offset, 1);
+    end
+
+    // a second clk_fab reset while the old epoch drains
+    if (fab && !sch) begin
+      pattern = PATTERN_RANDOM;
+      wait_cycles(300);
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      #(7.0);
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      wait_open(20000);
+    end
+    pattern = PATTERN_STREAM;
+    stream_row = 19'h00777;
+    wait_cycles(300);
+    drain(4000);
+  endtask
+
+  task automatic test_config();
+    // reset values, then every register with all data bits set
+    for (int a = 0; a < 256; a++) begin
+      if (register_exists(a[7:0])) begin
+        push_read_reg(a[7:0]);
+      end
+    end
+    drain(4000);
+    push_write_reg(REG_QOS_URGENT, 16'hFFF9);
+    push_write_reg(REG_WAIT_LIMIT, 16'hFD2C);
+    push_write_reg(REG_BYPASS_LIMIT, 16'hFFF5);
+    push_write_reg(REG_REF_LIMIT, 16'd0);
+    push_read_reg(REG_REF_LIMIT);
+    push_write_reg(REG_REF_LIMIT, 16'd9);
+    push_read_reg(REG_REF_LIMIT);
+    push_write_reg(REG_REF_LIMIT, 16'd6);
+    push_write_reg(REG_DATA_DRAIN, 16'd40);
+    push_write_reg(REG_ERR_INJECT, 16'hFFFF);
+    push_read_reg(REG_ERR_INJECT);
+    push_write_reg(REG_ERR_INJECT, 16'hFFFE);
+    push_write_reg(REG_RATE_SEL, 16'hFFFE);
+    for (int i = 0; i < NUM_TIMING; i++) begin
+      push_write_reg(REG_TIMING_HI + i, TIMING_HI_RESET[i] + 3 + i);
+      push_write_reg(REG_TIMING_LO + i, TIMING_LO_RESET[i] + 2 + i);
+    end
+    for (int a = 0; a < 256; a++) begin
+      if (register_exists(a[7:0])) begin
+        push_read_reg(a[7:0]);
+      end
+    end
+    drain(6000);
+    wait_cycles(4);
+    load_timing();
+
+    // illegal addresses, read-only writes, reserved bits and packet type 3
+    push_read_reg(8'h0B);
+    push_write_reg(8'h0F, 16'h1234);
+    push_read_reg(8'h30);
+    push_read_reg(8'h40);
+    push_write_reg(8'hFF, 16'h0001);
+    push_write_reg(REG_ID, 16'h0000);
+    push_write_reg(REG_STATUS, 16'h0001);
+    push_write_reg(REG_PERR_COUNT, 16'h0000);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    push_config(KIND_ILLEGAL, PTYPE_CFG_READ, {4'h1, REG_ID, 16'h0});
+    push_config(KIND_ILLEGAL, PTYPE_CFG_WRITE, {4'h8, REG_QOS_URGENT, 16'h3});
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0000000);
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, {4'h0, REG_ID, 16'h0});
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_QOS_URGENT);
+    drain(4000);
+
+    // traffic on the changed 800 MHz set, then on the changed 600 MHz set
+    pattern = PATTERN_RANDOM;
+    write_percent = 50;
+    stream_row = 19'h00300;
+    wait_cycles(1200);
+    push_write_reg(REG_RATE_SEL, 16'd1);
+    wait_switches(1, 20000);
+    wait_cycles(1200);
+    drain(6000);
+    push_read_reg(REG_RATE_SEL);
+    push_read_reg(REG_STATUS);
+    drain(4000);
+
+    // a timing write with requests queued
+    pattern = PATTERN_RANDOM;
+    wait_cycles(200);
+    push_write_reg(REG_TIMING_LO + T_RCD, 16'd30);
+    push_write_reg(REG_TIMING_LO + T_FAW, 16'd40);
+    push_write_reg(REG_TIMING_LO + T_WTR, 16'd12);
+    wait_cycles(400);
+    drain(6000);
+    load_timing();
+    pattern = PATTERN_RANDOM;
+    wait_cycles(400);
+    drain(6000);
+  endtask
+
+  task automatic test_order_illegal_parity();
+    // same-address ordering with illegal packets in between
+    for (int i = 0; i < 4; i++) begin
+      same_addresses[i] = make_addr(i == 3 ? 0 : i * 9, 19'h00055, i % 2);
+    end
+    pattern = PATTERN_SAME;
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(60);
+      push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+      push_write_reg(8'h0C, 16'h0);
+    end
+    drain(6000);
+
+    // parity error through the injection register, each counted twice
+    for (int k = 0; k < 3; k++) begin
+      push_write_reg(REG_ERR_INJECT, 16'd1);
+      push_request(make_addr(5 + k, 19'h00066, k), k == 1, 4'h2);
+      push_request(make_addr(5 + k, 19'h00066, k + 1), 0, 4'h2);
+      drain(4000);
+    end
+    shadow[REG_PERR_COUNT] = 2 * injected;
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_ERR_INJECT);
+    drain(4000);
+
+    // two outstanding requests on one ID, to one bank and to two banks
+    for (int k = 0; k < 4; k++) begin
+      logic [ID_W-1:0] shared;
+      push_request(make_addr(20 + k, 19'h00090, k), k % 2, 4'h5);
+      shared = send_queue[send_queue.size() - 1].packet.id;
+      push_request(make_addr(k == 0 ? 20 : 3 + k, 19'h00091, k + 1), 0, 4'h6);
+      send_queue[send_queue.size() - 1].packet.id = shared;
+    end
+    drain(4000);
+
+    // hits behind an older miss, with a small bypass limit
+    config_write(REG_BYPASS_LIMIT, 16'd2);
+    for (int k = 0; k < 6; k++) begin
+      push_request(make_addr(12, 19'h00070, k), 0, 4'h1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      push_request(make_addr(12, 19'h00071 + k, k), k % 2, 4'h1);
+      for (int j = 0; j < 4; j++) begin
+        push_request(make_addr(12, 19'h00070, 8 + j), j % 2, 4'h1);
+      end
+    end
+    drain(6000);
+    $display("most hits past one miss: %0d", scoreboard.bypass_max);
+
+    // mixed traffic with row misses behind hits
+    config_write(REG_BYPASS_LIMIT, 16'd1);
+    pattern = PATTERN_RANDOM;
+    write_percent = 50;
+    stream_row = 19'h00200;
+    wait_cycles(1500);
+    drain(6000);
+  endtask
+
+  // A write waits behind a steady urgent read stream to the other 15 banks
+  // of its pseudo-channel, and must issue once its bank passes the wait limit.
+  task automatic test_direction_hold();
+    longint start;
+    longint finish;
+    logic [ID_W-1:0] write_id;
+    bit seen;
+    bit gone;
+    config_write(REG_WAIT_LIMIT, 16'd64);
+    pattern = PATTERN_READ15;
+    stream_row = 19'h00400;
+    wait_cycles(300);
+    start = cycle;
+    push_request(make_addr(0, 19'h00400, 4'h3), 1, 4'h0);
+    write_id = send_queue[send_queue.size() - 1].packet.id;
+    seen = 0;
+    gone = 0;
+    while (!gone) begin
+      bit present;
+      @(posedge clk_fab);
+      present = 0;
+      foreach (scoreboard.requests[k]) begin
+        if (scoreboard.requests[k].write && scoreboard.requests[k].id == write_id) begin
+          present = 1;
+        end
+      end
+      seen |= present;
+      gone = seen && !present;
+      if (cycle > start + 64 + 400) begin
+        error("write starved by the read stream past the wait limit");
+        gone = 1;
+      end
+    end
+    finish = cycle;
+    $display("write behind the read stream completed after %0d cycles", finish - start);
+    wait_cycles(200);
+    drain(8000);
+  endtask
+
+  // main
+  initial begin
+    channel = new();
+    scoreboard = new();
+    error_count = 0;
+    finished = 0;
+    powered = 0;
+    cycle = 0;
+    switching = 0;
+    switch_count = 0;
+    frequency_changes = 0;
+    frequency_pending = 0;
+    init_start_rise = 0;
+    phy_updates = 0;
+    ack_fall_deadline = 0;
+    last_change = 0;
+    sch_fall_time = 0;
+    sch_release_time = 0;
+    pattern = PATTERN_NONE;
+    gap_percent = 0;
+    write_percent = 0;
+    stream_index = 0;
+    stream_row = '0;
+    next_id = 0;
+    probe_bank = -1;
+    probe_active = 0;
+    probe_contended = 0;
+    fab_epoch_old = 0;
+    port_reopened = 0;
+    fab_reset_edges = 0;
+    sch_reset_edges = 0;
+    window_open = 0;
+    columns_total = 0;
+    refresh_seen_cycle[0] = 0;
+    refresh_seen_cycle[1] = 0;
+    fab_req_valid = 0;
+    fab_req_data = '0;
+    dfi_init_complete = 0;
+    dfi_phyupd_req = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    rst_fab_n = 0;
+    rst_sch_n = 0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 20;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload_hi";
+    end
+    strap_rate_lo = test_name == "workload_lo";
+    port_clock = strap_rate_lo;
+    $display("test %s, clk_hbm_a %0.3f ns, seed %0d", test_name, period_a, seed);
+    power_up();
+    case (test_name)
+      "workload_hi", "workload_lo": test_workload();
+      "latency": test_latency();
+      "refresh_limit": test_refresh_limit();
+      "rate_switch": test_rate_switch();
+      "reset_fab": test_reset(1, 0);
+      "reset_sch": test_reset(0, 1);
+      "reset_both": test_reset(1, 1);
+      "config": test_config();
+      "order_illegal_parity": test_order_illegal_parity();
+      "direction_hold": test_direction_hold();
+      default: error({"unknown test ", test_name});
+    endcase
+    drain(8000);
+    finish_run();
+  end
+
+  // watchdog and error limit
+  initial begin
+    #(60000.0);
+    error("watchdog: run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    wait (error_limit > 0 && error_count >= error_limit);
+    finish_run();
+  end
+
+endmodule
