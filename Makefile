@@ -13,7 +13,7 @@ previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
 scripts_floorplan := flow/scan_swap.tcl
-scripts_place := flow/scan_stitch.tcl
+scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 
 .PHONY: all synth $(STAGES) timing image check ci clean_flow
 all: ci

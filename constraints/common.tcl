@@ -4,17 +4,26 @@ set_units -time ps -capacitance fF
 
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-# Bound on every asynchronous crossing and input: one clk_fab period, the
-# fastest clock, less the capturing register's setup
+# Bound on every asynchronous crossing and input: one period of clk_fab, the
+# fastest clock. The capturing register's setup comes off it in the check.
 set async_bound 1000
 
-# corner
+# mode and corner
+# Sign-off names both. The flow names neither, and loads the slow and fast
+# corners in one session.
+if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE ne $mode} {
+  error "constraints for $mode read as mode $::SIGNOFF_MODE"
+}
 if {[info exists ::SIGNOFF_ROLE]} {
   set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
-  set corner_role [dict get {SS slow WC slow TT typical TC typical FF fast BC fast} $::env(SIGNOFF_CORNER)]
+  switch -glob -- $::env(SIGNOFF_CORNER) {
+    SS* - WC* { set corner_role slow }
+    FF* - BC* { set corner_role fast }
+    default { set corner_role typical }
+  }
 } else {
   set corner_role any
 }
@@ -38,8 +47,8 @@ set_timing_derate -late -net_delay 1.05
 
 # The descriptor store macro has only a typical view. Its delays are derated by
 # the kit's spread from TT to SS (40% late) and to FF (25% early), and by 10%
-# on the side that the corner does not stretch. The flow loads both corners in
-# one session, so it takes the wide derate on both sides.
+# on the side that the corner does not stretch. With both corners loaded, the
+# flow takes the wide derate on both sides.
 set macro_derate [dict get {
   slow    {0.90 1.40}
   typical {0.90 1.10}

@@ -55,18 +55,42 @@ set_input_delay -clock $sch_master -min 0 $dfi_inputs
 
 # clk_sch: scan outputs follow the last flop of each chain, and keep the
 # shift budget
+set scan_outputs [get_ports {scan_out[*]}]
 set south [at_mean_arrival clk_sch]
-set_output_delay {*}$south -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$south -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$south -max 400 $scan_outputs
+set_output_delay {*}$south -min 0 $scan_outputs
 
-# Between clk_fab and clk_sch only Gray pointers and reset flags into two-flop
-# synchronizers, and FIFO words read after their pointer has passed one, cross.
-# The bound keeps the pointer bits within one clk_fab cycle of each other and
-# every word ahead of its pointer, and no hold check applies.
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_sch]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_sch]
-# Same crossing, from the credit FIFO's write side and the clk_sch flags
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_sch] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_clocks clk_sch] -to [get_clocks clk_fab]
+# The clk_fab chains end on scan outputs too. Only shift samples those ports,
+# so outside shift the clk_fab paths to them are bounded like a crossing.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $scan_outputs
+set_false_path -hold -from [get_clocks clk_fab] -to $scan_outputs
+
+# clk_fab to clk_sch
+# The ingress write pointer, the credit read pointer and the clean flag enter
+# two-flop synchronizers.
+# The bound keeps the Gray bits within one clk_fab cycle of each other.
+set sch_synchronizers [get_cells {u_ingress_fifo.u_write_pointer_sync.meta* u_credit_fifo.u_read_pointer_sync.meta* u_fab_clean_sync.meta_reg}]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $sch_synchronizers
+set_false_path -hold -from [get_clocks clk_fab] -to $sch_synchronizers
+
+# An ingress word is written on the edge that advances the write pointer and
+# is read at least two clk_sch edges after the pointer reaches the first
+# synchronizer stage, so it is stable long before capture. The bound keeps
+# the word no later than its pointer.
+set ingress_words [get_cells u_ingress_fifo.storage*]
+set_max_delay $async_bound -ignore_clock_latency -from $ingress_words -to [get_clocks clk_sch]
+set_false_path -hold -from $ingress_words -to [get_clocks clk_sch]
+
+# clk_sch to clk_fab
+# The credit write pointer, the ingress read pointer and the reset and open
+# flags enter two-flop synchronizers, bounded as above.
+set fab_synchronizers [get_cells {u_ingress_fifo.u_read_pointer_sync.meta* u_credit_fifo.u_write_pointer_sync.meta* u_sch_clean_sync.meta_reg u_fab_echo_sync.meta_reg u_sched_open_sync.meta_reg}]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_sch] -to $fab_synchronizers
+set_false_path -hold -from [get_clocks clk_sch] -to $fab_synchronizers
+
+# Credit words follow the same rule as the ingress words, in the other direction.
+set credit_words [get_cells u_credit_fifo.storage*]
+set_max_delay $async_bound -ignore_clock_latency -from $credit_words -to [get_clocks clk_fab]
+set_false_path -hold -from $credit_words -to [get_clocks clk_fab]
 
 source [file join [file dirname [info script]] crossings.tcl]

@@ -1,5 +1,7 @@
 # Angora-PCS scan_shift: every chain on clk_scan at 100 MHz
 
+set mode scan_shift
+
 # clocks
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 create_clock -name clk_hbm_a -period 1250 [get_ports clk_hbm_a]

@@ -5,6 +5,7 @@ read_verilog $::env(STAGE_INPUT)
 link_design $design
 source flow/scan_swap.tcl
 read_constraints $::env(FLOW_SDC)
+check_constrained 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
 }
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
 set tap_area [expr { double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu }]
+set tap_width [expr { double([$tap_master getWidth]) / $dbu }]
 set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
 set aspect $::env(DIE_ASPECT)
 set tap_estimate 0.0
@@ -105,11 +107,13 @@ foreach inst [$block getInsts] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts [format "macro %s at (%.3f, %.3f) %s" $name $x $y $orientation]
 
-  # Pin-side channel: rows stay for hold buffers and pin access, but global
-  # placement keeps logic out of it.
+  # Pin-side channel: a hard blockage keeps logic out through placement, and
+  # its rows stay, so that the clock tree stage can free it for hold buffers.
   set channel_bottom [expr { max($core_bottom, $y - $halo) }]
   set channel_top [expr { min($core_top, $y + $height + $halo) }]
-  create_blockage -soft -region [list [expr { $x - $channel }] $channel_bottom [expr { $x - $halo }] $channel_top]
+  # It stops short of the end caps that tapcell puts against the halo.
+  set channel_right [expr { $x - $halo - $tap_width }]
+  create_blockage -region [list [expr { $x - $channel }] $channel_bottom $channel_right $channel_top]
 }
 if { [dict size $placed] != 8 } {
   utl::error FLW 13 "Found [dict size $placed] descriptor store macros, expected 8."

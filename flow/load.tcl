@@ -52,24 +52,36 @@ proc read_constraints { sdc } {
   }
 }
 
-proc check_constrained {} {
+# Before the chains are stitched, open SI pins are the only endpoints allowed
+# to go unchecked.
+proc check_constrained { { open_scan_inputs 0 } } {
   set report $::stage_dir/check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
   set file [open $report]
-  set text [read $file]
+  set lines [split [read $file] "\n"]
   close $file
   set errors 0
-  foreach {pattern what} {
-    {There (?:are|is) ([0-9]+) unconstrained endpoint} "unconstrained endpoints"
-    {There (?:are|is) ([0-9]+) unclocked register} "unclocked register pins"
-  } {
-    if { [regexp $pattern $text -> count] } {
-      puts "$count $what, see $report."
-      incr errors $count
+  set heading {}
+  foreach line $lines {
+    if { [string match Warning:* $line] } {
+      set heading {}
+      regexp {There (?:are|is) [0-9]+ (unconstrained endpoint|unclocked register)} $line -> heading
+      continue
     }
+    set pin [string trim $line]
+    if { $heading == {} || $pin == {} } {
+      continue
+    }
+    if { $open_scan_inputs && $heading == "unconstrained endpoint" && [string match */SI $pin] } {
+      continue
+    }
+    if { $errors < 10 } {
+      puts "$heading: $pin"
+    }
+    incr errors
   }
   if { $errors > 0 } {
-    utl::error FLW 4 "Constraints leave $errors endpoints unchecked."
+    utl::error FLW 4 "Constraints leave $errors endpoints unchecked, see $report."
   }
 }
 

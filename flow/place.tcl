@@ -15,6 +15,10 @@ if { $::env(PLACE_TIMING_DRIVEN) } {
 if { $::env(PLACE_ROUTABILITY_DRIVEN) } {
   lappend options -routability_driven
 }
+if { $::env(PLACE_GUIDE) } {
+  source flow/place_guide.tcl
+  lappend options -skip_initial_place
+}
 global_placement -density $::env(PLACE_DENSITY) {*}$options
 
 source flow/scan_stitch.tcl

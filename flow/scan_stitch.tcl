@@ -81,18 +81,17 @@ dict for {domain members} $flops {
     set last [expr { ($index + 1) * $length / $count - 1 }]
     set chain [lrange $walk $first $last]
 
-    # A chain must not end on a synchronizer's first stage, so such a flop
-    # trades places with the one before it.
-    set end [expr { [llength $chain] - 1 }]
-    while { $end > 0 && [regexp -- $::env(SYNC_FIRST_STAGE) [[lindex $chain $end] getName]] } {
-      set previous [lindex $chain [expr { $end - 1 }]]
-      lset chain [expr { $end - 1 }] [lindex $chain $end]
-      lset chain $end $previous
-      incr end -1
+    # A chain must not end on a synchronizer's first stage, so the last flop
+    # that is none moves to the end.
+    for { set end [expr { [llength $chain] - 1 }] } { $end >= 0 } { incr end -1 } {
+      if { ![regexp -- $::env(SYNC_FIRST_STAGE) [[lindex $chain $end] getName]] } {
+        break
+      }
     }
-    if { [regexp -- $::env(SYNC_FIRST_STAGE) [[lindex $chain end] getName]] } {
-      utl::error FLW 32 "Chain of $domain ends on a synchronizer's first stage."
+    if { $end < 0 } {
+      utl::error FLW 32 "A chain of $domain holds only synchronizer first stages."
     }
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
     set sum 0
     foreach inst $chain {

@@ -90,7 +90,7 @@ package pcs_ref_pkg;
 
     function new();
       for (int i = 0; i < NUM_TIMING; i++) begin
-        timing[i] = TIMING_HI_RESET[i];
+        timing[i] = timing_reset_value(1'b0, i);
       end
       ref_limit = REF_LIMIT_RESET;
       for (int pc = 0; pc < NUM_PC; pc++) begin
@@ -396,13 +396,20 @@ package pcs_ref_pkg;
     bit credited;
   } ref_request_t;
 
-  // configuration packet waiting for its credit
+  // Configuration packet waiting for its credit. A read-back is compared
+  // under mask, and the STATUS state code must lie in its range.
   typedef struct {
     logic [ID_W-1:0] id;
     bit is_error;
     logic [7:0] reg_addr;
+    logic write;
+    logic [WBUF_W-1:0] wbuf;
     bit check_value;
     logic [15:0] value;
+    logic [15:0] mask;
+    bit check_state;
+    int state_min;
+    int state_max;
   } ref_config_t;
 
   // Request scoreboard: two column commands each, half 0 first, then one
@@ -422,6 +429,7 @@ package pcs_ref_pkg;
     int reset_credits;
     int bypass_max;
     realtime old_last_time;
+    ref_config_t last_readback;
 
     function new();
       bypass_limit = BYPASS_LIMIT_RESET;
@@ -455,14 +463,7 @@ package pcs_ref_pkg;
       accepted++;
     endfunction
 
-    function void accept_config(logic [ID_W-1:0] id, bit is_error, logic [7:0] reg_addr, bit check_value,
-                                logic [15:0] value);
-      ref_config_t c;
-      c.id = id;
-      c.is_error = is_error;
-      c.reg_addr = reg_addr;
-      c.check_value = check_value;
-      c.value = value;
+    function void accept_config(ref_config_t c);
       configs.push_back(c);
     endfunction
 
@@ -674,10 +675,10 @@ package pcs_ref_pkg;
 
         CTYPE_READBACK, CTYPE_ERROR: begin
           string kind;
+          ref_config_t c;
           kind = word.ctype == CTYPE_ERROR ? "error" : "read-back";
-          if (word.write || word.perr || word.wbuf != 0 || word.reserved != 0 ||
-              (word.ctype == CTYPE_ERROR && word.value != 0)) begin
-            fail($sformatf("%s credit for ID %0h has unused fields set (%012h)", kind, word.id, word));
+          if (word.reserved != 0) begin
+            fail($sformatf("%s credit for ID %0h with reserved bits set (%012h)", kind, word.id, word));
           end
           if (configs.size() == 0 || configs[0].id != word.id) begin
             if (grace) begin
@@ -702,19 +703,40 @@ package pcs_ref_pkg;
             end
             return;
           end
-          if (word.reg_addr != configs[0].reg_addr) begin
-            fail($sformatf("%s credit for ID %0h names register %02h, expected %02h", kind, word.id,
-                           word.reg_addr, configs[0].reg_addr));
-          end
-          if (configs[0].is_error != (word.ctype == CTYPE_ERROR)) begin
-            fail($sformatf("%s credit for ID %0h (register %02h), expected %s", kind, word.id, configs[0].reg_addr,
-                           configs[0].is_error ? "an error" : "a read-back"));
-          end else if (word.ctype == CTYPE_READBACK && configs[0].check_value && word.value != configs[0].value) begin
-            fail($sformatf("read-back of register %02h: %04h, expected %04h", configs[0].reg_addr, word.value,
-                           configs[0].value));
-          end
-          void'(configs.pop_front());
+          c = configs.pop_front();
           config_credits++;
+          if (word.reg_addr != c.reg_addr) begin
+            fail($sformatf("%s credit for ID %0h names register %02h, expected %02h", kind, word.id,
+                           word.reg_addr, c.reg_addr));
+          end
+          if (c.is_error != (word.ctype == CTYPE_ERROR)) begin
+            fail($sformatf("%s credit for ID %0h (register %02h), expected %s", kind, word.id, c.reg_addr,
+                           c.is_error ? "an error" : "a read-back"));
+            return;
+          end
+
+          // an error credit echoes the packet's write bit and buffer pointer
+          if (word.ctype == CTYPE_ERROR) begin
+            if (word.write != c.write || word.wbuf != c.wbuf || word.perr || word.value != 0) begin
+              fail($sformatf("error credit for ID %0h: write %0d wbuf %0d perr %0d value %04h, packet write %0d wbuf %0d",
+                             word.id, word.write, word.wbuf, word.perr, word.value, c.write, c.wbuf));
+            end
+            return;
+          end
+
+          if (word.write || word.perr || word.wbuf != 0) begin
+            fail($sformatf("read-back credit for ID %0h has unused fields set (%012h)", word.id, word));
+          end
+          last_readback = c;
+          last_readback.value = word.value;
+          if (c.check_value && ((word.value ^ c.value) & c.mask) != 0) begin
+            fail($sformatf("read-back of register %02h: %04h, expected %04h under mask %04h", c.reg_addr, word.value,
+                           c.value, c.mask));
+          end
+          if (c.check_state && (int'(word.value[8:4]) < c.state_min || int'(word.value[8:4]) > c.state_max)) begin
+            fail($sformatf("read-back of register %02h: state code %0d, expected %0d to %0d", c.reg_addr,
+                           word.value[8:4], c.state_min, c.state_max));
+          end
         end
 
         default: begin

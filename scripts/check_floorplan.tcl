@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
     foreach area $channels {
       if { [centered $inst $area] } {
         incr in_channel
-        if { $in_channel <= 200 } {
+        if { $in_channel <= 5 } {
           puts "  in [lindex $area 0] channel: [$inst getName] ([$master getName]) at [$inst getLocation]"
         }
       }
@@ -125,17 +125,19 @@ foreach inst [$block getInsts] {
 }
 result macro_halo [expr { $in_halo == 0 }] "$in_halo cells within $::env(MACRO_HALO) um of a macro"
 result macro_channel [expr { $in_channel == 0 }] "$in_channel logic cells in the $::env(MACRO_CHANNEL) um pin-side channels"
-set soft 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach area $channels {
-    lassign $area name x0 y0 x1 y1
-    if { [$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1 } {
-      incr soft
+set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
+set covered 0
+foreach area $channels {
+  lassign $area name x0 y0 x1 y1
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMin] <= $x0 && [$box xMax] >= $x1 - $tap_width && [$box yMin] <= $y0 + $halo && [$box yMax] >= $y1 - $halo } {
+      incr covered
+      break
     }
   }
 }
-result channel_blockage [expr { $soft >= $macros }] "$soft soft blockages over the pin-side channels"
+result channel_blockage [expr { $covered == $macros }] "$covered of $macros pin-side channels under a placement blockage"
 
 # pin sides
 set sides {

@@ -61,10 +61,9 @@ model = ["models/fakeregfile_32x46.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.*", "u_credit_fifo.*"]
-to = ["u_ingress_fifo.u_*_pointer_sync.meta*", "u_credit_fifo.u_*_pointer_sync.meta*"]
-gated_by = ["fab_clean_sch_reg", "fab_clean_reg"]
-reason = "Gray pointers of both FIFOs, each into the other side's two-flop synchronizer, cleared with the FIFO side that holds it"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_credit_fifo.write_gray*", "u_credit_fifo.read_gray*"]
+gated_by = ["u_fab_clean_sync.q_reg", "u_sch_clean_sync.q_reg", "fab_clean_reg", "fab_reset_delay[3]_reg"]
+reason = "Gray pointers of both FIFOs, each into the other side's two-flop synchronizer, which is cleared with the FIFO side that holds it"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,32 +72,29 @@ reason = "FIFO words, written before their pointer advances and read only while 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_sch_sync_n_reg", "fab_clean_reg", "fab_echo_reg", "sched_open_reg"]
-to = ["u_sch_clean_sync.meta_reg", "u_fab_clean_sync.meta_reg", "u_fab_echo_sync.meta_reg", "u_sched_open_sync.meta_reg"]
-reason = "reset handshake flags and the open flag, levels that hold for many cycles of either clock"
+from = ["fab_clean_reg", "u_rate_ctrl.fab_clean_last_reg", "u_rate_ctrl.sched_open_reg"]
+reason = "reset handshake flags and the ingress open flag, levels that hold for many cycles of either clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["open_a_reg", "open_b_reg"]
+from = ["u_sch_reset_sync.stage[3]_reg"]
+reason = "synchronized clk_sch reset, into clk_fab as the scheduler clean flag and into each PHY clock as the select of the strap mux ahead of the select synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.open_a_reg", "u_clock_switch.open_b_reg"]
 reason = "clock switch enables, into the other source's busy synchronizer and the clk_sch status synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["select_lo_reg"]
-to = ["u_clock_switch.select_a_meta_reg", "u_clock_switch.select_b_meta_reg"]
-gated_by = ["rst_sch_sync_n_reg"]
-reason = "rate select into each PHY clock's handshake; the strap stands in for it while the clk_sch reset holds"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_sch_sync_n_reg"]
-to = ["u_clock_switch.select_a_meta_reg", "u_clock_switch.select_b_meta_reg"]
-reason = "the synchronized clk_sch reset hands the switch's select from the strap to the rate select, which equals the strap when the reset ends"
+from = ["u_rate_ctrl.select_lo_reg"]
+gated_by = ["u_sch_reset_sync.stage[3]_reg", "strap_rate_lo"]
+reason = "rate select into each PHY clock's handshake, replaced by the strap while the clk_sch reset holds"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["dfi_init_complete", "dfi_phyupd_req"]
-reason = "PHY status, which changes while the clocks move; also timed as synchronous inputs"
+reason = "PHY status, which changes while the clocks move"
 
 [[crossing]]
 scheme = "static"
@@ -132,9 +128,36 @@ reason = "reserved bits of the credit word, which read as zero"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
 
 # power
+# The chip's grid is taken as M8 straps in VDD and VSS pairs 50 um apart, at
+# about a quarter and three quarters of the block's height. Each strap joins
+# every M7 strap of its net that it crosses.
 
 [power]
 workload = "test=workload_hi"
+sources.VDD = [
+  ["M7", 3.848, 27.0], ["M7", 14.648, 27.0], ["M7", 25.448, 27.0], ["M7", 36.248, 27.0],
+  ["M7", 47.048, 27.0], ["M7", 57.848, 27.0], ["M7", 68.648, 27.0], ["M7", 79.448, 27.0],
+  ["M7", 90.248, 27.0], ["M7", 101.048, 27.0], ["M7", 111.848, 27.0], ["M7", 122.648, 27.0],
+  ["M7", 133.448, 27.0], ["M7", 144.248, 27.0], ["M7", 155.048, 27.0], ["M7", 165.848, 27.0],
+  ["M7", 176.648, 27.0], ["M7", 187.448, 27.0], ["M7", 198.248, 27.0], ["M7", 209.048, 27.0],
+  ["M7", 3.848, 77.0], ["M7", 14.648, 77.0], ["M7", 25.448, 77.0], ["M7", 36.248, 77.0],
+  ["M7", 47.048, 77.0], ["M7", 57.848, 77.0], ["M7", 68.648, 77.0], ["M7", 79.448, 77.0],
+  ["M7", 90.248, 77.0], ["M7", 101.048, 77.0], ["M7", 111.848, 77.0], ["M7", 122.648, 77.0],
+  ["M7", 133.448, 77.0], ["M7", 144.248, 77.0], ["M7", 155.048, 77.0], ["M7", 165.848, 77.0],
+  ["M7", 176.648, 77.0], ["M7", 187.448, 77.0], ["M7", 198.248, 77.0], ["M7", 209.048, 77.0]
+]
+sources.VSS = [
+  ["M7", 3.08, 30.0], ["M7", 13.88, 30.0], ["M7", 24.68, 30.0], ["M7", 35.48, 30.0],
+  ["M7", 46.28, 30.0], ["M7", 57.08, 30.0], ["M7", 67.88, 30.0], ["M7", 78.68, 30.0],
+  ["M7", 89.48, 30.0], ["M7", 100.28, 30.0], ["M7", 111.08, 30.0], ["M7", 121.88, 30.0],
+  ["M7", 132.68, 30.0], ["M7", 143.48, 30.0], ["M7", 154.28, 30.0], ["M7", 165.08, 30.0],
+  ["M7", 175.88, 30.0], ["M7", 186.68, 30.0], ["M7", 197.48, 30.0], ["M7", 208.28, 30.0],
+  ["M7", 3.08, 80.0], ["M7", 13.88, 80.0], ["M7", 24.68, 80.0], ["M7", 35.48, 80.0],
+  ["M7", 46.28, 80.0], ["M7", 57.08, 80.0], ["M7", 67.88, 80.0], ["M7", 78.68, 80.0],
+  ["M7", 89.48, 80.0], ["M7", 100.28, 80.0], ["M7", 111.08, 80.0], ["M7", 121.88, 80.0],
+  ["M7", 132.68, 80.0], ["M7", 143.48, 80.0], ["M7", 154.28, 80.0], ["M7", 165.08, 80.0],
+  ["M7", 175.88, 80.0], ["M7", 186.68, 80.0], ["M7", 197.48, 80.0], ["M7", 208.28, 80.0]
+]

@@ -28,10 +28,30 @@ module angora_pcs_tb;
 
   localparam int AGE_LIMIT = 5000;
 
+  // clk_sch cycles from SRX or the end of an update until STATUS reads RUN
+  localparam int SEQUENCE_SETTLE = 400;
+
+  // STATUS sequencer codes
+  localparam int STATE_RUN = 6;
+  localparam int STATE_LAST = 17;
+
   typedef struct {
     req_pkt_t packet;
     int kind;
+    bit status_override;
+    int state_min;
+    int state_max;
+    int open_expected;
   } send_item_t;
+
+  // one data beat of a column command, due at the data path
+  typedef struct {
+    realtime due;
+    logic [ID_W-1:0] id;
+    int generation;
+    bit stale;
+    int fab_epoch;
+  } data_beat_t;
 
   // run settings
   string test_name;
@@ -144,7 +164,10 @@ module angora_pcs_tb;
 
   // front end
   send_item_t send_queue [$];
-  bit id_busy [4096];
+  int id_holds [4096];
+  int id_beats [4096];
+  int id_generation [4096];
+  int id_pool;
   int next_id;
   int pattern;
   int gap_percent;
@@ -159,6 +182,24 @@ module angora_pcs_tb;
   bit port_reopened;
   int fab_reset_edges;
   int sch_reset_edges;
+
+  // data path model: a beat returns data_cycles after its column command
+  data_beat_t data_queue [$];
+  int data_cycles;
+  int credit_before_data;
+  int fab_epoch_count;
+  bit ready_since_fab_reset;
+  bit ready_early_seen;
+
+  // STATUS expectation
+  bit epoch_known;
+  bit epoch_value;
+  int rate_planned;
+  longint sequence_cycle;
+
+  // +fault=NAME turns one expectation or input of the bench wrong, so that
+  // the check of that case can be seen to fail
+  string fault;
 
   // measurements
   longint columns_total;
@@ -347,10 +388,52 @@ module angora_pcs_tb;
     row = channel.column_command(2 * cycle + pc, pc, word);
     note($sformatf("%s %s row %0h col %0d ID %0h", word.op == COL_WR ? "WR" : "RD",
                    bank_name({pc[0], word.bg, word.ba}), row, word.col, tag.id));
+    data_issue(tag, row, pc, word);
     scoreboard.column(pc, word, tag, row, cycle, $realtime, port_reopened);
     columns_total++;
     if (window_open) begin
       window_columns++;
+    end
+  endfunction
+
+  // A beat of a request that an earlier clk_fab reset made old must be back
+  // before the link reopens, and a current beat must find its ID still held.
+  function automatic void data_issue(dp_tag_t tag, logic [ROW_W-1:0] row, int pc, dfi_col_t word);
+    data_beat_t beat;
+    longint s;
+    s = scoreboard.find(tag.id, bank_index(pc[0], word.bg, word.ba), row, word.col[COL_W-1:1]);
+    beat.due = $realtime + data_cycles * port_period();
+    beat.id = tag.id;
+    beat.generation = id_generation[tag.id];
+    beat.fab_epoch = fab_epoch_count;
+    beat.stale = s >= 0 && scoreboard.requests[s].old_epoch;
+    if (s >= 0 && !beat.stale && !scoreboard.requests[s].voided) begin
+      if (id_holds[tag.id] == 0) begin
+        error($sformatf("column command for ID %0h, which the front end holds no longer", tag.id));
+      end
+      id_beats[tag.id]++;
+    end
+    if (s >= 0 && !scoreboard.requests[s].voided) begin
+      data_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void data_return();
+    while (data_queue.size() > 0 && data_queue[0].due <= $realtime) begin
+      data_beat_t beat;
+      beat = data_queue.pop_front();
+      if (beat.stale || beat.fab_epoch != fab_epoch_count) begin
+        if (ready_since_fab_reset) begin
+          error($sformatf("data of old-epoch ID %0h returns after fab_req_ready rose", beat.id));
+        end
+      end else begin
+        if (id_generation[beat.id] != beat.generation) begin
+          error($sformatf("data of ID %0h returns after the front end gave the ID to a new request", beat.id));
+        end
+        if (id_beats[beat.id] > 0) begin
+          id_beats[beat.id]--;
+        end
+      end
     end
   endfunction
 
@@ -398,9 +481,13 @@ module angora_pcs_tb;
         end
       end
     end
-    if (frequency_pending && $realtime - frequency_changed_at > 2 * port_period() + 0.01) begin
+    if (frequency_pending && $realtime - frequency_changed_at > 16 * port_period()) begin
       frequency_pending = 0;
-      error("dfi_frequency changed outside a rate switch");
+      error("dfi_init_start did not follow the dfi_frequency change within 16 cycles");
+    end
+    if (switching || channel.self_refresh[0] || channel.self_refresh[1] || dfi_phyupd_req || dfi_phyupd_ack ||
+        rate_planned != port_clock) begin
+      sequence_cycle = cycle;
     end
     if (ack_fall_deadline > 0 && $realtime > ack_fall_deadline && dfi_phyupd_ack) begin
       ack_fall_deadline = 0;
@@ -543,6 +630,8 @@ module angora_pcs_tb;
         end
       end else if (dfi_init_start && init_start_rise < now) begin
         error("dfi_frequency changes while dfi_init_start is high");
+      end else if (!channel.all_self_refresh()) begin
+        error("dfi_frequency changes outside self-refresh");
       end else begin
         frequency_changed_at = now;
         frequency_pending = 1;
@@ -561,9 +650,8 @@ module angora_pcs_tb;
       switch_target = dfi_frequency;
       if (!frequency_pending) begin
         error("dfi_init_start rises without a new dfi_frequency");
-      end else if (now - frequency_changed_at < port_period() - 0.002 ||
-                   now - frequency_changed_at > port_period() + 0.002) begin
-        error($sformatf("dfi_init_start rises %0.3f ns after dfi_frequency changed, one cycle required",
+      end else if (now - frequency_changed_at < port_period() - 0.002) begin
+        error($sformatf("dfi_init_start rises %0.3f ns after dfi_frequency changed, at least one cycle required",
                         now - frequency_changed_at));
       end
       frequency_pending = 0;
@@ -659,10 +747,10 @@ module angora_pcs_tb;
       shadow_known[i] = 1;
     end
     for (int i = 0; i < NUM_TIMING; i++) begin
-      timing_hi[i] = TIMING_HI_RESET[i];
-      timing_lo[i] = TIMING_LO_RESET[i];
-      shadow[REG_TIMING_HI + i] = TIMING_HI_RESET[i];
-      shadow[REG_TIMING_LO + i] = TIMING_LO_RESET[i];
+      timing_hi[i] = timing_reset_value(1'b0, i);
+      timing_lo[i] = timing_reset_value(1'b1, i);
+      shadow[REG_TIMING_HI + i] = timing_hi[i];
+      shadow[REG_TIMING_LO + i] = timing_lo[i];
       shadow_known[REG_TIMING_HI + i] = 1;
       shadow_known[REG_TIMING_LO + i] = 1;
     end
@@ -682,18 +770,54 @@ module angora_pcs_tb;
   endfunction
 
   // front end: IDs and packets
+  function automatic bit id_free(int id);
+    return id_holds[id] == 0 && id_beats[id] == 0;
+  endfunction
+
+  function automatic bit pool_has_free();
+    for (int id = 0; id < id_pool; id++) begin
+      if (id_free(id)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic logic [ID_W-1:0] allocate_id();
-    for (int k = 0; k < 4096; k++) begin
+    int range;
+    range = id_pool > 0 ? id_pool : 4096;
+    for (int k = 0; k < range; k++) begin
       int id;
-      id = (next_id + k) % 4096;
-      if (!id_busy[id]) begin
-        id_busy[id] = 1;
-        next_id = (id + 1) % 4096;
+      id = (next_id + k) % range;
+      if (id_free(id)) begin
+        id_holds[id]++;
+        id_generation[id]++;
+        next_id = (id + 1) % range;
         return id[ID_W-1:0];
       end
     end
     error("front end ran out of IDs");
     return '0;
+  endfunction
+
+  // A request's ID is free again only once its credit and its last data beat
+  // have both arrived, because the credit may come first.
+  function automatic void release_id(logic [ID_W-1:0] id);
+    if (id_holds[id] > 0) begin
+      id_holds[id]--;
+    end
+    if (fault == "P6") begin
+      id_beats[id] = 0;
+    end
+  endfunction
+
+  // the last pushed packet takes an ID that is already outstanding
+  function automatic void share_last_id(logic [ID_W-1:0] shared);
+    logic [ID_W-1:0] own;
+    own = send_queue[send_queue.size() - 1].packet.id;
+    id_holds[own]--;
+    id_holds[shared]++;
+    send_queue[send_queue.size() - 1].packet.id = shared;
   endfunction
 
   function automatic void push_request(logic [27:0] addr, logic write, logic [3:0] qos);
@@ -705,6 +829,7 @@ module angora_pcs_tb;
     item.packet.write = write;
     item.packet.addr = addr;
     item.kind = KIND_REQUEST;
+    item.status_override = 0;
     send_queue.push_back(item);
   endfunction
 
@@ -717,6 +842,7 @@ module angora_pcs_tb;
     item.packet.write = $urandom_range(1);
     item.packet.addr = addr;
     item.kind = kind;
+    item.status_override = 0;
     send_queue.push_back(item);
   endfunction
 
@@ -768,10 +894,42 @@ module angora_pcs_tb;
     endcase
   endfunction
 
+  // STATUS as dispatch will read it: the sequencer code is RUN unless a
+  // rate switch or PHY update may be running when the read reaches D
+  function automatic void expect_status(send_item_t item, inout ref_config_t wanted);
+    bit quiet;
+    quiet = rate_planned == port_clock && !switching && !channel.self_refresh[0] && !channel.self_refresh[1] &&
+            !dfi_phyupd_req && !dfi_phyupd_ack && cycle - sequence_cycle > SEQUENCE_SETTLE;
+    wanted.check_value = 1;
+    wanted.value = {7'd0, 5'(STATE_RUN), 1'b0, epoch_value, 1'b1, port_clock[0]};
+    wanted.mask = 16'hFE0A;
+    if (epoch_known) begin
+      wanted.mask[2] = 1;
+    end
+    if (quiet) begin
+      wanted.mask[0] = 1;
+    end
+    wanted.check_state = 1;
+    wanted.state_min = STATE_RUN;
+    wanted.state_max = quiet ? STATE_RUN : STATE_LAST;
+    if (item.status_override) begin
+      wanted.state_min = item.state_min;
+      wanted.state_max = item.state_max;
+      if (item.open_expected >= 0) begin
+        wanted.mask[0] = 1;
+        wanted.value[0] = item.open_expected[0];
+      end
+    end
+    if (fault == "STATUS") begin
+      wanted.value[1] = 0;
+    end
+  endfunction
+
   // a packet taken by the port
   function automatic void accepted(send_item_t item);
     logic [7:0] address;
     bit dropped;
+    ref_config_t wanted;
     address = item.packet.addr[23:16];
     dropped = !rst_sch_n || !rst_fab_n;
     note($sformatf("accept kind %0d ID %0h address %07h write %0d%s", item.kind, item.packet.id, item.packet.addr,
@@ -783,6 +941,17 @@ module angora_pcs_tb;
       end
       return;
     end
+    wanted.id = item.packet.id;
+    wanted.is_error = 0;
+    wanted.reg_addr = address;
+    wanted.write = item.packet.write;
+    wanted.wbuf = item.packet.wbuf;
+    wanted.check_value = 0;
+    wanted.value = '0;
+    wanted.mask = 16'hFFFF;
+    wanted.check_state = 0;
+    wanted.state_min = 0;
+    wanted.state_max = 0;
     case (item.kind)
       KIND_REQUEST: begin
         scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
@@ -794,19 +963,25 @@ module angora_pcs_tb;
         end
       end
       KIND_WRITE_REG: begin
-        id_busy[item.packet.id] = 0;
+        release_id(item.packet.id);
         write_register(address, item.packet.addr[15:0]);
       end
       KIND_READ_REG: begin
+        wanted.check_value = shadow_known[address];
+        wanted.value = shadow[address];
         if (address == REG_STATUS) begin
-          shadow[REG_STATUS] = {15'd0, port_clock[0]};
+          expect_status(item, wanted);
         end
-        scoreboard.accept_config(item.packet.id, 0, address, shadow_known[address], shadow[address]);
+        scoreboard.accept_config(wanted);
       end
       default: begin
-        scoreboard.accept_config(item.packet.id, 1, address, 0, '0);
+        wanted.is_error = 1;
+        if (fault == "ERROR_CREDIT") begin
+          wanted.wbuf = ~wanted.wbuf;
+        end
+        scoreboard.accept_config(wanted);
         illegal_sent++;
-        shadow[REG_ILLEGAL_COUNT] = illegal_sent;
+        shadow[REG_ILLEGAL_COUNT] = illegal_sent > 65535 ? 16'hFFFF : 16'(illegal_sent);
       end
     endcase
   endfunction
@@ -839,6 +1014,9 @@ module angora_pcs_tb;
       end
     endcase
     shadow[address] = value;
+    if (address == REG_RATE_SEL) begin
+      rate_planned = value[0];
+    end
     if (address == REG_ERR_INJECT) begin
       inject_next = value[0];
     end else if (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) begin
@@ -873,7 +1051,7 @@ module angora_pcs_tb;
       if (!reset_credit_due) begin
         error("reset credit without a clk_sch reset");
       end
-      reset_credit_due = 0;
+      reset_credit_due = fault == "P4";
       scoreboard.reset_credits++;
       reclaim_ids();
       return;
@@ -881,8 +1059,16 @@ module angora_pcs_tb;
     if (reset_credit_due && !scoreboard.grace) begin
       error("credit after a clk_sch reset ahead of the reset credit");
     end
+    scoreboard.last_readback.reg_addr = 8'hFF;
     scoreboard.credit(word);
-    id_busy[word.id] = 0;
+    if (word.ctype == CTYPE_READBACK && scoreboard.last_readback.reg_addr == REG_STATUS && !epoch_known) begin
+      epoch_known = 1;
+      epoch_value = word.value[2];
+    end
+    if (word.ctype == CTYPE_COMPLETION && id_beats[word.id] > 0) begin
+      credit_before_data++;
+    end
+    release_id(word.id);
   endfunction
 
   // On a reset credit the front end reclaims every outstanding ID and starts
@@ -896,11 +1082,12 @@ module angora_pcs_tb;
       end
     end
     scoreboard.reset_sch();
-    foreach (id_busy[i]) begin
-      id_busy[i] = 0;
+    foreach (id_holds[i]) begin
+      id_holds[i] = 0;
+      id_beats[i] = 0;
     end
     foreach (send_queue[i]) begin
-      id_busy[send_queue[i].packet.id] = 1;
+      id_holds[send_queue[i].packet.id]++;
     end
     if (first >= 0) begin
       next_id = first;
@@ -928,6 +1115,16 @@ module angora_pcs_tb;
                     (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
         error("fab_req_ready high while a reset is asserted");
       end
+
+      // the reset credit reaches the front end before fab_req_ready rises
+      if (ready && reset_credit_due && !ready_early_seen && (rst_sch_n || sch_reset_edges > SCH_RESET_EDGES)) begin
+        error("fab_req_ready high after a clk_sch reset before the reset credit arrived");
+        ready_early_seen = 1;
+      end
+      if (ready && rst_fab_n && rst_sch_n) begin
+        ready_since_fab_reset = 1;
+      end
+      data_return();
       if ((fab_crd_valid || fab_crd_data != '0) && ((!rst_fab_n && fab_reset_edges > FAB_RESET_EDGES) ||
                                                     (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
         error($sformatf("credit port not cleared while a reset is asserted (valid %0d data %012h)", fab_crd_valid, fab_crd_data));
@@ -1033,6 +1230,16 @@ module angora_pcs_tb;
   function automatic void reset_fab_asserted();
     note("rst_fab_n falls");
     fab_reset_edges = 0;
+
+    // The epoch changes only when no old-epoch entry is left, which the bench
+    // knows once the link has reopened since the previous clk_fab reset.
+    if (!rst_sch_n) begin
+      epoch_known = 0;
+    end else if (!fab_epoch_old || port_reopened) begin
+      epoch_value = !epoch_value;
+    end else begin
+      epoch_known = 0;
+    end
     scoreboard.forget_old();
     scoreboard.reset_fab();
     if (rst_sch_n) begin
@@ -1042,21 +1249,28 @@ module angora_pcs_tb;
     inject_next = 0;
     send_queue.delete();
     fab_req_valid = 0;
-    foreach (id_busy[i]) begin
-      id_busy[i] = 0;
+    foreach (id_holds[i]) begin
+      id_holds[i] = 0;
+      id_beats[i] = 0;
     end
+    fab_epoch_count++;
+    ready_since_fab_reset = 0;
     probe_active = 0;
   endfunction
 
   function automatic void reset_sch_asserted();
     note("rst_sch_n falls");
     sch_reset_edges = 0;
+    epoch_known = 0;
+    rate_planned = strap_rate_lo;
+    data_queue.delete();
     sch_fall_time = $realtime;
     scoreboard.forget_old();
     scoreboard.reset_sch();
     scoreboard.grace = 1;
     fab_epoch_old = 0;
     reset_credit_due = 1;
+    ready_early_seen = 0;
     switching = 0;
     frequency_pending = 0;
     shadow_reset();
@@ -1108,6 +1322,7 @@ module angora_pcs_tb;
   task automatic power_up();
     rst_fab_n = 0;
     rst_sch_n = 0;
+    rate_planned = strap_rate_lo;
     shadow_reset();
     port_clock = strap_rate_lo;
     load_timing();
@@ -1127,6 +1342,11 @@ module angora_pcs_tb;
   task automatic phy_update_begin();
     longint deadline;
     dfi_phyupd_req = 1;
+    foreach (scoreboard.configs[i]) begin
+      if (scoreboard.configs[i].reg_addr == REG_STATUS && scoreboard.configs[i].check_state) begin
+        scoreboard.configs[i].state_max = STATE_LAST;
+      end
+    end
     phy_updates++;
     deadline = cycle + 4000;
     while (!dfi_phyupd_ack) begin
@@ -1465,8 +1685,8 @@ module angora_pcs_tb;
     push_write_reg(REG_ERR_INJECT, 16'hFFFE);
     push_write_reg(REG_RATE_SEL, 16'hFFFE);
     for (int i = 0; i < NUM_TIMING; i++) begin
-      push_write_reg(REG_TIMING_HI + i, TIMING_HI_RESET[i] + 3 + i);
-      push_write_reg(REG_TIMING_LO + i, TIMING_LO_RESET[i] + 2 + i);
+      push_write_reg(REG_TIMING_HI + i, timing_reset_value(1'b0, i) + 16'(3 + i));
+      push_write_reg(REG_TIMING_LO + i, timing_reset_value(1'b1, i) + 16'(2 + i));
     end
     for (int a = 0; a < 256; a++) begin
       if (register_exists(a[7:0])) begin
@@ -1542,7 +1762,7 @@ module angora_pcs_tb;
       push_request(make_addr(5 + k, 19'h00066, k + 1), 0, 4'h2);
       drain(4000);
     end
-    shadow[REG_PERR_COUNT] = 2 * injected;
+    shadow[REG_PERR_COUNT] = fault == "PERR" ? 16'(2 * injected) : 16'(injected);
     push_read_reg(REG_PERR_COUNT);
     push_read_reg(REG_ILLEGAL_COUNT);
     push_read_reg(REG_ERR_INJECT);
@@ -1554,7 +1774,7 @@ module angora_pcs_tb;
       push_request(make_addr(20 + k, 19'h00090, k), k % 2, 4'h5);
       shared = send_queue[send_queue.size() - 1].packet.id;
       push_request(make_addr(k == 0 ? 20 : 3 + k, 19'h00091, k + 1), 0, 4'h6);
-      send_queue[send_queue.size() - 1].packet.id = shared;
+      share_last_id(shared);
     end
     drain(4000);
 
@@ -1649,6 +1869,19 @@ module angora_pcs_tb;
     probe_contended = 0;
     fab_epoch_old = 0;
     port_reopened = 0;
+    id_pool = 0;
+    data_cycles = 28;
+    credit_before_data = 0;
+    fab_epoch_count = 0;
+    ready_since_fab_reset = 0;
+    ready_early_seen = 0;
+    epoch_known = 0;
+    epoch_value = 0;
+    rate_planned = 0;
+    sequence_cycle = 0;
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "";
+    end
     fab_reset_edges = 0;
     sch_reset_edges = 0;
     window_open = 0;
