@@ -62,7 +62,7 @@ model = ["models/fakeregfile_32x46.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_credit_fifo.write_gray*", "u_credit_fifo.read_gray*"]
-gated_by = ["u_fab_clean_sync.q_reg", "u_sch_clean_sync.q_reg", "fab_clean_reg", "fab_reset_delay[3]_reg"]
+gated_by = ["u_fab_clean_sync.q_reg", "u_sch_clean_sync.q_reg", "fab_clean_reg", "fab_reset_delay[3]_reg", "echo_low_seen_reg"]
 reason = "Gray pointers of both FIFOs, each into the other side's two-flop synchronizer, which is cleared with the FIFO side that holds it"
 
 [[crossing]]
