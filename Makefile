@@ -8,14 +8,16 @@ SHELL := /bin/bash
 
 # Each stage reads the checkpoint of the one before it. A later stage joins by
 # adding its name here and writing flow/<stage>.tcl.
-STAGES := floorplan pdn place
+STAGES := floorplan pdn place cts postcts
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
+previous_cts := place
+previous_postcts := cts
 scripts_floorplan := flow/scan_swap.tcl
 scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 
-.PHONY: all synth $(STAGES) timing image check ci clean_flow
+.PHONY: all synth $(STAGES) timing timing_postcts image check ci ci_function ci_flow ci_early ci_check model clean_flow
 all: ci
 
 # synthesis
@@ -40,7 +42,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 stage_input = $(if $(filter synth,$(previous_$(1))),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(previous_$(1))/$(DESIGN).odb)
 
 define stage_rule
-$(BUILD)/$(1)/$(DESIGN).odb: $(call stage_input,$(1)) flow/$(1).tcl flow/load.tcl flow/config.mk $(scripts_$(1)) $(FLOW_SDC)
+$(BUILD)/$(1)/$(DESIGN).odb: $(call stage_input,$(1)) flow/$(1).tcl flow/load.tcl flow/config.mk $(scripts_$(1)) $(FLOW_SDC) $(SDC_INCLUDES)
 	@mkdir -p $$(@D)
 	@echo "$(1)"
 	@start=$$$$(date +%s); \
@@ -53,12 +55,20 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
 # placed timing, one session for each mode, slow corner
-$(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/report_timing.tcl $(SDC_DIR)/%.sdc
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/report_timing.tcl flow/load.tcl $(SDC_DIR)/%.sdc $(SDC_INCLUDES)
 	@STAGE_DIR=$(@D) STAGE_INPUT=$< MODE=$* openroad -no_init -no_splash -exit flow/report_timing.tcl > $(@D)/timing_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@grep -E '^(mode|wns|tns)' $@
 
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
+
+# timing after the tree, propagated clocks
+$(BUILD)/postcts/timing_%.rpt: $(BUILD)/postcts/$(DESIGN).odb flow/report_timing.tcl flow/load.tcl $(SDC_DIR)/%.sdc $(SDC_INCLUDES)
+	@STAGE_DIR=$(@D) STAGE_INPUT=$< MODE=$* TREE_BUILT=1 openroad -no_init -no_splash -exit flow/report_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	@grep -E '^(mode|wns|tns|hold)' $@
+
+timing_postcts: $(foreach mode,$(MODES),$(BUILD)/postcts/timing_$(mode).rpt)
 
 # OpenROAD's save_image writes nothing here without a display, so KLayout draws the DEF.
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/save_image.py
@@ -74,7 +84,58 @@ check: $(BUILD)/place/$(DESIGN).odb
 	  2>&1 | tee $(BUILD)/place/check_floorplan.log | grep -E '^(PASS|FAIL|check)'; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-ci: place timing image check
+# continuous integration
+# The function checks run beside synthesis, which takes one core. Every part
+# runs, is timed, and fails ci if it fails. Without a fresh placed database the
+# early sign-off and the floorplan check cannot run, so they count as failed.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PLACED := $(BUILD)/place/$(DESIGN).odb
+CI_DIR := $(BUILD)/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt $(CI_DIR)/function.rc
+	@failed=""; ci_start=$$(date +%s); \
+	( start=$$(date +%s); $(MAKE) --no-print-directory ci_function > $(CI_DIR)/function.log 2>&1; \
+	  echo $$? > $(CI_DIR)/function.rc; \
+	  echo "function $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt ) & \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci_flow || failed="$$failed flow"; \
+	echo "flow $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt; \
+	for part in early check; do \
+	  start=$$(date +%s); \
+	  if [ -z "$$failed" ]; then \
+	    $(MAKE) --no-print-directory ci_$$part || failed="$$failed $$part"; \
+	  else \
+	    echo "ci_$$part: not run, the flow failed"; failed="$$failed $$part"; \
+	  fi; \
+	  echo "$$part $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt; \
+	done; \
+	wait; \
+	cat $(CI_DIR)/function.log; \
+	test "$$(cat $(CI_DIR)/function.rc 2>/dev/null)" = 0 || failed="$$failed function"; \
+	echo "ci $$(( $$(date +%s) - ci_start )) s" >> $(CI_DIR)/times.txt; \
+	cat $(CI_DIR)/times.txt; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+# signoff exits 0 for PASS, PARTIAL and OPEN (pending rows), 1 for FAIL.
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci_flow: place timing image
+
+ci_early:
+	@test -f $(PLACED) || { echo "ci_early: no placed database $(PLACED)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(CI_DIR)/early
+
+ci_check:
+	@test -f $(PLACED) || { echo "ci_check: no placed database $(PLACED)"; exit 1; }
+	@$(MAKE) --no-print-directory check
+
+# Murphi models, outside ci
+model:
+	$(MAKE) -C model/murphi model BUILD=$(abspath $(BUILD))/model
 
 clean_flow:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES))

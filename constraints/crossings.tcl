@@ -23,7 +23,9 @@ set async_inputs [get_ports {rst_fab_n rst_sch_n strap_rate_lo}]
 set_input_delay 0 $async_inputs
 
 # The reset pins reach only the clear pins of the reset synchronizers, which
-# release on their own clocks. The strap is static while any clock runs. The
-# unclocked input delay above starts their paths at the pins.
+# release on their own clocks. The assertion passes on through them to every
+# flop that they reset and is held far longer than the bound. The strap is
+# static while any clock runs. The unclocked input delay above starts their
+# paths at the pins.
 set_max_delay $async_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -43,6 +43,8 @@ set_output_delay {*}$west -max 400 $fab_outputs
 set_output_delay {*}$west -min -40 $fab_outputs
 
 # clk_sch: east PHY command, tag and status ports, from the PHY clock at its pin
+# Our tree's insertion is spent inside these budgets. The status inputs keep
+# their hold check, which the flow meets with about one insertion of delay.
 set dfi_outputs [get_ports {dfi_row_p0[*] dfi_row_p1[*] dfi_col_p0[*] dfi_col_p1[*] dfi_init_start dfi_frequency dfi_phyupd_ack}]
 set dp_outputs [get_ports {dp_tag_p0[*] dp_tag_p1[*]}]
 set dfi_inputs [get_ports {dfi_init_complete dfi_phyupd_req}]

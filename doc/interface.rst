@@ -59,7 +59,8 @@ the edge.
      - clk_fab
      - west
      - 400 ps output delay
-     - The block takes the packet at this edge. Flop output.
+     - The block takes the packet at this edge. Flop output, gated by the
+       reset synchronizers.
    * - ``fab_crd_valid``
      - 1
      - out
@@ -206,14 +207,14 @@ the edge.
      - 
      - south
      - asynchronous
-     - clk_fab reset, active low, at least 20 ns
+     - clk_fab reset, active low
    * - ``rst_sch_n``
      - 1
      - in
      - 
      - south
      - asynchronous
-     - clk_sch reset, active low, at least 5 ns
+     - clk_sch reset, active low
    * - ``strap_rate_lo``
      - 1
      - in
@@ -223,7 +224,9 @@ the edge.
      - Rate after reset, 1 for clk_hbm_b
 
 ``strap_rate_lo`` must be stable while ``rst_sch_n`` is low and must name a
-running PLL. In the functional modes ``test_mode`` and ``scan_en`` are 0.
+running PLL. In the functional modes ``test_mode`` and ``scan_en`` are 0. The
+minimum low time of each reset pin is given in *Angora-PCS specification*
+(Resets, Minimum lengths).
 
 
 Request link
@@ -235,13 +238,18 @@ and may withdraw it. One packet can be transferred each cycle.
 
 ``fab_req_ready`` is high only when all of these hold:
 
-* neither reset is active, and the clk_fab side has left reset,
+* neither reset pin is low, and the clk_fab side has left reset,
 * ``sched_open`` is high (the post-reset sequence has finished, and after a
   clk_fab reset the old epoch has drained),
-* the ingress FIFO has at least two free words.
+* the ingress FIFO had at least two free words at the previous edge.
+
+``fab_req_ready`` is a flop output gated by the clk_fab reset synchronizers of
+both pins, so it falls at once, without waiting for a clk_fab edge, when either
+reset pin falls. No packet is taken at any edge while either pin is low.
 
 The ingress checks each packet and forwards a failing one as illegal, which
-returns an error credit with its ID and adds one to ``ILLEGAL_COUNT``. A packet
+returns an error credit with its ID, write bit, write-buffer pointer and
+register address and adds one to ``ILLEGAL_COUNT``. A packet
 is illegal when any of these holds:
 
 * ptype is 3,
@@ -271,11 +279,21 @@ Credits leave in this order:
   first.
 * Read-back and error credits leave in packet order.
 * Between a completion and a read-back or error credit, the order is free.
+  Read-back and error credits use at most every second clk_sch cycle at the
+  credit FIFO's input, and completions use the others.
 * After a clk_sch reset, the reset credit is the first word, and it arrives
   before ``fab_req_ready`` rises.
 
 When the completion queue could overflow, ``pcs_credit`` holds column commands
 rather than drop a completion.
+
+A completion means that both column commands of the request have left the
+port. It says nothing about the data, and it normally arrives before the read
+data and before the data path has taken the write data. The front end
+therefore frees a read's ID only when it has both the completion and the last
+data beat, and a write's ID and buffer only when it has the completion and the
+data path has taken both halves. An error credit returns the write-buffer
+pointer of the illegal packet, which the front end may then reuse at once.
 
 On a reset credit the front end reclaims every outstanding ID and
 write-buffer pointer. A reset credit may also arrive when nothing is
@@ -312,15 +330,18 @@ anything. On a rate switch the scheduler sets ``dfi_frequency``, raises
 ``dfi_init_start`` one cycle later on the old clock, and waits for
 ``dfi_init_complete`` to fall. It then switches clk_sch, lowers
 ``dfi_init_start`` on the new clock, and waits for ``dfi_init_complete`` to
-rise. ``dfi_frequency`` changes only in that sequence and after a clk_sch
-reset.
+rise. ``dfi_frequency`` changes only in that sequence, at least one clk_sch
+cycle before ``dfi_init_start`` rises, and at the first clk_sch edge after a
+clk_sch reset.
 
 When ``dfi_phyupd_req`` rises, no new command is granted. ``dfi_phyupd_ack``
-rises once the last command has left the port, and it falls in the cycle after
-the synchronized request is seen low. Commands resume then. A request that
+rises once the last command has left the port, and it falls at the first
+clk_sch edge at which the synchronized request is seen low, within four
+clk_sch cycles of the request falling. Commands resume then. A request that
 arrives during a rate switch or the post-reset sequence is acknowledged after
-that sequence. With ``REF_LIMIT`` at 8 an update must end within about 200 ns
-at the reset timing values. See *Angora-PCS specification* (Refresh).
+that sequence. Refresh is held with every other command during an update, so
+the PHY must keep each update within the length given in *Angora-PCS
+specification* (Refresh).
 
 
 Resets
@@ -339,16 +360,16 @@ section gives what is seen at the ports.
      - ``rst_sch_n`` low
      - After the reset
    * - ``fab_req_ready``
-     - 0 from the first clk_fab edge
-     - 0 within four clk_fab edges
+     - 0 at once
+     - 0 at once
      - Rises when ``sched_open`` is seen high
    * - ``fab_crd_valid``
      - 0 from the first clk_fab edge
-     - 0 within four clk_fab edges
+     - 0 from the fourth clk_fab edge at the latest
      - Credits resume
    * - ``fab_crd_data``
      - 0 from the first clk_fab edge
-     - 0 within four clk_fab edges
+     - 0 from the fourth clk_fab edge at the latest
      - 
    * - Row and column ops, tag valids
      - Old-epoch commands go on
@@ -370,17 +391,19 @@ section gives what is seen at the ports.
 A clk_fab reset drops every packet still in the ingress FIFO and every credit
 not yet delivered. Requests already queued issue as old-epoch commands with
 their old IDs on the tags, and return no credit. ``fab_req_ready`` stays low
-until no old entry is left and ``DATA_DRAIN`` clk_sch cycles have passed since
-the last old column command. Until then the front end must discard read data
-and refill no write buffer.
+until no old entry is left and at least ``DATA_DRAIN`` clk_sch cycles have
+passed since the last old column command left the port. Until then the front
+end must discard read data and refill no write buffer. ``STATUS`` bit 2 shows
+the epoch, which changes once for each clk_fab reset, except for a reset that
+comes before the previous one's drain has ended.
 
-A clk_sch reset drops every queued request, every credit not yet delivered and
-any request accepted within four clk_fab edges after ``rst_sch_n`` falls. It
-resets the registers. The PHY must be reset with it and must hold
-``dfi_init_complete`` low before ``rst_sch_n`` rises, or the post-reset
-sequence would start on a stale status. Credits already in the credit FIFO may
-still be delivered in the first four clk_fab cycles. The reset credit then
-tells the front end to reclaim everything outstanding.
+A clk_sch reset drops every queued request and every credit not yet delivered,
+and it resets the registers. No packet is accepted while ``rst_sch_n`` is low.
+The PHY must be reset with it and must hold ``dfi_init_complete`` low before
+``rst_sch_n`` rises, or the post-reset sequence would start on a stale status.
+Credits already in the credit FIFO may still be delivered at the first three
+clk_fab edges after ``rst_sch_n`` falls. The reset credit then tells the front
+end to reclaim everything outstanding.
 
 A packet offered in the first cycle in which ``fab_req_ready`` is high after
 any reset is accepted and handled like any other.
@@ -413,9 +436,10 @@ Unused bits read as zero and ignore writes. All registers are reset by
    * - 0x01
      - STATUS
      - RO
-     - see fields
-     - [0] open source (1 clk_hbm_b), strap value after reset. [1] rate switch
-       running. [2] PHY update running. [15:3] zero.
+     - see below
+     - [0] open source, 1 for clk_hbm_b (600 MHz). [1] ingress open
+       (``sched_open``). [2] current reset epoch. [3] old-epoch entries live.
+       [8:4] sequencer state code. [15:9] zero.
    * - 0x02
      - RATE_SEL
      - RW
@@ -442,8 +466,8 @@ Unused bits read as zero and ignore writes. All registers are reset by
      - REF_LIMIT
      - RW
      - 8
-     - [3:0] refresh postponement limit. A written 0 becomes 1 and a value
-       above 8 becomes 8.
+     - [3:0] refresh postponement limit. The whole 16-bit write data is
+       clamped, so 0 becomes 1 and any value above 8 becomes 8.
    * - 0x07
      - ERR_INJECT
      - RW
@@ -454,7 +478,8 @@ Unused bits read as zero and ignore writes. All registers are reset by
      - PERR_COUNT
      - RO
      - 0
-     - [15:0] descriptor reads that failed parity, saturating
+     - [15:0] requests whose last-half descriptor read failed parity,
+       saturating
    * - 0x09
      - ILLEGAL_COUNT
      - RO
@@ -481,9 +506,79 @@ The parameter index i, its name and both reset values are in the timing set
 table of *Angora-PCS specification* (Timing parameters), which also gives the
 legal range of each value.
 
+``STATUS`` reads 0 in bits 8:4 and the strap value in bit 0 right after reset.
+A packet is accepted only while ingress is open, so a read-back normally shows
+bit 1 set, bit 3 clear and a code of 6 or more. Bit 0 follows the switch's
+open flags, which change in the middle of a rate switch.
+
+.. list-table:: Sequencer state codes, STATUS[8:4]
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - INIT_PHY
+     - After a clk_sch reset, waiting for ``dfi_init_complete``
+   * - 1
+     - INIT_EXPIRE
+     - Waiting for the longest of tRAS, tWTP and tRFCpb
+   * - 2
+     - INIT_PREA
+     - Precharging all banks
+   * - 3
+     - INIT_REFRESH
+     - Refreshing every bank once
+   * - 4
+     - INIT_CREDIT
+     - Sending the reset credit
+   * - 5
+     - INIT_SETTLE
+     - Four cycles before the link opens
+   * - 6
+     - RUN
+     - Normal operation
+   * - 7
+     - DRAIN
+     - Rate switch, new work held, waiting for pending second halves
+   * - 8
+     - PREA
+     - Rate switch, precharging all banks
+   * - 9
+     - SRE
+     - Rate switch, entering self-refresh
+   * - 10
+     - QUIET
+     - Rate switch, waiting for the pipeline to empty
+   * - 11
+     - FREQ
+     - Rate switch, new ``dfi_frequency``, ``dfi_init_start`` raised
+   * - 12
+     - CLOCK
+     - Rate switch, clk_sch moving to the new source
+   * - 13
+     - RELOCK
+     - Rate switch, ``dfi_init_start`` low, waiting for
+       ``dfi_init_complete``
+   * - 14
+     - SRX
+     - Rate switch, leaving self-refresh
+   * - 15
+     - EXIT
+     - Rate switch, waiting tXS
+   * - 16
+     - UPDATE_HOLD
+     - PHY update, waiting for the pipeline to empty
+   * - 17
+     - UPDATE_ACK
+     - PHY update, ``dfi_phyupd_ack`` high
+
 A parity error does not stop a command. The command issues as read from the
-store, its tag carries perr, the request's completion carries perr, and
-``PERR_COUNT`` counts each failing read, so an injected error counts twice.
+store, and its tag carries perr. Both halves of a request read the same
+descriptor word. The request's completion carries the parity result of the
+last half, and ``PERR_COUNT`` counts the request once, at its last half,
+whatever its epoch. An injected error therefore counts once.
 ``DATA_DRAIN`` must cover the PHY's read and write latency and the data path's
 return, counted from the column command at the port.
 
@@ -527,6 +622,8 @@ Where requests meet
      - Entries keep the urgency set at their allocation.
    * - ``REF_LIMIT`` lowered below a pseudo-channel's debt
      - The pointed bank's refresh becomes urgent at once.
+   * - ``REF_LIMIT`` written with 0 or with a value above 8
+     - Stored as 1 or 8.
    * - Configuration read after a write to the same register
      - Returns the written value.
    * - Configuration read of a counter in the cycle its event occurs
@@ -542,6 +639,8 @@ Where requests meet
      - The first request after the write gets the inverted parity bit.
    * - ``dfi_phyupd_req`` during a rate switch or the post-reset sequence
      - Acknowledged after the sequence has finished.
+   * - ``RATE_SEL`` write and ``dfi_phyupd_req`` seen in the same cycle
+     - The rate switch runs first, then the update is acknowledged.
    * - Refresh at its limit and traffic to that bank
      - A pending second half issues first, then the bank is precharged and
        refreshed before any other row command of its pseudo-channel.
@@ -549,15 +648,18 @@ Where requests meet
      - Both are queued, pseudo-channel 0 first.
    * - Completion and read-back or error credit ready together
      - Both are delivered, order free.
+   * - Illegal packet naming a write buffer
+     - Error credit with the packet's ID, write bit and write-buffer pointer.
+   * - ``ERR_INJECT`` armed, then a request
+     - Both tags and the completion carry perr, ``PERR_COUNT`` adds one.
    * - Credit FIFO full or completion queue near full
      - Column commands are held. No credit is dropped.
    * - ``rst_fab_n`` during traffic
      - Ingress FIFO and undelivered credits dropped. Queued requests issue as
        old-epoch commands without credit. The link reopens after the drain.
    * - ``rst_sch_n`` during traffic
-     - East port idle at once. Queued requests, undelivered credits and packets
-       accepted in the next four clk_fab edges dropped. Reset credit, then the
-       link reopens.
+     - East port idle at once, ``fab_req_ready`` low at once. Queued requests
+       and undelivered credits dropped. Reset credit, then the link reopens.
    * - Both resets, released in either order
      - As ``rst_sch_n``. The reset credit reaches the reset front end, which has
        nothing to reclaim.
@@ -565,7 +667,8 @@ Where requests meet
      - The epoch does not change again. The queued entries stay old and still
        return no credit.
    * - ``rst_fab_n`` while clk_sch is stopped in a rate switch
-     - Taken when clk_sch restarts, given the 20 ns minimum length.
+     - Taken when clk_sch restarts. The clk_fab side stays in reset until
+       clk_sch has answered.
    * - First packet after a reset ends
      - Accepted in the first cycle with ``fab_req_ready`` high and handled
        normally.

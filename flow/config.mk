@@ -43,15 +43,15 @@ SITE := asap7sc7p5t
 SDC_DIR ?= constraints
 MODES := func_hi func_lo scan_shift
 FLOW_SDC ?= $(SDC_DIR)/func_hi.sdc
+SDC_INCLUDES = $(wildcard $(SDC_DIR)/*.tcl)
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# Depth 6: at 4 and 5 the sustained row-hit workload falls to 46.7 and
-# 50.4 GB/s against the 51.2 required, so the sizes nearer 50,000 cells
-# cost the throughput target (runs/sizing.rst).
-# Depth 4 comes nearest the planned 50,000 cells (62,600 against 68,000 at 5
-# and 74,800 at 6).
-QUEUE_DEPTH ?= 4
+# Depth 6 is the smallest that sustains 51.2 GB/s of row hits at 800 MHz for
+# writes as well as reads, so it stands against the planned 50,000 cells
+# (runs/sizing.rst). The RTL's default must match, since the testbench and
+# sign-off elaborate that.
+QUEUE_DEPTH ?= 6
 SYNTH_CLOCK_PS := 1250
 ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 ADDER_EXTRA_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -111,3 +111,12 @@ PLACE_ROUTABILITY_DRIVEN ?= 1
 PLACE_GUIDE ?= 0
 PLACE_REPAIR_TIMING ?= 1
 SETUP_MARGIN_PS := 0
+
+# clock tree
+CTS_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 30
+CTS_CLUSTER_DIAMETER := 40
+HOLD_MARGIN_PS := 10
+HOLD_MAX_BUFFER_PERCENT := 20

@@ -111,8 +111,9 @@ foreach inst [$block getInsts] {
   # its rows stay, so that the clock tree stage can free it for hold buffers.
   set channel_bottom [expr { max($core_bottom, $y - $halo) }]
   set channel_top [expr { min($core_top, $y + $height + $halo) }]
-  # It stops short of the end caps that tapcell puts against the halo.
-  set channel_right [expr { $x - $halo - $tap_width }]
+  # It stops short of the end caps that tapcell puts against the halo, on the
+  # site grid.
+  set channel_right [expr { $core_left + floor(($x - $halo - $core_left) / $site_width) * $site_width - $tap_width }]
   create_blockage -region [list [expr { $x - $channel }] $channel_bottom $channel_right $channel_top]
 }
 if { [dict size $placed] != 8 } {
@@ -123,6 +124,27 @@ check_macros
 # taps, and rows cut around the macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
+
+# A tap that lands inside a pin-side channel fails the legality check under
+# its hard blockage, so it is removed. The end caps against the halo, at
+# most 6 um away, serve the channel's rows.
+set removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $::env(TAP_CELL) } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if { [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+         [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin] } {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "taps: $removed removed from the pin-side channels"
 
 # pins
 # Ports are found by name prefix and spread evenly along their span, in the

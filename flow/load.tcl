@@ -25,6 +25,11 @@ foreach lib $::env(FAST_LIBS) {
 set design $::env(DESIGN)
 set stage_dir $::env(STAGE_DIR)
 
+set stage_start [clock seconds]
+proc elapsed { step } {
+  puts "elapsed: $step at [expr { [clock seconds] - $::stage_start }] s"
+}
+
 proc read_checkpoint {} {
   read_db $::env(STAGE_INPUT)
 }
@@ -40,6 +45,7 @@ proc read_constraints { sdc } {
     utl::error FLW 1 "Constraints $sdc not found."
   }
   utl::redirectStringBegin
+  set ::constraints_name [file rootname [file tail $sdc]]
   set failed [catch { read_sdc $sdc } message]
   set log [utl::redirectStringEnd]
   puts -nonewline $log
@@ -55,7 +61,7 @@ proc read_constraints { sdc } {
 # Before the chains are stitched, open SI pins are the only endpoints allowed
 # to go unchecked.
 proc check_constrained { { open_scan_inputs 0 } } {
-  set report $::stage_dir/check_setup.rpt
+  set report $::stage_dir/check_setup_$::constraints_name.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
@@ -85,12 +91,15 @@ proc check_constrained { { open_scan_inputs 0 } } {
   }
 }
 
-# Macros must lie inside the core, on the manufacturing grid, with their pins on
-# the routing tracks, and apart from each other.
+# Macros must lie inside the core, on the manufacturing grid and the site grid,
+# with their pins on the routing tracks, and apart from each other. The kit's
+# manufacturing grid is one database unit, so the site grid is the one that
+# can be missed: the rows cut west of a macro must end on whole sites.
 proc check_macros {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [expr { [$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1 }]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set core [$block getCoreArea]
   set macros {}
   foreach inst [$block getInsts] {
@@ -112,6 +121,10 @@ proc check_macros {} {
       puts "Macro $name is off the manufacturing grid."
       incr errors
     }
+    if { ([$box xMin] - [$core xMin]) % $site_width != 0 } {
+      puts "Macro $name is off the site grid."
+      incr errors
+    }
     if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
          [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
       puts "Macro $name lies outside the core."
@@ -126,6 +139,7 @@ proc check_macros {} {
         incr errors
       }
     }
+    set off_track {}
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} } {
         continue
@@ -139,10 +153,13 @@ proc check_macros {} {
         set center [expr { ([$box yMin] + [$box yMax]) / 2 }]
         if { [$layer getDirection] == "HORIZONTAL" &&
              [lsearch [$track getGridY] $center] < 0 } {
-          puts "Macro $name pin [[$iterm getMTerm] getName] is off the [$layer getName] tracks."
-          incr errors
+          lappend off_track [[$iterm getMTerm] getName]
         }
       }
+    }
+    if { [llength $off_track] > 0 } {
+      puts "Macro $name has [llength $off_track] pins off the tracks: [lrange $off_track 0 3] ..."
+      incr errors
     }
   }
   if { $errors > 0 } {
@@ -179,6 +196,7 @@ proc report_area {} {
   set core [$block getCoreArea]
   set core_area [expr { [$core dx] * [$core dy] }]
   set cells 0
+  set slvt 0
   set cell_area 0
   set macro_area 0
   set tap_area 0
@@ -192,12 +210,15 @@ proc report_area {} {
     } else {
       incr cells
       set cell_area [expr { $cell_area + $area }]
+      if { [string match *_ASAP7_75t_SL [$master getName]] } {
+        incr slvt
+      }
     }
   }
   set micron2 [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
   set used [expr { double($cell_area + $macro_area + $tap_area) / $core_area }]
-  puts [format "cells %d  cell area %.1f um2  taps %.1f um2  macros %.1f um2  core %.1f um2  utilization %.1f%%" \
-    $cells [expr { $cell_area / $micron2 }] [expr { $tap_area / $micron2 }] \
+  puts [format "cells %d  SLVT %.1f%%  cell area %.1f um2  taps %.1f um2  macros %.1f um2  core %.1f um2  utilization %.1f%%" \
+    $cells [expr { 100.0 * $slvt / $cells }] [expr { $cell_area / $micron2 }] [expr { $tap_area / $micron2 }] \
     [expr { $macro_area / $micron2 }] [expr { $core_area / $micron2 }] [expr { 100 * $used }]]
 }
 
@@ -276,7 +297,26 @@ proc write_timing_report { file title } {
   close $out
   puts [format "timing %s: wns %.1f ps, tns %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
     $title $wns $tns $hold]
-  report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded \
-    -fields {slew capacitance input_pin fanout} >> $file
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -scenes slow -format end >> $file
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -scenes slow -format full_clock_expanded -fields {slew capacitance input_pin fanout} >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# share of SLVT cells among the placed standard cells, without taps
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" } {
+      continue
+    }
+    incr cells
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  return [expr { 100.0 * $slvt / $cells }]
 }

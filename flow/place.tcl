@@ -20,8 +20,10 @@ if { $::env(PLACE_GUIDE) } {
   lappend options -skip_initial_place
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$options
+elapsed "global placement"
 
 source flow/scan_stitch.tcl
+elapsed "scan chains"
 
 # repair
 set tie_lo [lindex $::env(TIE_LO) 0]
@@ -29,9 +31,18 @@ set tie_hi [lindex $::env(TIE_HI) 0]
 repair_tie_fanout -separation 4 [get_lib_pins */$tie_lo/[lindex $::env(TIE_LO) 1]]
 repair_tie_fanout -separation 4 [get_lib_pins */$tie_hi/[lindex $::env(TIE_HI) 1]]
 estimate_parasitics -placement
+
+# The functional SDC holds the test controls at 0, and the resizer leaves a
+# constant net alone, so scan_en (one load on every scan flop) would stay
+# unbuffered. They are freed for repair_design only.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
+elapsed "repair_design"
 if { $::env(PLACE_REPAIR_TIMING) } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+  elapsed "repair_timing"
 }
 
 # legalization
@@ -39,6 +50,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+elapsed "detailed placement"
 estimate_parasitics -placement
 
 # stage checks
@@ -48,6 +60,7 @@ check_constrained
 
 # reports
 report_area
+puts [format "slvt %.1f%% of cells" [slvt_share]]
 write_timing_report $stage_dir/timing_flow.rpt [file rootname [file tail $::env(FLOW_SDC)]]
 write_checkpoint
 write_def $stage_dir/$design.def

@@ -273,12 +273,9 @@ package pcs_ref_pkg;
           if (last_refresh_bank[pc] != b) begin
             need(position, last_refresh_pc[pc], timing[T_RREFD], "tRREFD", what);
           end
+          // an activate holds off the next REFPB for tRRD_L, whatever the bank group
           for (int bg = 0; bg < NUM_BG; bg++) begin
-            if (bg == word.bg) begin
-              need(position, act_bg_at[pc][bg], timing[T_RRD_L], "tRRD_L", what);
-            end else begin
-              need(position, act_bg_at[pc][bg], timing[T_RRD_S], "tRRD_S", what);
-            end
+            need(position, act_bg_at[pc][bg], timing[T_RRD_L], "tRRD_L", what);
           end
           refresh_at[b] = position;
           last_refresh_pc[pc] = position;
@@ -387,6 +384,7 @@ package pcs_ref_pkg;
     logic [WBUF_W-1:0] wbuf;
     bit old_epoch;
     bit voided;
+    bit must_drop;
     bit perr;
     bit half_seen [2];
     int halves;
@@ -397,7 +395,7 @@ package pcs_ref_pkg;
   } ref_request_t;
 
   // Configuration packet waiting for its credit. A read-back is compared
-  // under mask, and the STATUS state code must lie in its range.
+  // under mask, and a STATUS state code must be one of state_allowed.
   typedef struct {
     logic [ID_W-1:0] id;
     bit is_error;
@@ -407,9 +405,7 @@ package pcs_ref_pkg;
     bit check_value;
     logic [15:0] value;
     logic [15:0] mask;
-    bit check_state;
-    int state_min;
-    int state_max;
+    logic [31:0] state_allowed;
   } ref_config_t;
 
   // Request scoreboard: two column commands each, half 0 first, then one
@@ -450,6 +446,7 @@ package pcs_ref_pkg;
       r.wbuf = wbuf;
       r.old_epoch = 0;
       r.voided = voided;
+      r.must_drop = 0;
       r.perr = perr;
       r.half_seen[0] = 0;
       r.half_seen[1] = 0;
@@ -533,6 +530,9 @@ package pcs_ref_pkg;
       end
       if (requests[s].voided) begin
         fail({where, ": request dropped by a clk_sch reset still issues"});
+      end
+      if (requests[s].must_drop) begin
+        fail({where, ": request that a clk_fab reset dropped from the ingress FIFO issues"});
       end
       if (requests[s].old_epoch && new_epoch_open) begin
         fail({where, ": request of an earlier clk_fab epoch issues after the port reopened"});
@@ -733,9 +733,9 @@ package pcs_ref_pkg;
             fail($sformatf("read-back of register %02h: %04h, expected %04h under mask %04h", c.reg_addr, word.value,
                            c.value, c.mask));
           end
-          if (c.check_state && (int'(word.value[8:4]) < c.state_min || int'(word.value[8:4]) > c.state_max)) begin
-            fail($sformatf("read-back of register %02h: state code %0d, expected %0d to %0d", c.reg_addr,
-                           word.value[8:4], c.state_min, c.state_max));
+          if (c.state_allowed != 0 && !c.state_allowed[word.value[8:4]]) begin
+            fail($sformatf("read-back of register %02h: state code %0d, expected one of %08h", c.reg_addr,
+                           word.value[8:4], c.state_allowed));
           end
         end
 

@@ -125,13 +125,15 @@ foreach inst [$block getInsts] {
 }
 result macro_halo [expr { $in_halo == 0 }] "$in_halo cells within $::env(MACRO_HALO) um of a macro"
 result macro_channel [expr { $in_channel == 0 }] "$in_channel logic cells in the $::env(MACRO_CHANNEL) um pin-side channels"
+# The blockage ends one site or less short of the end caps against the halo.
 set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set covered 0
 foreach area $channels {
   lassign $area name x0 y0 x1 y1
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if { [$box xMin] <= $x0 && [$box xMax] >= $x1 - $tap_width && [$box yMin] <= $y0 + $halo && [$box yMax] >= $y1 - $halo } {
+    if { [$box xMin] <= $x0 && [$box xMax] >= $x1 - $tap_width - $site_width && [$box yMin] <= $y0 + $halo && [$box yMax] >= $y1 - $halo } {
       incr covered
       break
     }

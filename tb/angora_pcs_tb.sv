@@ -28,6 +28,9 @@ module angora_pcs_tb;
 
   localparam int AGE_LIMIT = 5000;
 
+  // entries per bank queue, the top's default
+  localparam int QUEUE_DEPTH = 6;
+
   // clk_sch cycles from SRX or the end of an update until STATUS reads RUN
   localparam int SEQUENCE_SETTLE = 400;
 
@@ -39,8 +42,7 @@ module angora_pcs_tb;
     req_pkt_t packet;
     int kind;
     bit status_override;
-    int state_min;
-    int state_max;
+    logic [31:0] state_allowed;
     int open_expected;
   } send_item_t;
 
@@ -71,6 +73,7 @@ module angora_pcs_tb;
   realtime edge_a;
   realtime edge_b;
   realtime edge_fab;
+  realtime edge_fab_previous;
 
   // ports
   logic fab_req_valid;
@@ -197,6 +200,26 @@ module angora_pcs_tb;
   int rate_planned;
   longint sequence_cycle;
 
+  // case bookkeeping
+  longint accepted_total;
+  longint last_completion_cycle;
+  int old_columns;
+  realtime last_stale_due;
+  realtime stale_margin;
+  bit sch_live_at_fall;
+  realtime old_column_time;
+  int old_column_switches;
+  realtime reset_credit_time;
+  realtime credit_ready_gap;
+  realtime drain_gap;
+  bit reset_credit_wait;
+  int sch_grace_edges;
+  longint bank_last_done [NUM_BANKS];
+  longint last_read_pc0;
+  bit watch_valid;
+  logic [ID_W-1:0] watch_id;
+  longint watch_half0;
+
   // +fault=NAME turns one expectation or input of the bench wrong, so that
   // the check of that case can be seen to fail
   string fault;
@@ -204,6 +227,7 @@ module angora_pcs_tb;
   // measurements
   longint columns_total;
   longint window_columns;
+  longint window_empty [NUM_PC];
   bit window_open;
   realtime window_start;
   bit probe_active;
@@ -247,6 +271,12 @@ module angora_pcs_tb;
     $display("requests %0d accepted, %0d completed, %0d column commands, REFpb %0d and %0d, %0d rate switches, %0d PHY updates",
              scoreboard.accepted, scoreboard.completed, columns_total, channel.refresh_count[0],
              channel.refresh_count[1], switch_count, phy_updates);
+    if (credit_ready_gap < 1.0e9) begin
+      $display("shortest time from the reset credit to fab_req_ready %0.3f ns", credit_ready_gap);
+    end
+    if (drain_gap < 1.0e9) begin
+      $display("shortest time from the last old-epoch column command to fab_req_ready %0.3f ns", drain_gap);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -266,7 +296,7 @@ module angora_pcs_tb;
     if (!$value$plusargs("period_ns=%f", period_a)) begin
       period_a = 1.25;
     end
-    period_b = 1.667;
+    period_b = 1.0 / 0.6;
     period_fab = 1.0;
     period_scan = 10.0;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -283,18 +313,23 @@ module angora_pcs_tb;
           #(period_a / 2);
         end
       end
+      // Edges are placed from absolute time, so that 1 ps rounding leaves
+      // clk_hbm_b at 600 MHz on average.
       begin
+        realtime first_b;
         #(0.411);
-        forever begin
+        first_b = $realtime;
+        for (longint n = 1; ; n++) begin
           clk_hbm_b = 1;
-          #(period_b / 2);
+          #(first_b + (n - 0.5) * period_b - $realtime);
           clk_hbm_b = 0;
-          #(period_b / 2);
+          #(first_b + n * period_b - $realtime);
         end
       end
       begin
         #(0.293);
         forever begin
+          edge_fab_previous = edge_fab;
           edge_fab = $realtime;
           clk_fab = 1;
           #(period_fab / 2);
@@ -390,6 +425,15 @@ module angora_pcs_tb;
                    bank_name({pc[0], word.bg, word.ba}), row, word.col, tag.id));
     data_issue(tag, row, pc, word);
     scoreboard.column(pc, word, tag, row, cycle, $realtime, port_reopened);
+    if (tag.half) begin
+      bank_last_done[bank_index(pc[0], word.bg, word.ba)] = cycle;
+    end
+    if (pc == 0 && word.op == COL_RD) begin
+      last_read_pc0 = cycle;
+    end
+    if (watch_valid && tag.id == watch_id && !tag.half && word.op == COL_WR && watch_half0 < 0) begin
+      watch_half0 = cycle;
+    end
     columns_total++;
     if (window_open) begin
       window_columns++;
@@ -414,7 +458,18 @@ module angora_pcs_tb;
       id_beats[tag.id]++;
     end
     if (s >= 0 && !scoreboard.requests[s].voided) begin
+      if (fault == "DR17") begin
+        beat.due = $realtime + 2 * shadow[REG_DATA_DRAIN] * port_period();
+      end
       data_queue.push_back(beat);
+    end
+    if (beat.stale) begin
+      old_columns++;
+      old_column_time = $realtime - 0.001;
+      old_column_switches = switch_count;
+      if (beat.due > last_stale_due) begin
+        last_stale_due = beat.due;
+      end
     end
   endfunction
 
@@ -464,8 +519,9 @@ module angora_pcs_tb;
       return;
     end
 
+    // a pin that falls in this very time step is checked 1 ps later
     if (!rst_sch_n) begin
-      if (busy) begin
+      if (busy && $realtime > sch_fall_time) begin
         error("command or tag valid on the east port while rst_sch_n is low");
       end
       collect();
@@ -494,6 +550,10 @@ module angora_pcs_tb;
       error("dfi_phyupd_ack still high four cycles after dfi_phyupd_req fell");
     end
 
+    if (window_open && source == port_clock) begin
+      window_empty[0] += c0.op == COL_NOP;
+      window_empty[1] += c1.op == COL_NOP;
+    end
     if (!busy) begin
       collect();
       return;
@@ -597,7 +657,8 @@ module angora_pcs_tb;
     phy_epoch++;
     dfi_init_complete = 0;
     #0.001;
-    if (powered && command_present(dfi_row_p0, dfi_row_p1, dfi_col_p0, dfi_col_p1, dp_tag_p0, dp_tag_p1)) begin
+    if (powered && (command_present(dfi_row_p0, dfi_row_p1, dfi_col_p0, dfi_col_p1, dp_tag_p0, dp_tag_p1) ^
+                    (fault == "DR20"))) begin
       error("east port not idle at once when rst_sch_n falls");
     end
   end
@@ -894,6 +955,15 @@ module angora_pcs_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] states(int first, int last);
+    logic [31:0] set;
+    set = '0;
+    for (int i = first; i <= last; i++) begin
+      set[i] = 1;
+    end
+    return set;
+  endfunction
+
   // STATUS as dispatch will read it: the sequencer code is RUN unless a
   // rate switch or PHY update may be running when the read reaches D
   function automatic void expect_status(send_item_t item, inout ref_config_t wanted);
@@ -909,12 +979,9 @@ module angora_pcs_tb;
     if (quiet) begin
       wanted.mask[0] = 1;
     end
-    wanted.check_state = 1;
-    wanted.state_min = STATE_RUN;
-    wanted.state_max = quiet ? STATE_RUN : STATE_LAST;
+    wanted.state_allowed = quiet ? states(STATE_RUN, STATE_RUN) : states(STATE_RUN, STATE_LAST);
     if (item.status_override) begin
-      wanted.state_min = item.state_min;
-      wanted.state_max = item.state_max;
+      wanted.state_allowed = item.state_allowed;
       if (item.open_expected >= 0) begin
         wanted.mask[0] = 1;
         wanted.value[0] = item.open_expected[0];
@@ -949,9 +1016,8 @@ module angora_pcs_tb;
     wanted.check_value = 0;
     wanted.value = '0;
     wanted.mask = 16'hFFFF;
-    wanted.check_state = 0;
-    wanted.state_min = 0;
-    wanted.state_max = 0;
+    wanted.state_allowed = '0;
+    accepted_total++;
     case (item.kind)
       KIND_REQUEST: begin
         scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
@@ -1052,6 +1118,8 @@ module angora_pcs_tb;
         error("reset credit without a clk_sch reset");
       end
       reset_credit_due = fault == "P4";
+      reset_credit_time = $realtime;
+      reset_credit_wait = 1;
       scoreboard.reset_credits++;
       reclaim_ids();
       return;
@@ -1065,8 +1133,11 @@ module angora_pcs_tb;
       epoch_known = 1;
       epoch_value = word.value[2];
     end
-    if (word.ctype == CTYPE_COMPLETION && id_beats[word.id] > 0) begin
-      credit_before_data++;
+    if (word.ctype == CTYPE_COMPLETION) begin
+      last_completion_cycle = cycle;
+      if (id_beats[word.id] > 0) begin
+        credit_before_data++;
+      end
     end
     release_id(word.id);
   endfunction
@@ -1081,7 +1152,9 @@ module angora_pcs_tb;
         first = scoreboard.requests[s].id;
       end
     end
-    scoreboard.reset_sch();
+    if (fault != "DR19") begin
+      scoreboard.reset_sch();
+    end
     foreach (id_holds[i]) begin
       id_holds[i] = 0;
       id_beats[i] = 0;
@@ -1107,13 +1180,12 @@ module angora_pcs_tb;
       end
       if (!rst_sch_n) begin
         sch_reset_edges++;
-        if (sch_reset_edges > SCH_RESET_EDGES) begin
+        if (sch_reset_edges > sch_grace_edges) begin
           scoreboard.grace = 0;
         end
       end
-      if (ready && ((!rst_fab_n && fab_reset_edges > FAB_RESET_EDGES) ||
-                    (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
-        error("fab_req_ready high while a reset is asserted");
+      if (ready && (!rst_fab_n || !rst_sch_n)) begin
+        error($sformatf("fab_req_ready high while %s is low", rst_sch_n ? "rst_fab_n" : "rst_sch_n"));
       end
 
       // the reset credit reaches the front end before fab_req_ready rises
@@ -1121,8 +1193,37 @@ module angora_pcs_tb;
         error("fab_req_ready high after a clk_sch reset before the reset credit arrived");
         ready_early_seen = 1;
       end
-      if (ready && rst_fab_n && rst_sch_n) begin
+      // The credit and sched_open cross on synchronizers of one length, and
+      // both port signals are clk_fab flops sampled here before the edge.
+      if (ready && reset_credit_wait) begin
+        reset_credit_wait = 0;
+        if ($realtime - reset_credit_time < credit_ready_gap) begin
+          credit_ready_gap = $realtime - reset_credit_time;
+        end
+        if ($realtime - reset_credit_time < 5 * port_period() - 0.01) begin
+          error($sformatf("fab_req_ready rose %0.3f ns after the reset credit, five clk_sch cycles required",
+                          $realtime - reset_credit_time));
+        end
+      end
+
+      // After a clk_fab reset the link reopens no earlier than DATA_DRAIN + 3
+      // cycles after the last old column command. Ready rose at the previous
+      // clk_fab edge.
+      if (ready && rst_fab_n && rst_sch_n && !ready_since_fab_reset) begin
         ready_since_fab_reset = 1;
+        if (last_stale_due > 0 && $realtime - last_stale_due < stale_margin) begin
+          stale_margin = $realtime - last_stale_due;
+        end
+        if (old_column_time > 0 && switch_count == old_column_switches &&
+            edge_fab_previous - old_column_time < drain_gap) begin
+          drain_gap = edge_fab_previous - old_column_time;
+        end
+        if (old_column_time > 0 && switch_count == old_column_switches &&
+            edge_fab_previous - old_column_time < (shadow[REG_DATA_DRAIN] + 3) * port_period() - 0.01) begin
+          error($sformatf("fab_req_ready rose %0.3f ns after the last old-epoch column command, DATA_DRAIN + 3 cycles required",
+                          edge_fab_previous - old_column_time));
+        end
+        old_column_time = 0;
       end
       data_return();
       if ((fab_crd_valid || fab_crd_data != '0) && ((!rst_fab_n && fab_reset_edges > FAB_RESET_EDGES) ||
@@ -1145,11 +1246,6 @@ module angora_pcs_tb;
           if (fab_epoch_old && !port_reopened && rst_fab_n) begin
             port_reopened = 1;
             scoreboard.drop_unissued_old();
-            if (scoreboard.old_last_time > 0 &&
-                $realtime - scoreboard.old_last_time < (shadow[REG_DATA_DRAIN] - 3) * port_period()) begin
-              error($sformatf("port reopened %0.3f ns after the last column command of the old epoch",
-                              $realtime - scoreboard.old_last_time));
-            end
           end
           if (probe_bank >= 0 && item.kind == KIND_REQUEST && addr_bank(item.packet.addr) == probe_bank) begin
             probe_active = 1;
@@ -1235,7 +1331,7 @@ module angora_pcs_tb;
     // knows once the link has reopened since the previous clk_fab reset.
     if (!rst_sch_n) begin
       epoch_known = 0;
-    end else if (!fab_epoch_old || port_reopened) begin
+    end else if (!fab_epoch_old || port_reopened || ready_since_fab_reset) begin
       epoch_value = !epoch_value;
     end else begin
       epoch_known = 0;
@@ -1266,7 +1362,9 @@ module angora_pcs_tb;
     data_queue.delete();
     sch_fall_time = $realtime;
     scoreboard.forget_old();
-    scoreboard.reset_sch();
+    if (fault != "DR19") begin
+      scoreboard.reset_sch();
+    end
     scoreboard.grace = 1;
     fab_epoch_old = 0;
     reset_credit_due = 1;
@@ -1293,6 +1391,7 @@ module angora_pcs_tb;
     end
     note($sformatf("reset fab %0d (%0.3f ns) sch %0d (%0.3f ns)", fab, fab_length, sch, sch_length));
     if (sch) begin
+      sch_live_at_fall = command_present(dfi_row_p0, dfi_row_p1, dfi_col_p0, dfi_col_p1, dp_tag_p0, dp_tag_p1);
       rst_sch_n = 0;
       reset_sch_asserted();
     end
@@ -1343,8 +1442,8 @@ module angora_pcs_tb;
     longint deadline;
     dfi_phyupd_req = 1;
     foreach (scoreboard.configs[i]) begin
-      if (scoreboard.configs[i].reg_addr == REG_STATUS && scoreboard.configs[i].check_state) begin
-        scoreboard.configs[i].state_max = STATE_LAST;
+      if (scoreboard.configs[i].reg_addr == REG_STATUS && scoreboard.configs[i].state_allowed != 0) begin
+        scoreboard.configs[i].state_allowed |= states(STATE_RUN, STATE_LAST);
       end
     end
     phy_updates++;
@@ -1383,20 +1482,42 @@ module angora_pcs_tb;
   endtask
 
   // throughput over a steady-state window, refresh included
+  // The window's own counts show where a shortfall comes from: requests
+  // taken, the queued backlog at both ends, refreshes and empty column slots.
   task automatic measure_throughput(string figure, int warmup, int length);
     realtime elapsed;
     real gbytes;
+    longint accepted_start;
+    int backlog_start;
+    int refresh_start [NUM_PC];
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", length));
     wait_cycles(warmup);
     window_columns = 0;
-    window_start = $realtime;
+    window_empty[0] = 0;
+    window_empty[1] = 0;
+    accepted_start = accepted_total;
+    backlog_start = scoreboard.outstanding();
+    refresh_start[0] = channel.refresh_count[0];
+    refresh_start[1] = channel.refresh_count[1];
+    // the window opens and closes on edges of the running clock, so that it
+    // holds exactly length samples of the port
+    wait_sch_phase(0, 1);
+    window_start = $realtime - 0.005;
     window_open = 1;
-    wait_cycles(length);
+    repeat (length) begin
+      wait_sch_phase(0, 1);
+    end
     window_open = 0;
-    elapsed = $realtime - window_start;
+    elapsed = $realtime - 0.005 - window_start;
     gbytes = 32.0 * window_columns / elapsed;
     $display("FIGURE %s %0.2f", figure, gbytes);
-    $display("window %0.1f ns, %0d column commands, %0.3f per cycle", elapsed, window_columns,
-             window_columns * 1.0 / length);
+    $display("window cycles %0d to %0d, %0.1f ns, %0d column commands, %0.4f per cycle", cycle - length + 1, cycle,
+             elapsed, window_columns, window_columns * 1.0 / length);
+    $display("window %0d requests taken, backlog %0d at the start and %0d at the end, REFpb %0d and %0d, empty column slots %0d and %0d",
+             accepted_total - accepted_start, backlog_start, scoreboard.outstanding(),
+             channel.refresh_count[0] - refresh_start[0], channel.refresh_count[1] - refresh_start[1],
+             window_empty[0], window_empty[1]);
   endtask
 
   // tests
@@ -1404,7 +1525,7 @@ module angora_pcs_tb;
     pattern = PATTERN_STREAM;
     write_percent = 0;
     stream_row = 19'h00123;
-    measure_throughput(strap_rate_lo ? "throughput_lo_gbytes_per_s" : "throughput_hi_gbytes_per_s", 800, 3200);
+    measure_throughput(strap_rate_lo ? "throughput_lo_gbytes_per_s" : "throughput_hi_gbytes_per_s", 2000, 16000);
     drain(4000);
   endtask
 
@@ -1441,6 +1562,8 @@ module angora_pcs_tb;
       if (probe_latency < 0) begin
         error($sformatf("no ACT for the probe to bank %0d", i));
       end else if (!probe_contended && refresh_seen_cycle[i / 16] + 20 < probe_cycle) begin
+        note($sformatf("latency probe bank %0d: %0d cycles, accepted %0.3f ns after a clk_sch edge", i,
+                       probe_latency, probe_phase));
         samples++;
         phase_seen[int'(probe_phase / 0.05) % 25] = 1;
         if (probe_latency > worst) begin
@@ -1456,8 +1579,10 @@ module angora_pcs_tb;
     $display("latency probes %0d of %0d without refresh nearby, %0d of 25 clk_fab phase steps of 50 ps", samples,
              NUM_BANKS, phases);
     $display("FIGURE latency_cycles %0d", worst);
-    if (worst > 10) begin
-      error($sformatf("latency %0d cycles, limit 10", worst));
+    // The specification's bound is 7 cycles, 8 when the pointer misses S1,
+    // which a clk_fab edge on a clk_sch edge shows here. The limit is 10.
+    if (worst > 8) begin
+      error($sformatf("latency %0d cycles, bound 8, limit 10", worst));
     end
     if (samples < NUM_BANKS / 2) begin
       error("too few latency probes");
@@ -1507,6 +1632,14 @@ module angora_pcs_tb;
     end
   endtask
 
+  // STATUS read with a sequencer state and open source fixed by the case
+  function automatic void push_status_read(logic [31:0] allowed, int open_expected);
+    push_read_reg(REG_STATUS);
+    send_queue[send_queue.size() - 1].status_override = 1;
+    send_queue[send_queue.size() - 1].state_allowed = allowed;
+    send_queue[send_queue.size() - 1].open_expected = open_expected;
+  endfunction
+
   task automatic test_rate_switch();
     longint start;
     pattern = PATTERN_RANDOM;
@@ -1524,9 +1657,20 @@ module angora_pcs_tb;
 
     // 800 to 600 MHz with requests queued, a write back to 800 MHz while
     // that sequence runs, and a PHY update request during it
+    // DR-21: packets behind the first write are dispatched while the
+    // sequence runs, and a read right behind the held write sees the new
+    // source and no state of the first sequence
     push_write_reg(REG_RATE_SEL, 16'd1);
+    push_read_reg(REG_QOS_URGENT);
+    push_read_reg(REG_ID);
+    push_status_read(states(7, 15), -1);
     wait_switching(20000);
     push_write_reg(REG_RATE_SEL, 16'd0);
+    if (fault == "DR21") begin
+      push_status_read(states(11, 15), 0);
+    end else begin
+      push_status_read(states(STATE_RUN, 10) | states(16, 17), 1);
+    end
     fork
       phy_update(30.0);
     join_none
@@ -1629,6 +1773,276 @@ module angora_pcs_tb;
     drain(8000);
   endtask
 
+  // a point in the running scheduler clock's cycle, in steps of 1/steps
+  task automatic wait_sch_phase(int step, int steps);
+    if (port_clock == 1) begin
+      @(posedge clk_hbm_b);
+    end else begin
+      @(posedge clk_hbm_a);
+    end
+    #(port_period() * step / steps + 0.005);
+  endtask
+
+  // the same point, in a cycle with a command on the port and a credit
+  // delivered within the last two cycles
+  task automatic wait_traffic_phase(int step, int steps);
+    for (int tries = 0; tries < 200; tries++) begin
+      wait_sch_phase(step, steps);
+      if (cycle - last_completion_cycle <= 2 &&
+          command_present(dfi_row_p0, dfi_row_p1, dfi_col_p0, dfi_col_p1, dp_tag_p0, dp_tag_p1)) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (send_queue.size() > 0) begin
+      @(posedge clk_fab);
+      give_up(deadline, "the port to take the queued packets");
+    end
+  endtask
+
+  // P1: a PHY update holds every command, so a burst to one bank fills its
+  // queue and then the ingress FIFO. rst_fab_n falls on each clk_fab edge of
+  // the burst. Only the first QUEUE_DEPTH requests can have been allocated,
+  // and none of the words left in the FIFO may issue.
+  task automatic case_p1();
+    int dropped;
+    dropped = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [ID_W-1:0] ids [$];
+      longint first;
+      longint deadline;
+      int bank;
+      pattern = PATTERN_NONE;
+      drain(4000);
+      bank = 8 + i;
+      phy_update_begin();
+      for (int k = 0; k < 14; k++) begin
+        push_request(make_addr(bank, 19'h00123 + i, k), k % 2, 4'h1);
+        ids.push_back(send_queue[send_queue.size() - 1].packet.id);
+      end
+      first = accepted_total;
+      deadline = cycle + 2000;
+      while (accepted_total == first) begin
+        @(posedge clk_fab);
+        give_up(deadline, "the first packet of the burst");
+      end
+      repeat (2 * i) begin
+        @(posedge clk_fab);
+      end
+      #(0.1 + 0.1 * i);
+      foreach (scoreboard.requests[s]) begin
+        for (int k = fault == "P1" ? QUEUE_DEPTH - 2 : QUEUE_DEPTH; k < ids.size(); k++) begin
+          if (scoreboard.requests[s].id == ids[k] && !scoreboard.requests[s].old_epoch) begin
+            scoreboard.requests[s].must_drop = 1;
+            dropped++;
+          end
+        end
+      end
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      phy_update_end();
+      wait_open(20000);
+      push_read_reg(REG_STATUS);
+      drain(4000);
+    end
+    $display("case P1: 8 clk_fab resets in a burst behind a full bank, %0d words in the FIFO that must not issue",
+             dropped);
+    if (dropped == 0) begin
+      error("case P1: no word was left in the ingress FIFO at a reset");
+    end
+  endtask
+
+  // P1 with clk_sch stopped: a rate switch holds every command, so the burst
+  // fills one bank and the FIFO, and rst_fab_n falls at steps of 1.5 ns from
+  // the fall of dfi_init_complete, across the clock change.
+  task automatic case_p1_switch();
+    int dropped;
+    dropped = 0;
+    for (int i = 0; i < 6; i++) begin
+      logic [ID_W-1:0] ids [$];
+      longint start;
+      int switches;
+      pattern = PATTERN_NONE;
+      drain(4000);
+      switches = switch_count + 1;
+      push_write_reg(REG_RATE_SEL, 16'(1 - port_clock));
+      for (int k = 0; k < 14; k++) begin
+        push_request(make_addr(16 + i, 19'h00234 + i, k), 0, 4'h1);
+        ids.push_back(send_queue[send_queue.size() - 1].packet.id);
+      end
+      wait_switching(20000);
+      start = cycle;
+      while (dfi_init_complete) begin
+        @(posedge clk_fab);
+        give_up(start + 2000, "the PHY to lower dfi_init_complete");
+      end
+      #(0.3 + 1.5 * i);
+      foreach (scoreboard.requests[s]) begin
+        for (int k = QUEUE_DEPTH; k < ids.size(); k++) begin
+          if (scoreboard.requests[s].id == ids[k] && !scoreboard.requests[s].old_epoch) begin
+            scoreboard.requests[s].must_drop = 1;
+            dropped++;
+          end
+        end
+      end
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      wait_switches(switches, 20000);
+      wait_open(20000);
+      push_read_reg(REG_STATUS);
+      drain(4000);
+    end
+    $display("case P1: 6 clk_fab resets around the clock change of a rate switch, %0d words in the FIFO that must not issue",
+             dropped);
+    if (dropped == 0) begin
+      error("case P1: no word was left in the ingress FIFO at a reset during a rate switch");
+    end
+  endtask
+
+  // P3 and DR-17: rst_fab_n in a stream of one completion a cycle, at eight
+  // points of the clk_sch cycle. Completions held in pcs_credit are dropped,
+  // and old reads move data only before fab_req_ready rises.
+  task automatic case_p3_dr17();
+    int old_before;
+    old_before = old_columns;
+    stale_margin = 1.0e9;
+    pattern = PATTERN_STREAM;
+    write_percent = 30;
+    stream_row = 19'h00456;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(150);
+      wait_traffic_phase(i, 8);
+      if (cycle - last_completion_cycle > 4) begin
+        error("case P3: no completion in flight at the clk_fab reset");
+      end
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      if (fault == "P3") begin
+        foreach (scoreboard.requests[s]) begin
+          if (scoreboard.requests[s].halves == 2 && !scoreboard.requests[s].voided) begin
+            scoreboard.requests[s].old_epoch = 0;
+          end
+        end
+      end
+      wait_open(20000);
+    end
+    pattern = PATTERN_NONE;
+    drain(4000);
+    $display("case P3: 8 clk_fab resets with completions in flight");
+    $display("case DR-17: %0d old-epoch column commands, last old data beat %0.1f ns before fab_req_ready rose",
+             old_columns - old_before, stale_margin);
+    if (old_columns == old_before) begin
+      error("case DR-17: no old-epoch command issued after the resets");
+    end
+  endtask
+
+  // P5: two minimum-length clk_fab resets with queued entries that a PHY
+  // update keeps from issuing. The epoch changes once, so the entries stay
+  // old and return no credit.
+  task automatic case_p5();
+    realtime gaps [3] = '{2.0, 7.0, 15.0};
+    foreach (gaps[g]) begin
+      bit known;
+      bit value;
+      int old_before;
+      pattern = PATTERN_NONE;
+      push_read_reg(REG_STATUS);
+      drain(4000);
+      phy_update_begin();
+      for (int k = 0; k < 4; k++) begin
+        push_request(make_addr(20 + k, 19'h00321 + g, k), k % 2, 4'h1);
+      end
+      wait_sent(2000);
+      wait_cycles(16);
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      known = epoch_known;
+      value = epoch_value;
+      #(gaps[g]);
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      epoch_known = known;
+      epoch_value = fault == "P5" ? !value : value;
+      old_before = old_columns;
+      phy_update_end();
+      wait_open(20000);
+      if (old_columns - old_before < 8) begin
+        error($sformatf("case P5: %0d old column commands after the second reset, 8 expected",
+                        old_columns - old_before));
+      end
+      push_read_reg(REG_STATUS);
+      for (int k = 0; k < 4; k++) begin
+        push_request(make_addr(20 + k, 19'h00321 + g, k + 4), 0, 4'h1);
+      end
+      drain(4000);
+    end
+    $display("case P5: back-to-back clk_fab resets %0s with old entries held", epoch_known ? "and epoch checked" : "");
+  endtask
+
+  // P5 in the pipeline: one old request, released by the end of a PHY
+  // update, and the second clk_fab reset at steps of 2 ns from that end, so
+  // that it meets the last old command in P, R or O or in the drain. The epoch
+  // must stay, because the second reset comes within DATA_DRAIN of the last
+  // old column command.
+  task automatic case_p5_pipeline();
+    for (int i = 0; i < 15; i++) begin
+      bit known;
+      bit value;
+      realtime released;
+      pattern = PATTERN_NONE;
+      push_read_reg(REG_STATUS);
+      drain(4000);
+      phy_update_begin();
+      push_request(make_addr(24 + i % 8, 19'h00345 + i, i), 0, 4'h1);
+      wait_sent(2000);
+      wait_cycles(16);
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      known = epoch_known;
+      value = epoch_value;
+      dfi_phyupd_req = 0;
+      released = $realtime;
+      #(0.3 + 2.0 * i);
+      if (old_column_time > 0 && $realtime - old_column_time > (shadow[REG_DATA_DRAIN] - 4) * port_period()) begin
+        error("case P5: the second reset comes after the drain of the old command");
+      end
+      reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+      epoch_known = known;
+      epoch_value = value;
+      wait_cycles(8);
+      wait_open(20000);
+      push_read_reg(REG_STATUS);
+      drain(4000);
+    end
+    $display("case P5: 15 second clk_fab resets 0.3 to 28.3 ns after the old request was released");
+  endtask
+
+  // P2, P4, DR-16, DR-19 and DR-20: rst_sch_n in a stream of one completion a
+  // cycle, at eight points of the clk_sch cycle, with requests queued and a
+  // command on the port
+  task automatic case_sch_stream(bit fab);
+    pattern = PATTERN_STREAM;
+    write_percent = 30;
+    stream_row = 19'h00654;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(200);
+      wait_traffic_phase(i, 8);
+      if (cycle - last_completion_cycle > 4) begin
+        error("case P2: no credit traffic at the clk_sch reset");
+      end
+      if (scoreboard.outstanding() == 0) begin
+        error("case DR-19: no accepted request outstanding at the clk_sch reset");
+      end
+      reset_pulse(fab, 1, RESET_FAB_MIN_NS, RESET_SCH_MIN_NS);
+      if (!sch_live_at_fall) begin
+        error("case DR-20: no live command on the east port when rst_sch_n fell");
+      end
+      wait_open(20000);
+    end
+    pattern = PATTERN_NONE;
+    drain(4000);
+    $display("case P2 P4 DR-16 DR-19 DR-20: 8 clk_sch resets%0s in a stream with credits and commands live",
+             fab ? " together with clk_fab" : "");
+  endtask
+
   task automatic test_reset(bit fab, bit sch);
     // a clk_sch reset at 600 MHz restarts at the strap rate
     if (sch) begin
@@ -1656,6 +2070,14 @@ module angora_pcs_tb;
       #(7.0);
       reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
       wait_open(20000);
+      case_p1();
+      case_p1_switch();
+      case_p3_dr17();
+      case_p5();
+      case_p5_pipeline();
+    end
+    if (sch) begin
+      case_sch_stream(fab);
     end
     pattern = PATTERN_STREAM;
     stream_row = 19'h00777;
@@ -1742,6 +2164,35 @@ module angora_pcs_tb;
     drain(6000);
   endtask
 
+  // P6: with two IDs in the pool, each is taken again as soon as both its
+  // credit and its last data beat are back, and the credit comes first
+  task automatic case_p6();
+    int credits_before;
+    longint deadline;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    wait_cycles(data_cycles + 4);
+    credits_before = credit_before_data;
+    id_pool = 2;
+    next_id = 0;
+    deadline = cycle + 8000;
+    for (int i = 0; i < 16; i++) begin
+      while (!pool_has_free()) begin
+        @(posedge clk_fab);
+        give_up(deadline, "a free ID in the pool");
+      end
+      push_request(make_addr((5 * i) % 32, 19'h00099, i % 16), i % 4 == 3, 4'h4);
+    end
+    drain(4000);
+    wait_cycles(data_cycles + 4);
+    id_pool = 0;
+    $display("case P6: %0d of 16 credits arrived before the last data beat of their request",
+             credit_before_data - credits_before);
+    if (credit_before_data == credits_before) begin
+      error("case P6: no credit arrived before its data");
+    end
+  endtask
+
   task automatic test_order_illegal_parity();
     // same-address ordering with illegal packets in between
     for (int i = 0; i < 4; i++) begin
@@ -1755,7 +2206,7 @@ module angora_pcs_tb;
     end
     drain(6000);
 
-    // parity error through the injection register, each counted twice
+    // parity error through the injection register, counted once a request
     for (int k = 0; k < 3; k++) begin
       push_write_reg(REG_ERR_INJECT, 16'd1);
       push_request(make_addr(5 + k, 19'h00066, k), k == 1, 4'h2);
@@ -1777,6 +2228,8 @@ module angora_pcs_tb;
       share_last_id(shared);
     end
     drain(4000);
+
+    case_p6();
 
     // hits behind an older miss, with a small bypass limit
     config_write(REG_BYPASS_LIMIT, 16'd2);
@@ -1801,41 +2254,94 @@ module angora_pcs_tb;
     drain(6000);
   endtask
 
-  // A write waits behind a steady urgent read stream to the other 15 banks
-  // of its pseudo-channel, and must issue once its bank passes the wait limit.
+  // Upper bound of the wait of a bank's oldest entry, counted from when it
+  // became the oldest. Dispatch is at least three cycles after acceptance, and
+  // the entry cannot become the oldest before the last half of the one ahead.
+  function automatic longint oldest_wait_bound(int bank);
+    foreach (scoreboard.requests[s]) begin
+      longint since;
+      if (addr_bank(scoreboard.requests[s].addr) != bank || scoreboard.requests[s].halves == 2 ||
+          scoreboard.requests[s].voided || scoreboard.requests[s].old_epoch) begin
+        continue;
+      end
+      since = scoreboard.requests[s].accept_cycle + 3;
+      if (bank_last_done[bank] - 2 > since) begin
+        since = bank_last_done[bank] - 2;
+      end
+      return cycle - since;
+    end
+    return -1;
+  endfunction
+
+  // DR-18: a write to bank 0 behind a steady urgent read stream to the other
+  // 15 banks of PC0. Once the write's bank is surely the longest waiting and
+  // past WAIT_LIMIT, reads granted later must not reach the port, and the
+  // write follows the last read after tRTW.
   task automatic test_direction_hold();
     longint start;
-    longint finish;
-    logic [ID_W-1:0] write_id;
-    bit seen;
-    bit gone;
+    longint dispatch_bound;
+    longint turn;
+    longint limit;
+    int rtw;
+    int late_reads;
     config_write(REG_WAIT_LIMIT, 16'd64);
+    limit = shadow[REG_WAIT_LIMIT];
+    rtw = (timing_hi[T_RTW] + 1) / 2;
     pattern = PATTERN_READ15;
     stream_row = 19'h00400;
     wait_cycles(300);
+    if (channel.bank_open[0]) begin
+      error("case DR-18: bank 0 is open, so the write's dispatch cannot be bounded");
+    end
     start = cycle;
     push_request(make_addr(0, 19'h00400, 4'h3), 1, 4'h0);
-    write_id = send_queue[send_queue.size() - 1].packet.id;
-    seen = 0;
-    gone = 0;
-    while (!gone) begin
-      bit present;
+    watch_id = send_queue[send_queue.size() - 1].packet.id;
+    watch_valid = 1;
+    watch_half0 = -1;
+    dispatch_bound = -1;
+    turn = -1;
+    late_reads = 0;
+    while (watch_half0 < 0) begin
       @(posedge clk_fab);
-      present = 0;
-      foreach (scoreboard.requests[k]) begin
-        if (scoreboard.requests[k].write && scoreboard.requests[k].id == write_id) begin
-          present = 1;
+      if (dispatch_bound < 0 && channel.bank_open[0]) begin
+        // the activate reaches the port four edges after dispatch
+        dispatch_bound = channel.act_at[0] / 2 - 4;
+      end
+      if (turn < 0 && dispatch_bound >= 0 && cycle - dispatch_bound >= limit) begin
+        bit longest;
+        longest = 1;
+        for (int b = 1; b < BANKS_PER_PC; b++) begin
+          if (oldest_wait_bound(b) >= cycle - dispatch_bound && fault != "DR18") begin
+            longest = 0;
+          end
+        end
+        if (longest) begin
+          turn = cycle;
         end
       end
-      seen |= present;
-      gone = seen && !present;
-      if (cycle > start + 64 + 400) begin
-        error("write starved by the read stream past the wait limit");
-        gone = 1;
+      // The count may start one edge after dispatch, C samples it one edge
+      // later and P grants on the next, so a read can still reach the port
+      // four cycles after the bench's bound.
+      if (turn >= 0 && last_read_pc0 > turn + 4 && watch_half0 < 0) begin
+        late_reads++;
       end
+      if (turn >= 0 && watch_half0 < 0 && cycle > turn + 4 + rtw + 2) begin
+        error($sformatf("case DR-18: write still waiting %0d cycles after its bank became the longest waiting",
+                        cycle - turn));
+        break;
+      end
+      give_up(start + 2000, "the write behind the read stream");
     end
-    finish = cycle;
-    $display("write behind the read stream completed after %0d cycles", finish - start);
+    if (late_reads > 0) begin
+      error($sformatf("case DR-18: reads granted in PC0 after the write's bank passed WAIT_LIMIT as the longest waiting (last at cycle %0d)",
+                      last_read_pc0));
+    end
+    if (turn < 0) begin
+      error("case DR-18: the write's bank never became the longest waiting");
+    end
+    $display("case DR-18: write dispatched by cycle %0d, longest waiting past WAIT_LIMIT at %0d, last read %0d, write half 0 at %0d",
+             dispatch_bound, turn, last_read_pc0, watch_half0);
+    watch_valid = 0;
     wait_cycles(200);
     drain(8000);
   endtask
@@ -1871,6 +2377,32 @@ module angora_pcs_tb;
     port_reopened = 0;
     id_pool = 0;
     data_cycles = 28;
+    accepted_total = 0;
+    last_completion_cycle = -100;
+    old_columns = 0;
+    old_column_time = 0;
+    old_column_switches = 0;
+    reset_credit_time = 0;
+    reset_credit_wait = 0;
+    credit_ready_gap = 1.0e9;
+    drain_gap = 1.0e9;
+    edge_fab_previous = 0;
+    last_stale_due = 0;
+    stale_margin = 1.0e9;
+    sch_live_at_fall = 0;
+    watch_valid = 0;
+    watch_half0 = -1;
+    last_read_pc0 = -1;
+    foreach (bank_last_done[b]) begin
+      bank_last_done[b] = -1;
+    end
+    foreach (id_holds[i]) begin
+      id_holds[i] = 0;
+      id_beats[i] = 0;
+      id_generation[i] = 0;
+    end
+    window_empty[0] = 0;
+    window_empty[1] = 0;
     credit_before_data = 0;
     fab_epoch_count = 0;
     ready_since_fab_reset = 0;
@@ -1882,6 +2414,7 @@ module angora_pcs_tb;
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "";
     end
+    sch_grace_edges = fault == "DR16" ? 0 : SCH_RESET_EDGES;
     fab_reset_edges = 0;
     sch_reset_edges = 0;
     window_open = 0;
