@@ -208,6 +208,7 @@ module angora_pcs_tb;
   realtime stale_margin;
   bit sch_live_at_fall;
   realtime old_column_time;
+  realtime old_column_last;
   int old_column_switches;
   realtime reset_credit_time;
   realtime credit_ready_gap;
@@ -466,6 +467,7 @@ module angora_pcs_tb;
     if (beat.stale) begin
       old_columns++;
       old_column_time = $realtime - 0.001;
+      old_column_last = old_column_time;
       old_column_switches = switch_count;
       if (beat.due > last_stale_due) begin
         last_stale_due = beat.due;
@@ -770,7 +772,7 @@ module angora_pcs_tb;
   end
 
   always @(negedge dfi_phyupd_req) begin
-    ack_fall_deadline = $realtime + 5 * port_period();
+    ack_fall_deadline = powered && dfi_phyupd_ack ? $realtime + 5 * port_period() : 0;
   end
 
   always @(negedge dfi_phyupd_ack) begin
@@ -1418,7 +1420,10 @@ module angora_pcs_tb;
     join
   endtask
 
+  // Both pins start high and fall after 1 ns, so that the asynchronous
+  // reset acts on a random start state as well.
   task automatic power_up();
+    #(1.0);
     rst_fab_n = 0;
     rst_sch_n = 0;
     rate_planned = strap_rate_lo;
@@ -1426,7 +1431,7 @@ module angora_pcs_tb;
     port_clock = strap_rate_lo;
     load_timing();
     reset_credit_due = 1;
-    #(100.0);
+    #(99.0);
     powered = 1;
     sch_release_time = $realtime;
     rst_fab_n = 1;
@@ -1856,12 +1861,12 @@ module angora_pcs_tb;
   endtask
 
   // P1 with clk_sch stopped: a rate switch holds every command, so the burst
-  // fills one bank and the FIFO, and rst_fab_n falls at steps of 1.5 ns from
+  // fills one bank and the FIFO, and rst_fab_n falls at steps of 1.25 ns from
   // the fall of dfi_init_complete, across the clock change.
   task automatic case_p1_switch();
     int dropped;
     dropped = 0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 12; i++) begin
       logic [ID_W-1:0] ids [$];
       longint start;
       int switches;
@@ -1870,7 +1875,7 @@ module angora_pcs_tb;
       switches = switch_count + 1;
       push_write_reg(REG_RATE_SEL, 16'(1 - port_clock));
       for (int k = 0; k < 14; k++) begin
-        push_request(make_addr(16 + i, 19'h00234 + i, k), 0, 4'h1);
+        push_request(make_addr(16 + i % 8, 19'h00234 + i, k), 0, 4'h1);
         ids.push_back(send_queue[send_queue.size() - 1].packet.id);
       end
       wait_switching(20000);
@@ -1879,7 +1884,7 @@ module angora_pcs_tb;
         @(posedge clk_fab);
         give_up(start + 2000, "the PHY to lower dfi_init_complete");
       end
-      #(0.3 + 1.5 * i);
+      #(1.3 + 1.25 * i);
       foreach (scoreboard.requests[s]) begin
         for (int k = QUEUE_DEPTH; k < ids.size(); k++) begin
           if (scoreboard.requests[s].id == ids[k] && !scoreboard.requests[s].old_epoch) begin
@@ -1894,7 +1899,7 @@ module angora_pcs_tb;
       push_read_reg(REG_STATUS);
       drain(4000);
     end
-    $display("case P1: 6 clk_fab resets around the clock change of a rate switch, %0d words in the FIFO that must not issue",
+    $display("case P1: 12 clk_fab resets around the clock change of a rate switch, %0d words in the FIFO that must not issue",
              dropped);
     if (dropped == 0) begin
       error("case P1: no word was left in the ingress FIFO at a reset during a rate switch");
@@ -1979,11 +1984,12 @@ module angora_pcs_tb;
   endtask
 
   // P5 in the pipeline: one old request, released by the end of a PHY
-  // update, and the second clk_fab reset at steps of 2 ns from that end, so
-  // that it meets the last old command in P, R or O or in the drain. The epoch
-  // must stay, because the second reset comes within DATA_DRAIN of the last
-  // old column command.
+  // update, and the second clk_fab reset at steps of 4 ns from that end, so
+  // that it meets the last old command in the queue, in P, R or O or in the
+  // drain. The epoch must stay, because the second reset comes within
+  // DATA_DRAIN of the last old column command.
   task automatic case_p5_pipeline();
+    realtime old_release_gap;
     for (int i = 0; i < 15; i++) begin
       bit known;
       bit value;
@@ -2000,7 +2006,7 @@ module angora_pcs_tb;
       value = epoch_value;
       dfi_phyupd_req = 0;
       released = $realtime;
-      #(0.3 + 2.0 * i);
+      #(0.3 + 4.0 * i);
       if (old_column_time > 0 && $realtime - old_column_time > (shadow[REG_DATA_DRAIN] - 4) * port_period()) begin
         error("case P5: the second reset comes after the drain of the old command");
       end
@@ -2009,10 +2015,12 @@ module angora_pcs_tb;
       epoch_value = value;
       wait_cycles(8);
       wait_open(20000);
+      old_release_gap = old_column_last - released;
       push_read_reg(REG_STATUS);
       drain(4000);
     end
-    $display("case P5: 15 second clk_fab resets 0.3 to 28.3 ns after the old request was released");
+    $display("case P5: 15 second clk_fab resets 0.3 to 56.3 ns after the old request was released, last old column %0.1f ns after",
+             old_release_gap);
   endtask
 
   // P2, P4, DR-16, DR-19 and DR-20: rst_sch_n in a stream of one completion a
@@ -2381,6 +2389,7 @@ module angora_pcs_tb;
     last_completion_cycle = -100;
     old_columns = 0;
     old_column_time = 0;
+    old_column_last = 0;
     old_column_switches = 0;
     reset_credit_time = 0;
     reset_credit_wait = 0;
@@ -2428,8 +2437,8 @@ module angora_pcs_tb;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
-    rst_fab_n = 0;
-    rst_sch_n = 0;
+    rst_fab_n = 1;
+    rst_sch_n = 1;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("error_limit=%d", error_limit)) begin
       error_limit = 20;
