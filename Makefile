@@ -140,6 +140,18 @@ $(BUILD)/$(FINAL_STAGE)/$(DESIGN).png: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds flo
 
 image_routed: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).png
 
+# layout picture from the final database: units, macros and keep-outs, power
+# straps, and the clk_sch trunk with its first tree levels
+.PHONY: image_layout
+$(BUILD)/$(FINAL_STAGE)/$(DESIGN)_layout.png: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb flow/layout_shapes.tcl flow/layout_image.py
+	@STAGE_INPUT=$< SHAPES_FILE=$(@D)/layout_shapes.txt TREE_LEVELS=3 openroad -no_init -no_splash -exit flow/layout_shapes.tcl \
+	  > $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
+	@klayout -zz -rd shapes_file=$(@D)/layout_shapes.txt -rd image_file=$@ -rd width=1200 -rd height=640 \
+	  -r flow/layout_image.py >> $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
+	@grep '^picture' $(@D)/layout_image.log
+
+image_layout: $(BUILD)/$(FINAL_STAGE)/$(DESIGN)_layout.png
+
 # OpenROAD's save_image writes nothing here without a display, so KLayout draws the DEF.
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/save_image.py
 	@klayout -zz -rd def_file=$(@D)/$(DESIGN).def -rd image_file=$@ -r flow/save_image.py > $(@D)/image.log 2>&1 \

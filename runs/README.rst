@@ -7,8 +7,10 @@ func_lo, and hold is at the fast corner. Before the clock tree, clk_sch has an
 ideal 350 ps latency and hold is unrepaired, so the hold column only says how
 much the tree and repair must fix. A commit with a ``+`` ran with flow changes
 that were committed later. Area is the standard-cell area without taps and
-macros. The picture of the CI placement is ``placement.png``, and of the
-latest routed layout ``routed.png``. ``signoff.csv`` is written by ``signoff
+macros. The picture of the CI placement is ``placement.png``. Of the latest
+routed layout, ``routed.png`` shows the routing layers M2 to M7
+(``make image_routed``) and ``layout.png`` the units, macros, power straps
+and clock trunk (``make image_layout``). ``signoff.csv`` is written by ``signoff
 run signoff/angora_pcs.toml --record`` and holds the main figures of the
 sign-off run on the ECO layout (e36803f), for the record check.
 

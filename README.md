@@ -9,12 +9,17 @@ It is one flat block in ASAP7 for 800 MHz (`func_hi`) and 600 MHz (`func_lo`)
 on one layout, with full scan (`scan_shift`) and eight `fakeregfile_32x46`
 descriptor stores.
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/layout.png)
 
-The routed layout after the ECO stage (layout of commit 7586885 with the
-ECO of e36803f, `make image_routed`, M2 to M7): the M7 straps of the power
-grid run north to south, the M6 mesh east to west, and the descriptor stores
-sit flush with the north and south edges, with their pins facing west.
+The routed layout after the ECO stage (layout of commit 7586885 with the ECO
+of e36803f), drawn from its database by `make image_layout`. The registers
+are tinted by unit as in the placement picture, and the rest of the logic is
+grey, because synthesis keeps only the register names. The descriptor stores
+sit flush with the north and south edges inside their keep-outs, with the
+wider channel on the west side where their pins are. The M7 straps of the
+power grid run north to south. The clk_sch trunk runs from the PHY clock pins
+at the middle of the east edge through the clock switch to the root buffer at
+the centre, and the first three levels of the tree fan out from there.
 
 Release 1.0 is commit 4683fee, and it is **signed off by the sign-off
 command**: from a clean checkout of that commit `make signoff` passed (every
