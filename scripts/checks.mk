@@ -2,7 +2,7 @@
 
 # inputs, the routed design unless given
 CHECKS_DIR ?= $(BUILD)/checks
-ODB ?= $(BUILD)/eco/$(DESIGN).odb
+ODB ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
 NETLIST ?=
 SPEF ?=
 # the fast corner's parasitics, where they differ from SPEF's

@@ -8,7 +8,7 @@ log_dir=$build/signoff_run
 mkdir -p "$log_dir"
 : > "$log_dir/times.txt"
 make_flags=(--no-print-directory "BUILD=$build")
-routed=$build/eco/angora_pcs.odb
+routed=$build/${FINAL_STAGE:?is not set, run make signoff}/angora_pcs.odb
 spef_dir=$build/signoff/angora_pcs/parasitics
 failed=()
 
@@ -26,13 +26,15 @@ part() {
 
 run_start=$(date +%s)
 if part flow make "${make_flags[@]}" gds; then
-  part signoff signoff run signoff/angora_pcs.toml
+  part signoff signoff run signoff/angora_pcs.toml -D layout="$FINAL_STAGE"
   part check_clock make "${make_flags[@]}" check_clock ODB="$routed" SPEF="$spef_dir/SS.spef" SPEF_FAST="$spef_dir/FF.spef"
   part check_slvt make "${make_flags[@]}" check_slvt ODB="$routed"
   part check_scan make "${make_flags[@]}" check_scan ODB="$routed"
   part check_floorplan make "${make_flags[@]}" -o "$build/place/angora_pcs.odb" ci_check
+  part gate_sim_slow make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=slow SPEF="$spef_dir/SS.spef"
+  part gate_sim_fast make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=fast SPEF="$spef_dir/FF.spef"
 else
-  for name in signoff check_clock check_slvt check_scan check_floorplan; do
+  for name in signoff check_clock check_slvt check_scan check_floorplan gate_sim_slow gate_sim_fast; do
     echo "$name: not run, the flow failed" > "$log_dir/$name.log"
     failed+=("$name")
   done
@@ -40,7 +42,7 @@ fi
 part four_state make "${make_flags[@]}" four_state
 echo "signoff run $(( $(date +%s) - run_start )) s" >> "$log_dir/times.txt"
 
-for name in flow signoff check_clock check_slvt check_scan check_floorplan four_state; do
+for name in flow signoff check_clock check_slvt check_scan check_floorplan four_state gate_sim_slow gate_sim_fast; do
   echo "== $name"
   tail -n 15 "$log_dir/$name.log"
 done

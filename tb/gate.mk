@@ -6,7 +6,7 @@
 # Each run's trace is replayed through the reference model by a Verilator
 # build of tb/angora_pcs_gate_check.sv. The last line is PASS or FAIL.
 
-ODB ?= $(BUILD)/eco/$(DESIGN).odb
+ODB ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
 CORNER ?= slow
 SPEF ?=
 GATE_SINKS ?= leaf
