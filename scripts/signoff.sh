@@ -1,6 +1,6 @@
 #!/bin/bash
 # Sign-off run: the flow to GDS, the sign-off command, then the own checks.
-# Every part runs, and the run fails when any part fails.
+# Every part runs, and the run passes only when every part passes.
 set -u
 
 build=${BUILD:-build}
@@ -10,7 +10,6 @@ mkdir -p "$log_dir"
 make_flags=(--no-print-directory "BUILD=$build")
 routed=$build/${FINAL_STAGE:?is not set, run make signoff}/angora_pcs.odb
 spef_dir=$build/signoff/angora_pcs/parasitics
-failed=()
 
 part() {
   local name=$1
@@ -20,7 +19,6 @@ part() {
   "$@" > "$log_dir/$name.log" 2>&1
   local status=$?
   echo "$name $(( $(date +%s) - start )) s, exit $status" >> "$log_dir/times.txt"
-  [ $status -eq 0 ] || failed+=("$name")
   return $status
 }
 
@@ -36,21 +34,25 @@ if part flow make "${make_flags[@]}" gds; then
 else
   for name in signoff check_clock check_slvt check_scan check_floorplan gate_sim_slow gate_sim_fast; do
     echo "$name: not run, the flow failed" > "$log_dir/$name.log"
-    failed+=("$name")
   done
 fi
 part four_state make "${make_flags[@]}" four_state
 echo "signoff run $(( $(date +%s) - run_start )) s" >> "$log_dir/times.txt"
 
-for name in flow signoff check_clock check_slvt check_scan check_floorplan four_state gate_sim_slow gate_sim_fast; do
-  echo "== $name"
-  tail -n 15 "$log_dir/$name.log"
-done
 echo "== times"
 cat "$log_dir/times.txt"
 
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: FAIL (${failed[*]})"
-  exit 1
+# Every part is PASS, OPEN or FAIL in the report. A report that stops before
+# its last line fails the run.
+tclsh scripts/signoff_report.tcl "$log_dir" signoff/pending "$build/gate" \
+  flow signoff check_clock check_slvt check_scan check_floorplan four_state gate_sim_slow gate_sim_fast \
+  | tee "$log_dir/report.txt"
+status=${PIPESTATUS[0]}
+last=$(tail -n 1 "$log_dir/report.txt")
+if [ "$last" = "make signoff: PASS" ] && [ $status -eq 0 ]; then
+  exit 0
 fi
-echo "make signoff: PASS"
+if [ "$last" = "make signoff: PASS" ] || [ "${last#make signoff: }" = "$last" ]; then
+  echo "make signoff: FAIL (report, exit $status)"
+fi
+exit 1

@@ -1,0 +1,355 @@
+# Summary of a make signoff run, from the parts' logs and the pending list
+#
+# Usage: tclsh scripts/signoff_report.tcl LOG_DIR PENDING GATE_DIR PART...
+
+lassign $argv log_dir pending_file gate_dir
+set parts [lrange $argv 3 end]
+set gate_runs {rate_switch reset_sch latency}
+set bench tb/angora_pcs_gate_tb.sv
+
+proc read_lines { path } {
+  set channel [open $path r]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  return $lines
+}
+
+proc matching { lines pattern } {
+  return [lsearch -all -inline -regexp $lines $pattern]
+}
+
+# exit status of each part that ran
+set exits [dict create]
+if { [file exists $log_dir/times.txt] } {
+  foreach line [read_lines $log_dir/times.txt] {
+    if { [regexp {^(\S+) \d+ s, exit (\d+)$} $line -> name status] } {
+      dict set exits $name $status
+    }
+  }
+}
+
+# own rows of the pending list, keys without a colon
+set pending {}
+if { [file exists $pending_file] } {
+  foreach line [read_lines $pending_file] {
+    set key [lindex [split [string trim $line]] 0]
+    if { $key ne "" && ![string match #* $key] && [string first : $key] < 0 } {
+      lappend pending $key
+    }
+  }
+} else {
+  puts "no pending list $pending_file"
+}
+
+# The bench's own limits, so that the figures are judged against the same
+# numbers as its ERROR lines.
+set phase_limit_ps ""
+set latency_limit ""
+if { [file exists $bench] } {
+  foreach line [read_lines $bench] {
+    if { [regexp {localparam realtime PHASE_MIN_NS = ([0-9.]+);} $line -> limit] } {
+      set phase_limit_ps [format %.0f [expr { $limit * 1000 }]]
+    }
+    regexp {localparam int LATENCY_LIMIT = (\d+);} $line -> latency_limit
+  }
+}
+
+# Gate-level runs of one corner. Every criterion collects its problems, and
+# anything that can't be read goes under runs.
+proc judge_gate { dir } {
+  global gate_runs phase_limit_ps latency_limit
+  set problems [dict create runs {} commands {} resets {} handshake {} latency {} phase {}]
+  if { $phase_limit_ps eq "" || $latency_limit eq "" } {
+    dict lappend problems runs "no phase or latency limit read from the bench"
+  }
+  set compared {}
+  set latency ""
+  set phase_ps ""
+  set phase_at ""
+  set switch_ps ""
+  foreach run $gate_runs {
+    set own [dict get {rate_switch handshake reset_sch resets latency latency} $run]
+
+    # files
+    set missing {}
+    foreach suffix {result log check.log} {
+      if { ![file exists $dir/$run.$suffix] } {
+        lappend missing $run.$suffix
+      }
+    }
+    if { [llength $missing] } {
+      dict lappend problems runs "no [join $missing {, }]"
+      dict lappend problems $own "$run not judged"
+      dict lappend problems commands "$run not judged"
+      continue
+    }
+    set result [lindex [read_lines $dir/$run.result] 0]
+    set log [read_lines $dir/$run.log]
+    set check_log [read_lines $dir/$run.check.log]
+
+    # result line of the make rule
+    set pattern "^FAIL $run: simulation '.*' \\(exit (\\d+)\\), (\\d+) SDF errors, replay '.*'\$"
+    if { [regexp $pattern $result -> status sdf_errors] } {
+      if { $status != 0 || $sdf_errors != 0 } {
+        dict lappend problems runs "$run: simulation exit $status, $sdf_errors SDF errors"
+      }
+    } elseif { $result ne "PASS $run" } {
+      dict lappend problems runs "$run: unreadable result '$result'"
+    }
+
+    # verdicts of the bench and of the replay
+    set sim [lindex [matching $log {^GATE (PASS|FAIL)$}] end]
+    set replay [lindex [matching $check_log {^CHECK (PASS|FAIL)$}] end]
+    if { $sim eq "" } {
+      dict lappend problems runs "$run: no GATE verdict"
+    }
+    if { $replay eq "" } {
+      dict lappend problems runs "$run: no CHECK verdict"
+    }
+
+    # Phase errors count under the phase. Every other bench error counts
+    # under the criterion that the run is there for.
+    set errors [matching $log {^ERROR }]
+    foreach line $errors {
+      if { [regexp {clk_sch phase of [0-9.]+ ns at } $line] } {
+        dict lappend problems phase $line
+      } else {
+        dict lappend problems $own "$run: $line"
+      }
+    }
+    if { $sim eq "GATE FAIL" && [llength $errors] == 0 } {
+      dict lappend problems $own "$run: GATE FAIL without an ERROR line"
+    }
+    foreach line [matching $check_log {^ERROR }] {
+      dict lappend problems commands "$run replay: $line"
+    }
+    if { $replay eq "CHECK FAIL" } {
+      dict lappend problems commands "$run: CHECK FAIL"
+    }
+
+    # figures
+    set figures [dict create]
+    foreach line [concat [matching $log {^FIGURE}] [matching $check_log {^FIGURE}]] {
+      if { [regexp {^FIGURE (\w+) (-?[0-9]+(?:\.[0-9]+)?)$} $line -> name value] } {
+        dict set figures $name $value
+      } else {
+        dict lappend problems runs "$run: unreadable '$line'"
+      }
+    }
+    set needed {commands_compared switch_output_high_ns switch_output_low_ns sink_high_ns sink_low_ns}
+    if { $run eq "latency" } {
+      lappend needed latency_cycles
+    }
+    set absent {}
+    foreach name $needed {
+      if { ![dict exists $figures $name] } {
+        lappend absent $name
+      }
+    }
+    if { [llength $absent] } {
+      dict lappend problems runs "$run: no FIGURE [join $absent {, }]"
+      dict lappend problems $own "$run not judged"
+      dict lappend problems commands "$run not judged"
+      continue
+    }
+
+    # commands
+    set count [dict get $figures commands_compared]
+    lappend compared "$count in $run"
+    if { $count <= 0 } {
+      dict lappend problems commands "$run: no command compared"
+    }
+
+    # latency
+    if { $run eq "latency" } {
+      set latency [dict get $figures latency_cycles]
+      if { $latency_limit ne "" && $latency > $latency_limit } {
+        dict lappend problems latency "$latency cycles"
+      }
+    }
+
+    # shortest phase, with the sink that the bench names for it
+    foreach {name edge} {switch_output_high_ns high switch_output_low_ns low sink_high_ns high sink_low_ns low} {
+      set ps [format %.0f [expr { [dict get $figures $name] * 1000 }]]
+      if { [string match switch_* $name] } {
+        if { $switch_ps eq "" || $ps < $switch_ps } {
+          set switch_ps $ps
+        }
+        set at "at the switch output"
+      } else {
+        set line [lindex [matching $log "^shortest sink $edge phase at "] end]
+        if { $line eq "" } {
+          dict lappend problems runs "$run: no line naming the shortest sink $edge phase"
+        }
+        set at "at [string range $line [string length "shortest sink $edge phase at "] end]"
+      }
+      if { $phase_ps eq "" || $ps < $phase_ps } {
+        set phase_ps $ps
+        set phase_at "$edge $at in $run"
+      }
+    }
+  }
+
+  # figures beside the criteria
+  set figures [dict create runs ""]
+  dict set figures commands "[join $compared {, }] compared, matching the reference model"
+  dict set figures resets "reset_sch, no error besides the phase"
+  dict set figures handshake "rate_switch, no error besides the phase"
+  dict set figures latency "$latency cycles against $latency_limit"
+  if { $latency eq "" } {
+    dict lappend problems latency "no latency figure"
+  }
+  if { $phase_ps eq "" } {
+    dict lappend problems runs "no clk_sch phase figure"
+    dict set figures phase "no figure"
+    set short "no clk_sch phase figure"
+  } else {
+    if { $phase_limit_ps ne "" && $phase_ps < $phase_limit_ps } {
+      dict lappend problems phase "$phase_ps ps"
+    }
+    set short "shortest clk_sch phase $phase_ps ps against $phase_limit_ps ps"
+    dict set figures phase "$short, $phase_at, switch output $switch_ps ps"
+  }
+  return [list $problems $figures $short]
+}
+
+# Each part gets PASS, OPEN or FAIL, a short figure for the last line and
+# the lines of its summary.
+set open_parts {}
+set failed_parts {}
+set part_states [dict create]
+foreach part $parts {
+  set log_file $log_dir/$part.log
+  set log [expr { [file exists $log_file] ? [read_lines $log_file] : {} }]
+  set key [expr { [string match gate_sim_* $part] ? "gate_sim" : $part }]
+  set listed [expr { $key in $pending }]
+  set state FAIL
+  set figure ""
+  set lines {}
+
+  if { ![dict exists $exits $part] } {
+    set figure "not run"
+    lappend lines [expr { [llength $log] ? [lindex $log end] : "no log $log_file" }]
+  } elseif { [string match gate_sim_* $part] } {
+    # The make target clears the run files first and prints its last line
+    # only after the runs, so the files are this run's when the line is there.
+    set corner [string range $part [string length gate_sim_] end]
+    set last [lindex [matching $log "^(PASS|FAIL) gate_sim ODB=\\S+ CORNER=$corner\\M"] end]
+    if { $last eq "" } {
+      set figure "no gate_sim line for the $corner corner"
+      lappend lines {*}[lrange $log end-4 end]
+    } else {
+      lassign [judge_gate $gate_dir/$corner] problems figures short
+      set failing {}
+      foreach criterion [dict keys $problems] {
+        set found [dict get $problems $criterion]
+        if { [llength $found] } {
+          lappend failing $criterion
+        }
+        set mark [expr { [llength $found] ? "FAIL" : "pass" }]
+        if { $criterion eq "phase" && $mark eq "FAIL" && $listed } {
+          set mark open
+        }
+        if { $criterion ne "runs" } {
+          lappend lines [format "  %-10s %-5s %s" $criterion $mark [dict get $figures $criterion]]
+        }
+        if { $criterion ne "phase" } {
+          foreach problem [lrange $found 0 2] {
+            lappend lines [format "  %-10s FAIL  %s" $criterion $problem]
+          }
+        }
+      }
+      lappend lines "  $last"
+      set status [dict get $exits $part]
+      if { [llength $failing] == 0 && $status == 0 } {
+        set state PASS
+      } elseif { [llength $failing] == 0 } {
+        set figure "exit $status with every criterion met"
+      } elseif { $failing eq "phase" && $listed } {
+        set state OPEN
+        set figure $short
+      } else {
+        set figure "[join $failing {, }] failed"
+      }
+    }
+  } elseif { $part eq "signoff" } {
+    set last [lindex [matching $log {^SIGNOFF }] end]
+    set lines [matching $log {^(FAIL|OPEN)\s}]
+    lappend lines [expr { $last eq "" ? "no SIGNOFF line" : $last }]
+    set status [dict get $exits $part]
+    if { $status == 0 && [string match "SIGNOFF PASS *" $last] } {
+      set state PASS
+    } elseif { $status == 0 && [string match "SIGNOFF OPEN *" $last] } {
+      set state OPEN
+      set figure [join [lmap line [matching $log {^OPEN\s}] { lindex $line 1 }] {, }]
+    } else {
+      set figure [expr { $last eq "" ? "no verdict" : [lindex $last 1] }]
+    }
+  } else {
+    # the own check's FAIL lines and verdict, or the flow's last line
+    set verdicts [matching $log "^(PASS|FAIL) $part |^$part: "]
+    set last [lindex $verdicts end]
+    if { $last eq "" } {
+      set last [expr { [llength $log] ? [lindex $log end] : "no output" }]
+    }
+    set lines [lsearch -all -inline -not -exact [matching $log {^FAIL }] $last]
+    set items [matching $log {^(PASS|FAIL) [a-z_]+: }]
+    if { [llength $items] } {
+      lappend lines "[llength [matching $items {^PASS}]] of [llength $items] items passed"
+    }
+    lappend lines $last
+    set status [dict get $exits $part]
+    if { $status == 0 && ($part eq "flow" || [regexp "^PASS $part |^$part: all passed" $last]) } {
+      set state PASS
+    } elseif { $listed } {
+      set state OPEN
+      set figure $last
+    } else {
+      set figure [expr { $status == 0 ? "no PASS line" : "exit $status" }]
+    }
+  }
+
+  dict set part_states $part [list $key $state]
+  puts "== $part: $state[expr { $figure eq "" ? "" : ", $figure" }]"
+  foreach line $lines {
+    puts $line
+  }
+  if { $state eq "OPEN" } {
+    lappend open_parts "$part: $figure"
+  } elseif { $state eq "FAIL" } {
+    lappend failed_parts $part
+  }
+}
+
+# A row under which nothing fails must go, as with the sign-off command.
+foreach key $pending {
+  set states {}
+  dict for {part entry} $part_states {
+    lassign $entry part_key state
+    if { $part_key eq $key } {
+      lappend states $state
+    }
+  }
+  if { [llength $states] == 0 } {
+    puts "== pending: FAIL, the row $key names no part of this run"
+    lappend failed_parts "pending $key"
+  } elseif { "FAIL" ni $states && "OPEN" ni $states } {
+    puts "== pending: FAIL, nothing fails under the row $key"
+    lappend failed_parts "pending $key"
+  }
+}
+
+# last line
+set verdicts {}
+if { [llength $failed_parts] } {
+  lappend verdicts "FAIL ([join $failed_parts {, }])"
+}
+if { [llength $open_parts] } {
+  lappend verdicts "OPEN ([join $open_parts {, }])"
+}
+if { [llength $verdicts] == 0 } {
+  puts "make signoff: PASS"
+  exit 0
+}
+puts "make signoff: [join $verdicts {, }]"
+exit 1

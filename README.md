@@ -139,18 +139,25 @@ checks: `make check_clock` (clk_sch and clk_fab insertion and skew on the
 routed database with the sign-off run's extracted parasitics), `make
 check_slvt`, `make check_scan` (a flush and a pattern through every chain of
 the routed netlist), `make four_state` (Icarus, no unknown control output
-after reset) and the floorplan check. The ECO stages time the routed layout
-with the sign-off command's own extraction of it (`signoff run -D
-layout=route --only parasitics`), fix clock-pin slew, slew, setup and hold
-mode by mode, and route again (record *ECO on the routed database*). From an
-empty build folder it takes about four hours. Each stage's checkpoint
-depends on a stamp of its inputs' contents, so a restored build folder is
-reused. The flow runs at 6 threads (`THREADS`), and a run repeats exactly
-only at one thread count.
+after reset), the floorplan check and `make gate_sim` at the slow and fast
+corners (the rate switch, clk_sch resets and the latency bound on the routed
+netlist with SDF from the sign-off extraction, Icarus), all on the database
+of the flow's last stage (`FINAL_STAGE`). Every part is reported as PASS,
+OPEN or FAIL with its figures, and the gate-level runs by criterion
+(commands, resets, handshake, latency and phase). A part that fails is OPEN
+only when its key stands in `signoff/pending`, and gate_sim only when the
+phase is all that fails. The last line names the open and the failed parts,
+and `make signoff` exits non-zero unless every part passes. The ECO stages
+time the routed layout with the sign-off command's own extraction of it
+(`signoff run -D layout=route --only parasitics`), fix clock-pin slew, slew,
+setup and hold mode by mode, and route again (record *ECO on the routed
+database*). From an empty build folder it takes about four hours. Each
+stage's checkpoint depends on a stamp of its inputs' contents, so a restored
+build folder is reused. The flow runs at 6 threads (`THREADS`), and a run
+repeats exactly only at one thread count.
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
-(the rate switch, clk_sch resets and the latency bound on the routed netlist
-with SDF, Icarus), `scripts/check_duty.tcl` (clk_sch high and low phases by
+for one corner, `scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
 build/handoff, doc/integration.rst), `make gds`, `make image_routed`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
