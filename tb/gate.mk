@@ -10,7 +10,6 @@ ODB ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
 CORNER ?= slow
 SPEF ?=
 GATE_SINKS ?= leaf
-GATE_CPUS ?= 8-14
 GATE_TIMEOUT_S ?= 5400
 GATE_RUNS ?= rate_switch reset_sch latency
 GATE_CASES := tests/cases/gate
@@ -21,6 +20,14 @@ GATE_MACRO := $(BUILD)/gate/$(MACRO_NAME).v
 GATE_CHECK := $(BUILD)/gate/check/angora_pcs_gate_check
 GATE_STDCELL := $(PLATFORM_DIR)/verilog/stdcell
 
+# cores
+# GATE_CPUS (a taskset list such as 13-14) pins every session, and the
+# threaded tools then take one thread for each core in it. Without it nothing
+# is pinned and they take THREADS, at most the machine's core count.
+GATE_CPUS ?=
+gate_pin := $(if $(GATE_CPUS),taskset -c $(GATE_CPUS))
+GATE_THREADS := $(if $(GATE_CPUS),$(shell taskset -c $(GATE_CPUS) nproc 2>/dev/null),$(shell n=$$(nproc); echo $$(( n < $(THREADS) ? n : $(THREADS) ))))
+
 .PHONY: gate_sim gate_runs
 
 # The runs go through a second make, so that gate_sim can report them all.
@@ -29,6 +36,7 @@ GATE_MAKEFILES := -f Makefile $(if $(shell grep -s 'gate\.mk' Makefile),,-f tb/g
 # database, corner and options of the netlist in GATE_DIR
 $(GATE_DIR)/inputs: FORCE
 	@mkdir -p $(@D)
+	@test -n "$(GATE_THREADS)" || { echo "gate_sim: no core to run on in GATE_CPUS=$(GATE_CPUS)"; exit 1; }
 	@test -f "$(ODB)" || { echo "gate_sim: no database $(ODB)"; exit 1; }
 	@echo "$(abspath $(ODB)) $$(stat -c %Y $(ODB)) $(SPEF) $(GATE_SINKS)" | cmp -s - $@ \
 	  || echo "$(abspath $(ODB)) $$(stat -c %Y $(ODB)) $(SPEF) $(GATE_SINKS)" > $@
@@ -36,8 +44,8 @@ $(GATE_DIR)/inputs: FORCE
 # netlist, SDF and the bench's references to the clock tree
 $(GATE_DIR)/$(DESIGN).v: $(GATE_DIR)/inputs scripts/write_sdf.tcl
 	@echo "gate_sim: netlist and $(CORNER) SDF from $(ODB)"
-	@GATE_ODB=$(ODB) GATE_CORNER=$(CORNER) GATE_SPEF=$(SPEF) GATE_DIR=$(GATE_DIR) THREADS=4 \
-	  taskset -c $(GATE_CPUS) openroad -no_init -no_splash -exit scripts/write_sdf.tcl > $(GATE_DIR)/write_sdf.log 2>&1 \
+	@GATE_ODB=$(ODB) GATE_CORNER=$(CORNER) GATE_SPEF=$(SPEF) GATE_DIR=$(GATE_DIR) THREADS=$(GATE_THREADS) \
+	  $(gate_pin) openroad -no_init -no_splash -exit scripts/write_sdf.tcl > $(GATE_DIR)/write_sdf.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(GATE_DIR)/write_sdf.log | head; exit 1; }
 	@cat $(GATE_DIR)/write_sdf.txt
 
@@ -76,7 +84,7 @@ $(GATE_DIR)/gate_tb.vvp: $(GATE_CELLS) $(GATE_MACRO) $(GATE_DIR)/$(DESIGN).v rtl
 
 $(GATE_CHECK): rtl/pcs_pkg.sv model/pcs_ref_pkg.sv tb/angora_pcs_gate_check.sv
 	@mkdir -p $(@D)
-	@taskset -c $(GATE_CPUS) verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	@$(gate_pin) verilator --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module angora_pcs_gate_check -Mdir $(@D) -o $(@F) $^ > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -85,7 +93,7 @@ $(GATE_CHECK): rtl/pcs_pkg.sv model/pcs_ref_pkg.sv tb/angora_pcs_gate_check.sv
 $(GATE_DIR)/%.result: $(GATE_DIR)/gate_tb.vvp $(GATE_CHECK) $(wildcard $(GATE_CASES)/*)
 	@rm -f $@ $(GATE_DIR)/$*.trace
 	@start=$$(date +%s); \
-	timeout $(GATE_TIMEOUT_S) taskset -c $(GATE_CPUS) vvp -n $(GATE_DIR)/gate_tb.vvp +test=$* +cases=$(GATE_CASES) \
+	timeout $(GATE_TIMEOUT_S) $(gate_pin) vvp -n $(GATE_DIR)/gate_tb.vvp +test=$* +cases=$(GATE_CASES) \
 	  +sdf=$(GATE_SDF) +trace=$(GATE_DIR)/$*.trace > $(GATE_DIR)/$*.log 2>&1; \
 	rc=$$?; \
 	echo "$* $$(( $$(date +%s) - start )) s" > $(GATE_DIR)/$*.time; \

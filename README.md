@@ -157,7 +157,8 @@ build folder is reused. The flow runs at 6 threads (`THREADS`), and a run
 repeats exactly only at one thread count.
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
-for one corner, `scripts/check_duty.tcl` (clk_sch high and low phases by
+for one corner (`GATE_CPUS=13-14` pins it to those cores),
+`scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
 build/handoff, doc/integration.rst), `make gds`, `make image_routed`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
