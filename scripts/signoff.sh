@@ -4,11 +4,11 @@
 set -u
 
 build=${BUILD:-build}
+routed=$build/${FINAL_STAGE:?is not set, run make signoff}/angora_pcs.odb
 log_dir=$build/signoff_run
 mkdir -p "$log_dir"
 : > "$log_dir/times.txt"
 make_flags=(--no-print-directory "BUILD=$build")
-routed=$build/${FINAL_STAGE:?is not set, run make signoff}/angora_pcs.odb
 spef_dir=$build/signoff/angora_pcs/parasitics
 
 part() {

@@ -164,7 +164,7 @@ proc judge_gate { dir } {
     if { $run eq "latency" } {
       set latency [dict get $figures latency_cycles]
       if { $latency_limit ne "" && $latency > $latency_limit } {
-        dict lappend problems latency "$latency cycles"
+        dict lappend problems latency "over the limit"
       }
     }
 
@@ -192,12 +192,22 @@ proc judge_gate { dir } {
 
   # figures beside the criteria
   set figures [dict create runs ""]
-  dict set figures commands "[join $compared {, }] compared, matching the reference model"
-  dict set figures resets "reset_sch, no error besides the phase"
-  dict set figures handshake "rate_switch, no error besides the phase"
-  dict set figures latency "$latency cycles against $latency_limit"
+  set compared "[join $compared {, }] compared"
+  if { [llength [dict get $problems commands]] == 0 } {
+    append compared ", matching the reference model"
+  }
+  dict set figures commands $compared
+  foreach {criterion run} {resets reset_sch handshake rate_switch} {
+    set fine [expr { [llength [dict get $problems $criterion]] == 0 }]
+    dict set figures $criterion "$run[expr { $fine ? ", no error besides the phase" : "" }]"
+  }
   if { $latency eq "" } {
-    dict lappend problems latency "no latency figure"
+    dict set figures latency "no figure"
+    if { [llength [dict get $problems latency]] == 0 } {
+      dict lappend problems latency "no latency figure"
+    }
+  } else {
+    dict set figures latency "$latency cycles against $latency_limit"
   }
   if { $phase_ps eq "" } {
     dict lappend problems runs "no clk_sch phase figure"
@@ -301,7 +311,7 @@ foreach part $parts {
     set status [dict get $exits $part]
     if { $status == 0 && ($part eq "flow" || [regexp "^PASS $part |^$part: all passed" $last]) } {
       set state PASS
-    } elseif { $listed } {
+    } elseif { $listed && [regexp "^FAIL $part |^$part: \\d+ failed" $last] } {
       set state OPEN
       set figure $last
     } else {
