@@ -56,7 +56,7 @@ if { [file exists $bench] } {
 
 # Gate-level runs of one corner. Every criterion collects its problems, and
 # anything that can't be read goes under runs.
-proc judge_gate { dir } {
+proc judge_gate { dir part_log } {
   global gate_runs phase_limit_ps latency_limit
   set problems [dict create runs {} commands {} resets {} handshake {} latency {} phase {}]
   if { $phase_limit_ps eq "" || $latency_limit eq "" } {
@@ -87,7 +87,10 @@ proc judge_gate { dir } {
     set log [read_lines $dir/$run.log]
     set check_log [read_lines $dir/$run.check.log]
 
-    # result line of the make rule
+    # result line of the make rule, which the target also printed in this run
+    if { $result ni $part_log } {
+      dict lappend problems runs "$run: result '$result' is not in the part log"
+    }
     set pattern "^FAIL $run: simulation '.*' \\(exit (\\d+)\\), (\\d+) SDF errors, replay '.*'\$"
     if { [regexp $pattern $result -> status sdf_errors] } {
       if { $status != 0 || $sdf_errors != 0 } {
@@ -241,15 +244,16 @@ foreach part $parts {
     set figure "not run"
     lappend lines [expr { [llength $log] ? [lindex $log end] : "no log $log_file" }]
   } elseif { [string match gate_sim_* $part] } {
-    # The make target clears the run files first and prints its last line
-    # only after the runs, so the files are this run's when the line is there.
+    # The make target clears the files of its runs first and prints their
+    # result lines and its own last line after them. Run files whose result
+    # is not in the part log are left from an older run.
     set corner [string range $part [string length gate_sim_] end]
     set last [lindex [matching $log "^(PASS|FAIL) gate_sim ODB=\\S+ CORNER=$corner\\M"] end]
     if { $last eq "" } {
       set figure "no gate_sim line for the $corner corner"
       lappend lines {*}[lrange $log end-4 end]
     } else {
-      lassign [judge_gate $gate_dir/$corner] problems figures short
+      lassign [judge_gate $gate_dir/$corner $log] problems figures short
       set failing {}
       foreach criterion [dict keys $problems] {
         set found [dict get $problems $criterion]
