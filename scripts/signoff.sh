@@ -1,16 +1,15 @@
 #!/bin/bash
 # Sign-off run: the flow to GDS, the sign-off command, then the own checks.
-# Every part runs, and the run fails when any part fails.
+# Every part runs, and the run passes only when every part passes.
 set -u
 
 build=${BUILD:-build}
+routed=$build/${FINAL_STAGE:?is not set, run make signoff}/angora_pcs.odb
 log_dir=$build/signoff_run
 mkdir -p "$log_dir"
 : > "$log_dir/times.txt"
 make_flags=(--no-print-directory "BUILD=$build")
-routed=$build/eco/angora_pcs.odb
 spef_dir=$build/signoff/angora_pcs/parasitics
-failed=()
 
 part() {
   local name=$1
@@ -20,35 +19,40 @@ part() {
   "$@" > "$log_dir/$name.log" 2>&1
   local status=$?
   echo "$name $(( $(date +%s) - start )) s, exit $status" >> "$log_dir/times.txt"
-  [ $status -eq 0 ] || failed+=("$name")
   return $status
 }
 
 run_start=$(date +%s)
 if part flow make "${make_flags[@]}" gds; then
-  part signoff signoff run signoff/angora_pcs.toml
+  part signoff signoff run signoff/angora_pcs.toml -D layout="$FINAL_STAGE"
   part check_clock make "${make_flags[@]}" check_clock ODB="$routed" SPEF="$spef_dir/SS.spef" SPEF_FAST="$spef_dir/FF.spef"
   part check_slvt make "${make_flags[@]}" check_slvt ODB="$routed"
   part check_scan make "${make_flags[@]}" check_scan ODB="$routed"
   part check_floorplan make "${make_flags[@]}" -o "$build/place/angora_pcs.odb" ci_check
+  part gate_sim_slow make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=slow SPEF="$spef_dir/SS.spef"
+  part gate_sim_fast make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=fast SPEF="$spef_dir/FF.spef"
 else
-  for name in signoff check_clock check_slvt check_scan check_floorplan; do
+  for name in signoff check_clock check_slvt check_scan check_floorplan gate_sim_slow gate_sim_fast; do
     echo "$name: not run, the flow failed" > "$log_dir/$name.log"
-    failed+=("$name")
   done
 fi
 part four_state make "${make_flags[@]}" four_state
 echo "signoff run $(( $(date +%s) - run_start )) s" >> "$log_dir/times.txt"
 
-for name in flow signoff check_clock check_slvt check_scan check_floorplan four_state; do
-  echo "== $name"
-  tail -n 15 "$log_dir/$name.log"
-done
 echo "== times"
 cat "$log_dir/times.txt"
 
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: FAIL (${failed[*]})"
-  exit 1
+# Every part is PASS, OPEN or FAIL in the report. A report that stops before
+# its last line fails the run.
+tclsh scripts/signoff_report.tcl "$log_dir" signoff/pending "$build/gate" \
+  flow signoff check_clock check_slvt check_scan check_floorplan four_state gate_sim_slow gate_sim_fast \
+  | tee "$log_dir/report.txt"
+status=${PIPESTATUS[0]}
+last=$(tail -n 1 "$log_dir/report.txt")
+if [ "$last" = "make signoff: PASS" ] && [ $status -eq 0 ]; then
+  exit 0
 fi
-echo "make signoff: PASS"
+if [ "$last" = "make signoff: PASS" ] || [ "${last#make signoff: }" = "$last" ]; then
+  echo "make signoff: FAIL (report, exit $status)"
+fi
+exit 1
