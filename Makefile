@@ -12,7 +12,7 @@ SHELL := /bin/bash
 
 # Each stage reads the checkpoint of the one before it. A later stage joins by
 # adding its name here and writing flow/<stage>.tcl.
-STAGES := floorplan pdn place cts postcts shift_hold grt route eco_func eco_shift eco
+STAGES := floorplan pdn place cts postcts shift_hold grt route eco_func eco_shift eco eco_swap
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
@@ -24,15 +24,18 @@ previous_route := grt
 previous_eco_func := route
 previous_eco_shift := eco_func
 previous_eco := eco_shift
-FINAL_STAGE := eco
+previous_eco_swap := eco
+FINAL_STAGE := eco_swap
 scripts_floorplan := flow/scan_swap.tcl
 scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 sdc_shift_hold := $(SDC_DIR)/scan_shift.sdc
-scripts_eco_func := flow/eco_edit.tcl flow/eco.mk
-scripts_eco_shift := flow/eco_edit.tcl flow/eco.mk
+scripts_eco_func := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
+scripts_eco_shift := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
 sdc_eco_shift := $(SDC_DIR)/scan_shift.sdc
+scripts_eco := flow/eco_route.tcl flow/eco.mk
+scripts_eco_swap := flow/eco_common.tcl flow/eco.mk
 
-.PHONY: all tcl gds image_routed signoff synth $(STAGES) timing timing_postcts image check ci ci_function ci_flow ci_early ci_check model clean_flow
+.PHONY: all tcl gds image_routed signoff synth check_stamps $(STAGES) timing timing_postcts image check ci ci_function ci_flow ci_early ci_check model clean_flow
 all: ci
 
 # input stamps
@@ -70,9 +73,11 @@ synth: $(BUILD)/synth/$(DESIGN).v
 # physical stages
 stage_input = $(if $(filter synth,$(previous_$(1))),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(previous_$(1))/$(DESIGN).odb)
 
+stage_files = flow/$(1).tcl flow/load.tcl flow/config.mk $(scripts_$(1)) $(FLOW_SDC) $(sdc_$(1)) $(SDC_INCLUDES)
+
 define stage_rule
 $(BUILD)/$(1)/inputs: FORCE
-	$$(call write_stamp,flow/$(1).tcl flow/load.tcl flow/config.mk $(scripts_$(1)) $(FLOW_SDC) $(sdc_$(1)) $(SDC_INCLUDES))
+	$$(call write_stamp,$(call stage_files,$(1)))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(call stage_input,$(1)) $(BUILD)/$(1)/inputs
 	@mkdir -p $$(@D)
@@ -86,19 +91,36 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
+# Targets that read the build's layout without rebuilding it (hand-off)
+# first check that every stage was built from this checkout's scripts and
+# settings, at any thread count.
+check_stamps:
+	@stale=""; \
+	$(foreach stage,synth $(STAGES),{ sha256sum $(if $(filter synth,$(stage)),$(synth_files),$(call stage_files,$(stage))); echo "$(flow_overrides)"; } \
+	  | cmp -s - <(sed -E 's/^THREADS=[^ ]* ?//' $(BUILD)/$(stage)/inputs 2>/dev/null) || stale="$$stale $(stage)";) \
+	if [ -n "$$stale" ]; then echo "check_stamps: stages not built from this checkout:$$stale"; exit 1; fi; \
+	echo "check_stamps: every stage of $(BUILD) was built from this checkout"
+
 # ECO parasitics
-# The ECO sessions time the routed layout with the sign-off command's own
-# extraction of it, which the sign-off run repeats on the final layout.
-ECO_SPEF_DIR := $(BUILD)/eco_func/parasitics
-$(ECO_SPEF_DIR)/SS.spef: $(BUILD)/route/$(DESIGN).odb
-	@mkdir -p $(@D)
-	@signoff run $(SIGNOFF_CONFIG) -D layout=route --only parasitics --out $(BUILD)/eco_func/extraction \
-	  > $(BUILD)/eco_func/extraction.log 2>&1 || { tail -20 $(BUILD)/eco_func/extraction.log; exit 1; }
+# The ECO sessions time a routed layout with the sign-off command's own
+# extraction of it, which the sign-off run repeats on the final layout: the
+# edit sessions that of the routed stage, the swap stage that of the ECO route.
+define extraction_rule
+$(BUILD)/$(1)/parasitics/SS.spef: $(BUILD)/$(2)/$(DESIGN).odb
+	@mkdir -p $$(@D)
+	@signoff run $$(SIGNOFF_CONFIG) -D layout=$(2) --only parasitics --out $(BUILD)/$(1)/extraction \
+	  > $(BUILD)/$(1)/extraction.log 2>&1 || { tail -20 $(BUILD)/$(1)/extraction.log; exit 1; }
 	@for corner in SS FF; do \
-	  test -s $(BUILD)/eco_func/extraction/parasitics/$$corner.spef || { echo "no $$corner extraction"; exit 1; }; \
-	  cp $(BUILD)/eco_func/extraction/parasitics/$$corner.spef $(@D)/; \
+	  test -s $(BUILD)/$(1)/extraction/parasitics/$$$$corner.spef || { echo "no $$$$corner extraction of $(2)"; exit 1; }; \
+	  cp $(BUILD)/$(1)/extraction/parasitics/$$$$corner.spef $$(@D)/; \
 	done
+endef
+$(eval $(call extraction_rule,eco_func,route))
+$(eval $(call extraction_rule,eco_swap,eco))
+ECO_SPEF_DIR := $(BUILD)/eco_func/parasitics
+SWAP_SPEF_DIR := $(BUILD)/eco_swap/parasitics
 $(BUILD)/eco_func/$(DESIGN).odb $(BUILD)/eco_shift/$(DESIGN).odb: $(ECO_SPEF_DIR)/SS.spef
+$(BUILD)/eco_swap/$(DESIGN).odb: $(SWAP_SPEF_DIR)/SS.spef
 
 # placed timing, one session for each mode, slow corner
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/report_timing.tcl flow/load.tcl $(SDC_DIR)/%.sdc $(SDC_INCLUDES)

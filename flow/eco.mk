@@ -4,7 +4,21 @@
 # split when a sink reads more than that at the slow corner, which is slower.
 ECO_CLOCK_SLEW_PS := 60
 
-# The sessions time with the routed extraction, so the margins only cover
-# the few nets that they change.
-ECO_SETUP_MARGIN_PS := 5
+# The sessions time with the routed extraction, but the nets of resized cells
+# are routed again afterwards. A full reroute of every net once cost the worst
+# func_hi path 9.5 ps after a session that had left it 5.9 ps above zero, so
+# setup is repaired with 10 ps to spare.
+ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 5
+
+# The ECO route tries again when the router finds a pin without access
+# (DRT-1231), with that pin's net unrouted too. The last attempt routes every
+# signal net from its guides.
+ECO_ROUTE_ATTEMPTS := 3
+
+# The swap stage changes only Vt flavours and same-outline drives, so the
+# extraction of the routed ECO layout stays valid. It stops short of the SLVT
+# limit of 25% of cells.
+ECO_SWAP_SETUP_MARGIN_PS := 2
+ECO_SWAP_HOLD_MARGIN_PS := 2
+ECO_SWAP_SLVT_PERCENT := 20

@@ -1,33 +1,37 @@
-# ECO detailed route, then antenna check and filler cells as in the route stage
-source flow/load.tcl
-read_checkpoint
+# ECO detailed route, one session an attempt (flow/eco_route.tcl)
+# The router can stop on a pin that it finds no access to (DRT-1231), on a
+# net that the edits did not touch. The next attempt then unroutes that net
+# as well, and the last one routes every signal net from its guides.
+set stage_dir $::env(STAGE_DIR)
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+set unreached_file $stage_dir/unreached_pins.txt
+set unreached {}
+set start [clock seconds]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# Every signal net is routed again from its global-route guides. With the
-# routed wires kept, the router stopped in its third pass on a pin without an
-# access point (DRT-1231), on a net that the ECO had not touched.
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
+for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
+  set out [open $unreached_file w]
+  puts $out [join $unreached "\n"]
+  close $out
+  set ::env(ECO_UNREACHED_PINS) $unreached_file
+  set ::env(ECO_ROUTE_ALL) [expr { $attempt == $attempts }]
+  set log $stage_dir/route_attempt_$attempt.log
+  puts "eco route: attempt $attempt, [llength $unreached] unreached pins, every net: $::env(ECO_ROUTE_ALL)"
+  set failed [catch { exec openroad -no_init -no_splash -exit flow/eco_route.tcl > $log 2>@1 } message]
+  set text [read [set channel [open $log]]]
+  close $channel
+  puts $text
+  puts "eco route: attempt $attempt ended after [expr { [clock seconds] - $start }] s"
+  if { !$failed } {
+    exit 0
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if { $found == {} } {
+    puts "eco route: attempt $attempt failed without DRT-1231: $message"
+    exit 1
+  }
+  foreach { line pin } $found {
+    lappend unreached $pin
   }
 }
-detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
-  -drc_report_iter_step 5 -verbose 1
-elapsed "detailed route"
-
-check_antennas -report_file $stage_dir/antenna.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supply
-check_macros
-report_area
-puts [format "slvt %.1f%% of cells" [slvt_share]]
-write_checkpoint
-write_def $stage_dir/$design.def
+puts "eco route: no attempt succeeded"
+exit 1

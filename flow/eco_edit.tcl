@@ -20,9 +20,12 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 write_timing_report $stage_dir/timing_before_$mode.rpt $mode
 
 remove_fillers
+source flow/eco_common.tcl
 set masters [dict create]
+set wiring [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set wiring [$inst getName] [connections $inst]
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -119,15 +122,6 @@ elapsed "clock slew"
 # The driver of a net over the slew limit steps up through the allowed cells
 # of its kind and Vt (the same name up to the drive, and the same pins), in
 # order of area, until the net's pins are within the limit.
-proc allowed_cell { name } {
-  foreach pattern $::env(DONT_USE) {
-    if { [string match $pattern $name] } {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc cell_pins { lib_cell } {
   set pins {}
   foreach port [get_lib_pins -of_objects $lib_cell] {
@@ -206,16 +200,30 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 
 elapsed "hold repair"
 
 # placement of new and resized cells
-# Every other placed cell is locked, so legalisation moves only those.
+# Every other placed cell is locked, so legalisation moves only those. A
+# cell swapped to a master of the same outline and pins (a Vt flavour)
+# stays in place.
 set changed {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  set master [$inst getMaster]
+  if { ![dict exists $masters $name] } {
     lappend changed $inst
+    lappend moved $inst
+    continue
+  }
+  set old_master [[ord::get_db] findMaster [dict get $masters $name]]
+  if { $old_master != $master && [outline $old_master] != [outline $master] } {
+    lappend changed $inst
+    lappend moved $inst
+    continue
+  }
+  if { $old_master != $master || [dict get $wiring $name] != [connections $inst] } {
+    lappend changed $inst
+  }
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -227,8 +235,12 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # nets to route again
+# The nets of new and moved cells lose their wires here. The incremental
+# global route drops the wires of every other net that the repair changed
+# (pins swapped, loads moved, a master swapped in place), so those are
+# routed again as well.
 set rerouted {}
-foreach inst $changed {
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -244,20 +256,36 @@ dict for {name net} $rerouted {
   }
 }
 global_connect
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+       && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] == "NULL" } {
+    incr unrouted
+  }
+}
 elapsed "incremental global route"
 
 # report
 set added 0
 set resized 0
+set swapped 0
+set reconnected 0
 set out [open $stage_dir/eco_$mode.rpt w]
 foreach inst $changed {
   set name [$inst getName]
-  if { [dict exists $masters $name] } {
-    incr resized
-    puts $out "resized $name [dict get $masters $name] [[$inst getMaster] getName]"
-  } else {
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $masters $name] } {
     incr added
-    puts $out "added $name [[$inst getMaster] getName] [$inst getLocation]"
+    puts $out "added $name $master [$inst getLocation]"
+  } elseif { $inst in $moved } {
+    incr resized
+    puts $out "resized $name [dict get $masters $name] $master"
+  } elseif { [dict get $masters $name] != $master } {
+    incr swapped
+    puts $out "swapped $name [dict get $masters $name] $master"
+  } else {
+    incr reconnected
+    puts $out "reconnected $name $master"
   }
 }
 set removed 0
@@ -268,8 +296,8 @@ dict for {name master} $masters {
   }
 }
 close $out
-set summary [format "eco %s: %d clock nets split, %d cells added, %d resized, %d removed, %d nets to route" \
-  $mode $clock_split $added $resized $removed [dict size $rerouted]]
+set summary [format "eco %s: %d clock nets split, %d cells added, %d resized, %d swapped in place, %d reconnected, %d removed, %d signal nets without wires" \
+  $mode $clock_split $added $resized $swapped $reconnected $removed $unrouted]
 puts $summary
 set out [open $stage_dir/eco_$mode.summary w]
 puts $out $summary

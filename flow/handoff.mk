@@ -1,10 +1,10 @@
 # Hand-off views for the channel integrator (make handoff)
 
-HANDOFF_ODB ?= $(BUILD)/eco/$(DESIGN).odb
-HANDOFF_GDS ?= $(BUILD)/eco/$(DESIGN).gds
+HANDOFF_ODB ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
+HANDOFF_GDS ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 HANDOFF_SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_CPUS ?= 0-3
+HANDOFF_CPUS ?= 0-$(shell n=$$(nproc); echo $$(( n < 4 ? n - 1 : 3 )))
 HANDOFF_CORNERS := slow fast
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
@@ -32,8 +32,9 @@ handoff_files = $(HANDOFF_ODB) $(HANDOFF_GDS) flow/handoff.mk flow/handoff_*.tcl
 $(HANDOFF_DIR)/inputs: stamp_settings = THREADS=$(THREADS) \
   $(filter-out BUILD=% THREADS=% HANDOFF_SDC=% HANDOFF_CPUS=%,$(MAKEOVERRIDES))
 # The database is read as it stands: a hand-off never starts the flow, whose
-# stages a THREADS setting here would otherwise build again.
-$(HANDOFF_DIR)/inputs: FORCE
+# stages a THREADS setting here would otherwise build again. It must have
+# been built from this checkout.
+$(HANDOFF_DIR)/inputs: FORCE check_stamps
 	@for file in $(HANDOFF_ODB) $(HANDOFF_GDS); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
 	$(call write_stamp,$(handoff_files))
 

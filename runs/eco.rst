@@ -1,25 +1,43 @@
 ECO on the routed database
 ==========================
 
-The ECO stage (``make eco``) takes the routed database and fixes what the
-sign-off run still finds there. The routed layout is first extracted by
-``signoff run signoff/angora_pcs.toml -D layout=route --only parasitics``,
-so that the ECO times with the same parasitics as sign-off. Then one
-OpenROAD session a mode edits the netlist (``flow/eco_edit.tcl``):
+The ECO stages take the routed database and fix what the sign-off run
+still finds there. The routed layout is first extracted by ``signoff run
+signoff/angora_pcs.toml -D layout=route --only parasitics``, so that the ECO
+times with the same parasitics as sign-off. Then one OpenROAD session a mode
+edits the netlist (``flow/eco_edit.tcl``):
 
 - func_hi (``eco_func``): a clock net whose register clock pins read more
   than 60 ps of slew at the slow corner is split, the farthest half of the
   sinks on its fuller side going to a new BUFx12f at their centre. Setup is
-  then repaired with 5 ps of margin and hold with 5 ps.
+  then repaired with 10 ps of margin and hold with 5 ps.
 - scan_shift (``eco_shift``): hold of the chains and scan ports, 5 ps of
   margin.
 
-In each session the filler cells are removed, every cell that the repair
-did not add or resize is locked during legalisation, and the nets of the new
-and resized cells are routed globally again. The last session
-(``flow/eco.tcl``) routes in detail, checks antennas and places the filler
-cells. Each session writes ``eco_<mode>.rpt`` (every cell added, resized or
-removed) and a one-line summary.
+In each session the filler cells are removed, and every cell that the
+repair did not add or resize to another outline is locked during
+legalisation, so a cell swapped to a Vt flavour keeps its place. The nets of
+new and moved cells lose their wires, and the incremental global route drops
+the wires of every other net that the repair changed (a pin swap, loads
+moved to a new buffer, a master swapped in place), so all of them are routed
+again. ``make eco``
+(``flow/eco.tcl``) then routes in detail around the kept wires. If the
+router stops on a pin without access (``DRT-1231``), the next attempt also
+unroutes that pin's net, and the third routes every signal net from its
+guides. It checks antennas and places the filler cells. Each session writes
+``eco_<mode>.rpt`` (every cell added, resized, swapped in place,
+reconnected or removed) and a one-line summary.
+
+Last, ``make eco_swap`` (``flow/eco_swap.tcl``) times the ECO layout in
+func_hi with the sign-off extraction of that layout (``-D layout=eco``).
+Along every path within 2 ps of zero it tries the path's cells, longest
+delay first, in each Vt flavour or drive of the same outline and pins, and
+keeps a swap that gains at the endpoint, leaves the worst slack no worse and
+holds the cell's hold slack at the fast corner above 2 ps. Registers, clock
+cells and cells that drive scan pins stay as they are, and SLVT stops at
+20% of cells. Such a swap moves no wire, so the extraction stays valid, and
+the stage repeats its rounds until no path is within the margin. It writes
+``eco_swap.rpt`` and ``eco_swap_trials.log`` (every swap tried).
 
 Trial on the layout of 5a96e51
 ------------------------------
