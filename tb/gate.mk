@@ -14,7 +14,10 @@ GATE_TIMEOUT_S ?= 5400
 GATE_RUNS ?= rate_switch reset_sch latency
 GATE_CASES := tests/cases/gate
 GATE_DIR := $(BUILD)/gate/$(CORNER)
-GATE_SDF ?= $(GATE_DIR)/$(DESIGN)_$(CORNER)_sim.sdf
+# Set here, not from the environment: make signoff exports the slow corner's
+# path to every part, and the fast runs then read the slow SDF. An edited SDF
+# is given on the command line.
+GATE_SDF := $(GATE_DIR)/$(DESIGN)_$(CORNER)_sim.sdf
 GATE_CELLS := $(BUILD)/gate/cells.v
 GATE_MACRO := $(BUILD)/gate/$(MACRO_NAME).v
 GATE_CHECK := $(BUILD)/gate/check/angora_pcs_gate_check
