@@ -258,8 +258,10 @@ passes a store uses its typical view unscaled and is an estimate too.
 Hand-off views
 ==============
 
-``make handoff`` builds the views into the build folder from the ECO stage's
-routed database and GDS (``HANDOFF_ODB`` and ``HANDOFF_GDS`` name others).
+``make handoff`` builds the views into the build folder from the last ECO
+stage's routed database and GDS (``HANDOFF_ODB`` and ``HANDOFF_GDS`` name
+others). It first checks that every stage of the build was made from the
+checkout's files (``make check_stamps``) and stops if one was not.
 Each view has its own rule, and a view that can't be written fails the
 target. With 4 threads, ``make -j4 handoff THREADS=4`` takes about three
 minutes.
@@ -310,12 +312,11 @@ port budgets in them are taken at the slow corner.
 Figures
 =======
 
-The figures are from the ECO layout (the routed layout of commit 7586885
-with the ECO stage of e36803f) unless a row says otherwise. "Sign-off" is
-the sign-off run in the run record *ECO on the routed database*, "own
-checks" the project's checks of ``make signoff`` on that layout from a
-clean checkout of 4683fee, "hand-off" the run in *Hand-off views* and
-"gate level" the runs in *Gate-level simulation with SDF*.
+The figures are from the layout of release 1.0.1 (commit 5e8c995), built from
+an empty build folder. "Sign-off" is the sign-off command in that build's
+``make signoff``, "own checks" the project's checks in the same run,
+"gate level" its routed-netlist runs, and "hand-off" ``make handoff`` on the
+same build (run record *Release 1.0.1*).
 
 .. list-table::
    :header-rows: 1
@@ -334,22 +335,22 @@ clean checkout of 4683fee, "hand-off" the run in *Hand-off views* and
      - 104, 133, 102
      - hand-off
    * - clk_sch insertion from the east pins and skew, slow corner
-     - 332 and 29 ps (func_hi), 331 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner
+     - 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner
      - own checks
    * - clk_fab insertion and skew, slow corner
-     - 136 and 23 ps
+     - 137 and 23 ps
      - own checks
    * - Clock skew and port skew
      - 25 and 12 ps
      - sign-off
    * - Setup slack, slow corner
-     - +2.3 ps in func_hi, +6.4 ps in func_lo, +292 ps in scan_shift
+     - +3.7 ps in func_hi, +9.7 ps in func_lo, +292 ps in scan_shift
      - sign-off
    * - Hold slack, fast corner
-     - +4.2 ps in func_hi and func_lo, +4.8 ps in scan_shift
+     - +4.1 ps in func_hi and func_lo, +5.1 ps in scan_shift
      - sign-off
    * - Clock-pin slew, typical corner
-     - 52.7 ps, limit 60 ps
+     - 52.0 ps, limit 60 ps
      - sign-off
    * - Static IR drop, power
      - 2.68% (18.8 mV) of 3%, at 46.6 mW in *test=workload_hi*
@@ -374,12 +375,12 @@ clean checkout of 4683fee, "hand-off" the run in *Hand-off views* and
 What is signed off
 ==================
 
-Release 1.0 (commit 4683fee) is signed off by the sign-off command: from a
-clean checkout of it, ``make signoff`` passed with the project's own checks,
-and ``signoff run signoff/angora_pcs.toml --release`` gave SIGNOFF PASS with
-30 checks passed (run record *Release 1.0*). Outside that, the gate-level run
-of the rate switch misses its 625 ps phase target (598 ps at a flop at the
-slow corner), because every cell of the clk_sch path delays the falling edge
+On the layout of release 1.0.1 (commit 5e8c995) the sign-off command gives
+SIGNOFF PASS, in ``make signoff`` and in ``signoff run
+signoff/angora_pcs.toml --release`` (run record *Release 1.0.1*). The design
+is not signed off against every target: the gate-level run of the rate
+switch misses its 625 ps phase target (598 ps at a flop at the slow
+corner), because every cell of the clk_sch path delays the falling edge
 more than the rising one. The figures of the descriptor store paths rest on
 its typical-only view and are estimates.
 

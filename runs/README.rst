@@ -12,7 +12,8 @@ routed layout, ``routed.png`` shows the routing layers M2 to M7
 (``make image_routed``) and ``layout.png`` the units, macros, power straps
 and clock trunk (``make image_layout``). ``signoff.csv`` is written by ``signoff
 run signoff/angora_pcs.toml --record`` and holds the main figures of the
-sign-off run on the ECO layout (e36803f), for the record check.
+sign-off run on the ECO layout (e36803f), for the record check. Both
+pictures show the layout of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,36 @@ sign-off run on the ECO layout (e36803f), for the record check.
      - 11,719
      - 76,607
      - ``release.rst``
+   * - Clean rebuild of 33a46e0 (``make signoff``, empty build folder)
+     - 33a46e0
+     - sign-off, own checks
+     - -3.6 / not given (extracted)
+     -
+     - +4.0 (worst)
+     - 0
+     - 0 router, 0 deck
+     -
+     - 76,607
+     - ``eco.rst``, ``release.rst``
+   * - Touched-net ECO route and swap stage on the routed layout of 7586885 (trial)
+     - 5e8c995
+     - ECO, detailed route, swap, sign-off checks in part
+     - +3.7 / +9.7 (extracted)
+     - 0
+     - +5.1 (scan_shift), +4.1 (func_hi)
+     - 0
+     - 0 router, 0 deck
+     -
+     - 76,607
+     - ``eco.rst``
+   * - Release 1.0.1: ``make signoff`` from an empty build folder, ``signoff run --release``, ``make handoff``
+     - 5e8c995
+     - sign-off, own checks, gate-level runs, release bars, hand-off
+     - +3.7 / +9.7 (extracted)
+     - 0
+     - +5.1 (scan_shift), +4.1 (func_hi)
+     - 0
+     - 0 router, 0 deck
+     - 11,719
+     - 76,607
+     - ``release.rst``, ``eco.rst``

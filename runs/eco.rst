@@ -196,3 +196,114 @@ margin that the sessions left:
    * - Wire, vias, DRC markers
      - 509 mm, 890,449, 0
      - 509 mm, 890,454, 0
+
+
+Clean rebuild of 33a46e0
+------------------------
+
+``make signoff`` from a clean checkout of 33a46e0 with an empty build
+folder (6 threads) did not give the release's layout. Its ECO sessions made
+other edits (func_hi: 2 cells added and 11 resized, +5.9 ps in the session;
+scan_shift: 6 added), and after the full reroute the sign-off run failed on
+setup::
+
+   fail setup/func_hi/SS: -0.00364 ns (at least 0), u_ingress_fifo.read_binary[0]_reg/QN to u_scheduler.g_bank[17].u_queue.entry_row[96]_reg/D; 5 of 25296 endpoints miss, by 0.01114 ns in all
+
+Two causes were looked for.
+
+Why the layouts differ. The clean build of release 1.0.1 (*Release 1.0.1*), whose stages up to the
+route read the same files, was compared stage by stage with the build that
+holds release 1.0. The synthesized
+netlist and the floorplan, power grid, placement and clock tree checkpoints
+are byte-identical, so the floorplan and power grid checkpoints that a
+hand-off run had rebuilt at 4 threads are the same as those of 6 threads
+and play no part. At postcts the netlists are identical, but two hold
+buffers on the east edge (``hold6324``, ``hold6352`` at x = 212.4 um) come
+out mirrored the other way (MX against R180, MY against R0): the mirroring
+step after legalisation does not repeat from one run to the next here. By
+the global-route stage the placement is equal again, but the guides of one
+net next to them, ``dfi_init_start``, take another column, and in the
+routed DEF that net's wires differ (five lines). In this rebuild nothing
+else differed, its routed timing equalled release 1.0's (-10.5 ps in func_hi
+before the ECO), and its eco_func edits equal those of the trial below. The
+earlier clean build whose sign-off failed was not kept, so which parts of its
+route differed is not known. The flow therefore does not promise the same
+layout twice, even at one thread count, and the ECO must close whatever
+route it gets.
+
+Why the reroute costs setup. The edit sessions time the nets of the cells
+that they change with the resizer's estimate, because a change drops the
+extraction of those nets. The old ECO route then unrouted every signal net
+and routed again from the guides, so each net of a long path (the ingress
+read pointer drives the row to all 32 bank queues through sixteen
+repeaters) took a new route. The clean build lost 9.5 ps that way. With
+only the touched nets rerouted, the loss fell but did not vanish. On the
+routed layout of 7586885 (trial below), the session left +10.0 ps, and the
+extraction of the routed ECO layout gave +1.3 ps, on a path from
+``u_rate_ctrl.hold_all_reg`` to an arbiter's ``ready`` flop. The nets are
+routed again because of the incremental global route as well as the edits.
+After eco_func, 127 signal nets had no wires where the session had unrouted
+39, since the global route drops the wires of every net that it routes
+again, including those of cells swapped to another Vt.
+
+Fixes, all in the ECO stages:
+
+- the detailed route keeps every wire that the edits leave, which took
+  2,071 s in place of 3,964 s;
+- 10 ps of setup margin in the sessions, to cover the loss seen above;
+- ``make eco_swap`` on the routed ECO layout, timed with its own sign-off
+  extraction, closes what is left without moving a wire.
+
+Better buffering of the dispatch broadcast would shorten the path itself,
+but it changes placement, and it was not tried.
+
+Trial on the routed layout of 7586885
+-------------------------------------
+
+The new stages ran on the routed database of release 1.0's build, with its
+extraction (trial folder, 6 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After eco_func and eco_shift (session)
+     - ECO layout (extraction)
+     - After eco_swap
+   * - func_hi setup, SS (ps)
+     - -10.5
+     - +10.0
+     - +1.3
+     - +3.7
+   * - Hold, func_hi / scan_shift, FF (ps)
+     - +3.6 / -4.8
+     - +5.1 / +5.1
+     - +5.1 / not timed
+     - +5.1 / not timed
+   * - Cells added, resized
+     -
+     - 8, 39 (34 of them Vt swaps)
+     -
+     - 1 swap (NOR2x1 LVT to SLVT)
+   * - Stage time (s)
+     -
+     - 306 and 203
+     - 2,071 (route, 0 violations, peak 27.4 GB)
+     - 172, after a 416 s extraction
+
+The extraction of the layout after the swap equals the one before it except
+for the swapped cell's name in two ``*I`` lines. ``signoff run --only
+parasitics,slack,electrical,clocks,frozen,lvs,drc`` on the swapped layout
+passed every check: setup +3.7 ps in func_hi and +9.7 ps in func_lo, hold
++4.1 ps (func_hi, FF) and +5.1 ps (scan_shift, FF), clock-pin slew 52.0 ps,
+frozen with 8 cells added, 40 resized and 151 nets rerouted, 0 DRC
+violations, LVS clean. The trial's eco_func session ran again with the final
+placement rule (a Vt swap stays locked), at 6 and at 3 threads, and both
+reports list the same edits: the cells of the first session, and six pin
+swaps that the report now names.
+
+The first try of the swap stage crashed reading a path after a later timing
+query (path objects live until the next query), and then took the first of
+an endpoint's paths, not the worst (an endpoint can be reached from two
+clocks); both are fixed.

@@ -9,57 +9,59 @@ It is one flat block in ASAP7 for 800 MHz (`func_hi`) and 600 MHz (`func_lo`)
 on one layout, with full scan (`scan_shift`) and eight `fakeregfile_32x46`
 descriptor stores.
 
-![Routed layout](runs/layout.png)
+![Layout of release 1.0.1](runs/layout.png)
 
-The routed layout after the ECO stage (layout of commit 7586885 with the ECO
-of e36803f), drawn from its database by `make image_layout`. The registers
-are tinted by unit as in the placement picture, and the rest of the logic is
-grey, because synthesis keeps only the register names. The descriptor stores
-sit flush with the north and south edges inside their keep-outs, with the
-wider channel on the west side where their pins are. The M7 straps of the
-power grid run north to south. The clk_sch trunk runs from the PHY clock pins
-at the middle of the east edge through the clock switch to the root buffer at
-the centre, and the first three levels of the tree fan out from there.
+The layout of release 1.0.1, drawn from its database by `make image_layout`.
+The registers are tinted by unit as in the placement picture, and the rest
+of the logic is grey, because synthesis keeps only the register names. The
+descriptor stores sit flush with the north and south edges inside their
+keep-outs, with the wider channel on the west side where their pins are.
+The M7 straps of the power grid run north to south. The clk_sch trunk runs
+from the PHY clock pins at the middle of the east edge through the clock
+switch to the root buffer at the centre, and the first three levels of the
+tree fan out from there.
 
-Release 1.0 is commit 4683fee, and it is **signed off by the sign-off
-command**: from a clean checkout of that commit `make signoff` passed (every
-stage reused from its stamp, `SIGNOFF PASS`, and all the project's own checks
-in it), and `signoff run signoff/angora_pcs.toml --release` then gave
-`SIGNOFF PASS angora_pcs: 30 passed` (record *Release 1.0*). One target of
-the requirements is still missed and listed in `signoff/pending`: the rate
-switch's shortest clk_sch phase on the routed netlist, 598 ps against 625 ps,
-which the project's own gate-level run judges outside `make signoff`.
+**The sign-off command gives SIGNOFF PASS on this layout, but the design is
+not signed off against every target.** Release 1.0.1 (commit 5e8c995) was
+built from a clean checkout with an empty build folder (the stages up to
+global route in a first `make route`, then `make signoff`), `signoff run
+signoff/angora_pcs.toml --release` on it gave `SIGNOFF PASS` (30 checks),
+and `make handoff` built the hand-off views from the same build. One target of the requirements is missed: on the routed netlist,
+the rate switch's shortest clk_sch phase is 598 ps at the slow corner
+against 625 ps (`make signoff` of release 1.0.1, part gate_sim_slow). Every
+cell on the clk_sch path delays the falling edge 2 to 5 ps more than the
+rising one, so with the PLL's 50% clocks the low phase at the flops comes
+out short. Three different attempts missed it, and it stays listed in
+`signoff/pending`, which is why `make signoff` ends OPEN, not PASS.
 
 ## Targets and results
 
-Each figure names its run and the commit of the files that made it.
-"Sign-off" is `signoff run signoff/angora_pcs.toml --record` on the ECO
-layout, from a checkout of e36803f (record *ECO on the routed database*),
-"own checks" are the project's checks that `make signoff` ran on the same
-layout from a clean checkout of 4683fee, and "CI" is `make ci` from a clean
-checkout of 4683fee.
+The figures come from release 1.0.1, commit 5e8c995: "make signoff" is that
+run from a clean checkout with an empty build folder (the sign-off command
+and the own checks in it), "release" is `signoff run --release` on the same
+build, and "CI" is `make ci` from a clean checkout of 5e8c995.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | sign-off, bench `test=workload_hi`, e36803f |
-| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | sign-off, bench `test=workload_lo`, e36803f |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | sign-off, e36803f; `make gate_sim`, ECO layout |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | sign-off, e36803f |
-| Setup, slow corner, 5% OCV | met in every mode | +2.3 ps func_hi, +6.4 ps func_lo, +292 ps scan_shift | sign-off, e36803f |
-| Hold, slow, typical and fast corners | met in every mode | +4.2 ps func_hi and func_lo, +4.8 ps scan_shift (fast corner) | sign-off, e36803f |
-| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 331 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | own checks, 4683fee |
-| clk_fab insertion and skew | at most 350 and 80 ps | 136 and 23 ps | own checks, 4683fee |
-| Clock-pin slew, typical corner | at most 60 ps | 52.7 ps | sign-off, e36803f |
-| SLVT share | at most 25% of cells | 8.4% (6,430 of 76,607) | own checks, 4683fee |
-| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | sign-off, e36803f |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | own checks, 4683fee |
-| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | own checks, 4683fee |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match, handshake in order; shortest low phase 598 ps at a flop, 617 ps at the switch output (open) | `make gate_sim`, ECO layout |
-| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | sign-off, e36803f |
-| Netlist against RTL | matches | rtl and equiv pass (14 of 38,844 points on random cycles) | sign-off, e36803f |
-| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 19 resized | sign-off, e36803f |
-| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | sign-off, e36803f |
-| CI time | aim 20 minutes | 1,013 s (beside a sign-off run) | CI, 4683fee |
+| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | make signoff, bench `test=workload_hi` |
+| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | make signoff, bench `test=workload_lo` |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | make signoff |
+| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff |
+| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | make signoff |
+| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | make signoff, check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | make signoff, check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | make signoff |
+| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | make signoff, check_slvt |
+| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | make signoff |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | make signoff, floorplan check |
+| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | make signoff, check_scan |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | make signoff |
+| Netlist against RTL | matches | rtl and equiv pass | make signoff |
+| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
+| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | make signoff |
+| CI time | aim 20 minutes | 918 s (beside a flow run) | CI |
 
 ## What is closed and what is open
 
@@ -68,44 +70,64 @@ freeze*); the testbench and reference model with every run passing and the
 mutant and coverage bars met; the Murphi models (`make model`, outside CI);
 constraints for the three modes; the flow from synthesis through a planned
 clock tree, repair in func_hi and scan_shift, global route with repair,
-detailed route, the ECO stage on the routed database, filler and GDS, with
+detailed route, the ECO stages on the routed database, filler and GDS, with
 content stamps on every stage; the project's own checks (clock insertion
 and skew, SLVT share, scan shift, four-state simulation, starting
 utilization, clk_sch duty, and the rate switch and latency on the routed
-netlist), each seen to fail on a bad input (tests/cases/); the hand-off
-views (`make handoff`) and the integration notes (doc/integration.rst).
-`make signoff` ran end to end from a clean checkout of 7586885 (*Sign-off
-runs*), and every sign-off check passes on the ECO layout.
+netlist at both corners), each seen to fail on a bad input (tests/cases/);
+the hand-off views (`make handoff`) and the integration notes
+(doc/integration.rst). Every check of the sign-off command passes on the
+layout of release 1.0.1, built from an empty build folder.
 
 Open:
 
 - gate_sim, in `signoff/pending`: every cell on the clk_sch path delays the
   falling edge 2 to 5 ps more than the rising one, so with the PLL's 50%
-  clocks the shortest low phase is 598 ps at a flop at the slow corner
-  (617 ps at the fast one) against 625 ps, in steady running as well as
-  across the switch. Vt and drive swaps, inverting levels in the routed
-  tree and a tree rebuilt with six inverting levels were studied, and none
-  reaches 625 ps at every sink (*clk_sch duty on the routed layout*). The
-  target can only be met with equal edge delays at every sink, at both
-  corners.
+  clocks the shortest low phase is 598 ps at a flop at the slow
+  corner (617 ps at the fast one) against 625 ps, in steady running
+  as well as across the switch. Vt and drive swaps, inverting levels in the
+  routed tree and a tree rebuilt with six inverting levels were studied,
+  and none reaches 625 ps at every sink (*clk_sch duty on the routed
+  layout*). The target can only be met with equal edge delays at every
+  sink, at both corners. Commands, resets, handshake and latency pass in
+  the same runs.
+- The flow does not rebuild the same layout twice: the mirroring step of
+  postcts gave two east-edge hold buffers another orientation in a second
+  clean build, and one net's route then differed (record *ECO on the routed
+  database*). The ECO stages close each such layout, but figures can move
+  by a few picoseconds from one build to the next.
+- The incremental global route of the ECO sessions drops the wires of every
+  net that the repair changed, Vt swaps included, so those nets are routed
+  again and lose some of the slack that the sessions saw. The swap stage
+  takes it back.
 - Two mutants survive, each equivalent to the design at the ports
   (*Mutant survivors after RTL freeze*); 28 of 30 is over the bar.
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
 - The hand-off views have not been read into a chip-level run.
-- The floorplan and power grid checkpoints of the build that holds the ECO
-  layout were built again at 4 threads by a hand-off run, after placement
-  had read the originals (record *Hand-off views*).
+- `flow/eco_route.tcl` repeats the filler step of `flow/route.tcl`, and
+  `flow/postcts.tcl` and `flow/shift_hold.tcl` share a closing block.
+  Merging them would change the stamps of routed stages.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4683fee, made on 2026-12-24 from a clean checkout with
-the build folder of the ECO layout: `make signoff` (1,608 s, `make signoff:
-PASS`) and then `signoff run signoff/angora_pcs.toml --release` (`SIGNOFF
-PASS`, 30 checks passed, antenna, rebuilt, levels and faults not
-applicable). Every figure in the table above was compared with that run and
-agrees with it. The release carries the open item above (the rate switch's
-phase), and the hand-off views that `make handoff` builds from its layout.
+| Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
+|---|---|---|---|---|---|---|
+| 1.0.1 | 5e8c995 | clean checkout, empty build folder | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
+| 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
+| clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
+
+Release 1.0.1 differs from 1.0 in its ECO stages: the detailed route keeps
+every wire that the edits leave, the sessions repair setup with 10 ps of
+margin, and a last stage swaps Vt flavours on the routed layout with its
+own extraction. Its `make signoff` also runs the gate-level runs and
+reports them. In that run the fast part read the slow corner's SDF, which
+`make signoff` had exported to it; `tb/gate.mk` now sets the path itself
+(commit 0dcb250), and the fast part, run again alone on the same build,
+gave 617 ps with every other criterion passing. The clean rebuild of
+33a46e0 lost 9.5 ps in the full reroute of the old ECO route and failed
+setup. The record *Release 1.0.1*
+gives each run.
 
 ## Layout of the repository
 
@@ -138,8 +160,8 @@ matches nothing, an illegal macro or an unconnected supply, then `signoff run
 holds the starting utilization to 52 to 54% of the frozen outline.
 
 `make signoff` builds the layout to GDS (stages synth, floorplan, pdn, place,
-cts, postcts, shift_hold, grt, route, then the ECO stages eco_func, eco_shift
-and eco, then gds), runs the whole `signoff run` and then the project's own
+cts, postcts, shift_hold, grt, route, then the ECO stages eco_func, eco_shift,
+eco and eco_swap, then gds), runs the whole `signoff run` and then the project's own
 checks: `make check_clock` (clk_sch and clk_fab insertion and skew on the
 routed database with the sign-off run's extracted parasitics), `make
 check_slvt`, `make check_scan` (a flush and a pattern through every chain of
@@ -155,16 +177,22 @@ phase is all that fails. The last line names the open and the failed parts,
 and `make signoff` exits non-zero unless every part passes. The ECO stages
 time the routed layout with the sign-off command's own extraction of it
 (`signoff run -D layout=route --only parasitics`), fix clock-pin slew, slew,
-setup and hold mode by mode, and route again (record *ECO on the routed
-database*). From an empty build folder it takes about four hours. Each
-stage's checkpoint depends on a stamp of its inputs' contents, so a restored
-build folder is reused. The flow runs at 6 threads (`THREADS`), and a run
-repeats exactly only at one thread count.
+setup and hold mode by mode, route only the nets that the edits touched,
+and then swap Vt flavours on the routed ECO layout with its own extraction
+until no func_hi path is within 2 ps (record *ECO on the routed database*).
+From an empty build folder it took 14,366 s (about four hours: 2,724 s for the stages up to global route, then 11,642 s of `make signoff`) for release 1.0.1 (stage
+times in *Release 1.0.1*). Each stage's checkpoint depends on a stamp of
+its inputs' contents, so a restored build folder is reused. The flow runs
+at 6 threads (`THREADS`), and even at one thread count a rebuild can differ
+in a few wires (see above). `make handoff` reads the build's database as it
+stands and first checks that every stage was built from this checkout
+(`make check_stamps`).
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
-for one corner (`GATE_CPUS=13-14` pins it to those cores),
+for one corner (`GATE_CPUS=2-3` pins it to those cores),
 `scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
 build/handoff, doc/integration.rst), `make gds`, `make image_routed`, `make
+image_layout`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
 Debian package rumur).
