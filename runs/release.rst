@@ -2,8 +2,8 @@ Release 1.0.1
 =============
 
 Release 1.0.1 is commit 5e8c995. It was built from a clean checkout with an
-empty build folder on this machine at 6 threads, and every view and figure
-below comes from that one build.
+empty build folder on this machine at 6 threads, and every view and every
+figure of 1.0.1 below comes from that one build.
 
 1. The flow up to global route ran first as ``make route`` in a clean
    checkout of 33a46e0, whose files for those stages are the same as those
@@ -14,7 +14,10 @@ below comes from that one build.
 2. ``make signoff`` in the same checkout, moved to 5e8c995 (the release's
    flow), rebuilt the route and ran the ECO stages, the GDS, the sign-off
    command and the own checks. ``make check_stamps`` confirmed beforehand
-   that every stage already built came from the new checkout's files.
+   that every stage already built came from the new checkout's files (it
+   named only the four ECO stages, not yet built). The same check named
+   eco_func, eco_shift, eco and eco_swap on release 1.0's build, and every
+   stage with ``QUEUE_DEPTH=5`` on the command line.
 3. ``signoff run signoff/angora_pcs.toml --release`` on that build.
 4. ``make handoff`` on that build.
 
@@ -29,7 +32,7 @@ Stage and part times (s):
      - 222, 34, 66, 367, 92, 493, 219, 1,231
    * - route
      - 5,309
-   * - eco_func (with the 443 s extraction), eco_shift, eco, eco_swap (with its extraction)
+   * - eco_func, eco_shift, eco, eco_swap
      - 354 (after a 443 s extraction), 229, 2,326 (route, 0 violations), 154 (after a 373 s extraction)
    * - ``make signoff`` after the route: flow, sign-off command, own checks, gate-level runs
      - flow 9,207 (route 5,309 of it), sign-off command 1,182, check_clock 88, check_slvt 9, check_scan 197, floorplan check 26, gate-level runs 507 (slow) and 422 (fast, with the slow SDF, see below), four_state 3; 11,642 in all
@@ -68,7 +71,7 @@ fast part ran again alone on the same build with that fix::
 Every error line of the three runs is the phase (617 ps at a flop), the
 replays pass, and latency is 8 cycles.
 
-and the release run::
+The release run ended::
 
    SIGNOFF PASS angora_pcs: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
