@@ -45,7 +45,7 @@ build, and "CI" is `make ci` from a clean checkout of 5e8c995.
 |---|---|---|---|
 | Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | make signoff, bench `test=workload_hi` |
 | Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | make signoff, bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim; fast corner run again with the SDF fix |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | make signoff |
 | Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff |
 | Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | make signoff |
@@ -56,7 +56,7 @@ build, and "CI" is `make ci` from a clean checkout of 5e8c995.
 | Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | make signoff |
 | Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | make signoff, floorplan check |
 | Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | make signoff, check_scan |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim; fast corner run again with the SDF fix |
 | DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | make signoff |
 | Netlist against RTL | matches | rtl and equiv pass | make signoff |
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
