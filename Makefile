@@ -101,6 +101,13 @@ check_stamps:
 	if [ -n "$$stale" ]; then echo "check_stamps: stages not built from this checkout:$$stale"; exit 1; fi; \
 	echo "check_stamps: every stage of $(BUILD) was built from this checkout"
 
+# Two builds of one commit at one thread count must agree at every stage:
+# make compare_builds OTHER=folder
+.PHONY: compare_builds
+compare_builds:
+	@test -n "$(OTHER)" || { echo "compare_builds: give OTHER=folder"; exit 1; }
+	@python3 scripts/compare_builds.py $(BUILD) $(OTHER) --design $(DESIGN) --stages "synth $(STAGES)" --final $(FINAL_STAGE)
+
 # ECO parasitics
 # The ECO sessions time a routed layout with the sign-off command's own
 # extraction of it, which the sign-off run repeats on the final layout: the

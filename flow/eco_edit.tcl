@@ -308,4 +308,4 @@ check_constrained
 report_area
 puts [format "slvt %.1f%% of cells" [slvt_share]]
 write_timing_report $stage_dir/timing_after_$mode.rpt $mode
-write_db $stage_dir/$design.odb
+write_checkpoint

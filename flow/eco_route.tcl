@@ -1,4 +1,4 @@
-# ECO detailed route, then antenna check and filler cells as in the route stage
+# ECO detailed route of the nets that the edits unrouted
 source flow/load.tcl
 read_checkpoint
 
@@ -52,13 +52,4 @@ detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze
   -drc_report_iter_step 5 -verbose 1
 elapsed "detailed route"
 
-check_antennas -report_file $stage_dir/antenna.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supply
-check_macros
-report_area
-puts [format "slvt %.1f%% of cells" [slvt_share]]
-write_checkpoint
-write_def $stage_dir/$design.def
+finish_route

@@ -215,4 +215,3 @@ report_area
 puts [format "slvt %.1f%% of cells" [slvt_share]]
 write_timing_report $stage_dir/timing_after.rpt func_hi
 write_checkpoint
-write_def $stage_dir/$design.def

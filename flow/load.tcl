@@ -34,9 +34,12 @@ proc read_checkpoint {} {
   read_db $::env(STAGE_INPUT)
 }
 
+# Every stage also writes its DEF, so that two builds can be compared stage
+# by stage.
 proc write_checkpoint {} {
   write_db $::stage_dir/$::design.odb
   write_verilog $::stage_dir/$::design.v
+  write_def $::stage_dir/$::design.def
 }
 
 # Reads an SDC and stops on any object pattern that matches nothing.
@@ -327,4 +330,75 @@ proc slvt_share {} {
     }
   }
   return [expr { 100.0 * $slvt / $cells }]
+}
+
+# optimize_mirroring visits nets of equal wire length in the order of their
+# addresses in memory, which the threads of the repair before it leave
+# different from run to run, so the same database came out mirrored in three
+# ways. It runs here in a session of its own on the legalized database, whose
+# nets then lie in memory in the order of the file, and the orientations that
+# it chose are set in this session.
+proc mirror_cells {} {
+  set ::env(MIRROR_DB) $::stage_dir/legal.odb
+  set ::env(MIRROR_OUT) $::stage_dir/mirrored.txt
+  write_db $::env(MIRROR_DB)
+  exec openroad -no_init -no_splash -exit flow/mirror.tcl > $::stage_dir/mirror.log 2>@1
+  file delete $::env(MIRROR_DB)
+  puts [exec grep {DPL-002} $::stage_dir/mirror.log]
+
+  set block [ord::get_db_block]
+  set channel [open $::env(MIRROR_OUT)]
+  set mirrored 0
+  foreach line [split [read $channel] "\n"] {
+    if { $line == {} } {
+      continue
+    }
+    set name [string range $line 0 [expr { [string last " " $line] - 1 }]]
+    set orient [string range $line [expr { [string last " " $line] + 1 }] end]
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 50 "Mirroring: instance $name not found."
+    }
+    $inst setLocationOrient $orient
+    incr mirrored
+  }
+  close $channel
+  puts "mirroring: $mirrored instances mirrored"
+}
+
+# legalization after a placement-stage repair, checks, and the checkpoint
+proc finish_repair {} {
+  global_connect
+  detailed_placement
+  mirror_cells
+  check_placement -verbose
+  estimate_parasitics -placement
+  elapsed "detailed placement"
+
+  check_supply
+  check_macros
+  check_constrained
+  report_area
+  puts [format "slvt %.1f%% of cells" [slvt_share]]
+  write_timing_report $::stage_dir/timing_flow.rpt $::constraints_name
+  write_checkpoint
+}
+
+# antenna check, filler cells and the checkpoint after a detailed route
+proc finish_route {} {
+  # The kit's technology LEF has no antenna rules, so this finds nothing to
+  # repair. It stays so that a kit update with rules shows up here.
+  check_antennas -report_file $::stage_dir/antenna.rpt
+
+  # Each Vt has its own implant, so a gap next to an SLVT cell needs an SLVT
+  # filler. The kit has no metal fill rules, so filler and decap cells are the
+  # only fill.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_supply
+  check_macros
+  report_area
+  puts [format "slvt %.1f%% of cells" [slvt_share]]
+  write_checkpoint
 }

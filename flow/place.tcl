@@ -73,4 +73,3 @@ report_area
 puts [format "slvt %.1f%% of cells" [slvt_share]]
 write_timing_report $stage_dir/timing_flow.rpt [file rootname [file tail $::env(FLOW_SDC)]]
 write_checkpoint
-write_def $stage_dir/$design.def

@@ -22,17 +22,4 @@ elapsed "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 elapsed "hold repair"
 
-global_connect
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-elapsed "detailed placement"
-
-check_supply
-check_macros
-check_constrained
-report_area
-puts [format "slvt %.1f%% of cells" [slvt_share]]
-write_timing_report $stage_dir/timing_flow.rpt $constraints_name
-write_checkpoint
+finish_repair

@@ -13,18 +13,4 @@ write_timing_report $stage_dir/timing_before.rpt $constraints_name
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 elapsed "hold repair"
 
-global_connect
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-elapsed "detailed placement"
-
-check_supply
-check_macros
-check_constrained
-report_area
-puts [format "slvt %.1f%% of cells" [slvt_share]]
-write_timing_report $stage_dir/timing_flow.rpt $constraints_name
-write_checkpoint
-write_def $stage_dir/$design.def
+finish_repair
