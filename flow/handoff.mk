@@ -7,6 +7,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CPUS ?= 0-$(shell n=$$(nproc); echo $$(( n < 4 ? n - 1 : 3 )))
 HANDOFF_CORNERS := slow fast
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
+HANDOFF_TOLERANCE_PS := 3
 
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
@@ -16,9 +18,11 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAN
   $(HANDOFF_DIR)/$(DESIGN)_physical.v $(HANDOFF_DIR)/$(DESIGN)_power.v $(HANDOFF_SDCS) $(HANDOFF_SPEFS) \
   $(HANDOFF_DIR)/spef/compare.txt $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_pins.csv
 
-.PHONY: handoff handoff_sdc_check
+HANDOFF_COMPARISONS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/$(mode)_$(corner).txt))
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+.PHONY: handoff handoff_sdc_check handoff_compare handoff_compare_bad
+
+handoff: $(HANDOFF_DIR)/manifest.txt handoff_compare
 	@cat $<
 	@cat $(HANDOFF_DIR)/spef/compare.txt
 	@cat $(filter-out $(HANDOFF_LOGS)/check_%,$(wildcard $(HANDOFF_LOGS)/*.time)) \
@@ -103,6 +107,49 @@ $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)
 	$$(call handoff_session,flow/handoff_liberty.tcl,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$$@,openroad)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(mode),$(corner)))))
+
+# Port timing of each model against the block's own, one mode and corner a
+# pair of sessions. Every pair is compared before the step fails, so that one
+# run gives all six results.
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+define handoff_compare_rule
+$(HANDOFF_COMPARE)/block_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(wildcard $(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef)
+	@test -f $(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef \
+	  || { echo "handoff: no sign-off extraction $(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef"; exit 1; }
+	$$(call handoff_session,flow/handoff_block_slack.tcl,block_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef HANDOFF_OUT=$$@,openroad)
+
+$(HANDOFF_COMPARE)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/sdc/$(1).sdc $(HANDOFF_DIR)/$(DESIGN).lef
+	$$(call handoff_session,flow/handoff_model_slack.tcl,model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1).sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$$@,openroad)
+
+$(HANDOFF_COMPARE)/$(1)_$(2).txt: $(HANDOFF_COMPARE)/block_$(1)_$(2).txt $(HANDOFF_COMPARE)/model_$(1)_$(2).txt
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $$^ > $$@ 2>&1; true
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rule,$(mode),$(corner)))))
+
+# The step fails unless every comparison ends on its PASS line.
+handoff_compare: $(HANDOFF_COMPARISONS)
+	@for file in $^; do grep -E '^handoff_compare: (setup|hold):' $$file; tail -1 $$file; done
+	@failed=0; for file in $^; do tail -1 $$file | grep -q '^PASS handoff_compare' || failed=$$(( failed + 1 )); done; \
+	if [ $$failed -ne 0 ]; then echo "handoff_compare: $$failed of $(words $^) models differ from the block, see $(HANDOFF_COMPARE)"; exit 1; fi
+
+# One arc of the func_hi slow model edited by 5 ps must fail the comparison
+# at that port alone. The unedited model's own table stands in for the
+# block's, so the control passes whatever the model's other differences.
+HANDOFF_BAD := $(HANDOFF_COMPARE)/bad
+handoff_compare_bad: $(HANDOFF_COMPARE)/model_func_hi_slow.txt
+	@mkdir -p $(HANDOFF_BAD)
+	tclsh tests/cases/handoff/edit_arc.tcl $(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow.lib $(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib 'dfi_col_p0[0]' cell_rise 5
+	$(call handoff_session,flow/handoff_model_slack.tcl,model_bad,HANDOFF_MODE=func_hi HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func_hi.sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$(HANDOFF_BAD)/model_func_hi_slow.txt,openroad)
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $< $< > $(HANDOFF_BAD)/control.txt; \
+	  status=$$?; cat $(HANDOFF_BAD)/control.txt; \
+	  [ $$status -eq 0 ] || { echo "handoff_compare_bad: the model fails against its own table"; exit 1; }
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $< $(HANDOFF_BAD)/model_func_hi_slow.txt > $(HANDOFF_BAD)/edited.txt; \
+	  status=$$?; cat $(HANDOFF_BAD)/edited.txt; \
+	  [ $$status -ne 0 ] || { echo "handoff_compare_bad: the edited arc passed"; exit 1; }; \
+	  [ "$$(grep -c '^handoff_compare: beyond' $(HANDOFF_BAD)/edited.txt)" -eq 1 ] \
+	    && grep -q '^handoff_compare: beyond .*: dfi_col_p0\[0\] setup' $(HANDOFF_BAD)/edited.txt \
+	    || { echo "handoff_compare_bad: the failure is not the edited arc alone"; exit 1; }
+	@echo "handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone"
 
 # pin order
 $(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(HANDOFF_DIR)/inputs scripts/pin_order.tcl
