@@ -11,9 +11,9 @@ HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
 HANDOFF_TOLERANCE_PS := 3
 
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner).spef)
-HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF_DIR)/lib/$(DESIGN)_$(mode)_$(corner)_early.lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_NETLIST) \
   $(HANDOFF_DIR)/$(DESIGN)_physical.v $(HANDOFF_DIR)/$(DESIGN)_power.v $(HANDOFF_SDCS) $(HANDOFF_SPEFS) \
   $(HANDOFF_DIR)/spef/compare.txt $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_pins.csv
@@ -67,13 +67,17 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/inputs
 $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN)_physical.v $(HANDOFF_DIR)/$(DESIGN)_power.v &: $(HANDOFF_DIR)/inputs
 	$(call handoff_session,flow/handoff_netlist.tcl,netlist,,openroad)
 
-# Port-only SDC of each mode, written from the mode's SDC and then read in
-# OpenSTA on the routed netlist, where a warning fails it.
-$(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/inputs $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef
-	$(call handoff_session,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef HANDOFF_OUT=$@.new,openroad)
-	$(call handoff_session,flow/handoff_sdc_check.tcl,sdc_check_$*,HANDOFF_SDC=$@.new HANDOFF_NETLIST=$(HANDOFF_NETLIST),sta)
-	@mv $@.new $@
-	@grep -h '^PASS' $(HANDOFF_LOGS)/sdc_check_$*.log
+# Port-only SDC of each mode and corner, written from the mode's SDC at that
+# corner and then read in OpenSTA on the routed netlist, where a warning
+# fails it. The block's derates go beside it, for the model's checks.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_DIR)/inputs $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef
+	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$$@.new HANDOFF_DERATE_OUT=$(HANDOFF_DIR)/derate/$(1)_$(2).tcl,openroad)
+	$$(call handoff_session,flow/handoff_sdc_check.tcl,sdc_check_$(1)_$(2),HANDOFF_SDC=$$@.new HANDOFF_NETLIST=$(HANDOFF_NETLIST),sta)
+	@mv $$@.new $$@
+	@grep -h '^PASS' $(HANDOFF_LOGS)/sdc_check_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # any SDC against the routed netlist: make handoff_sdc_check HANDOFF_SDC=file
 handoff_sdc_check: $(HANDOFF_NETLIST)
@@ -101,10 +105,12 @@ $(HANDOFF_DIR)/spef/compare.txt: $(HANDOFF_SPEFS)
 	  fi; \
 	done > $@
 
-# Liberty timing models, one mode and one corner a session
+# Liberty timing models, one mode and one corner a session, each with its
+# model for early analysis
 define handoff_liberty_rule
-$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/sdc/$(1).sdc $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef
-	$$(call handoff_session,flow/handoff_liberty.tcl,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$$@,openroad)
+$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib &: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef
+	$$(call handoff_session,flow/handoff_liberty.tcl,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_DERATE=$(HANDOFF_DIR)/derate/$(1)_$(2).tcl HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib,openroad)
+	@grep -h '^handoff_liberty:' $(HANDOFF_LOGS)/lib_$(1)_$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(mode),$(corner)))))
 
@@ -118,8 +124,8 @@ $(HANDOFF_COMPARE)/block_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(wildcard $(HANDO
 	  || { echo "handoff: no sign-off extraction $(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef"; exit 1; }
 	$$(call handoff_session,flow/handoff_block_slack.tcl,block_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_SIGNOFF_SPEF_DIR)/$(call signoff_corner,$(2)).spef HANDOFF_OUT=$$@,openroad)
 
-$(HANDOFF_COMPARE)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/sdc/$(1).sdc $(HANDOFF_DIR)/$(DESIGN).lef
-	$$(call handoff_session,flow/handoff_model_slack.tcl,model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1).sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$$@,openroad)
+$(HANDOFF_COMPARE)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_DIR)/$(DESIGN).lef
+	$$(call handoff_session,flow/handoff_model_slack.tcl,model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$$@,openroad)
 
 $(HANDOFF_COMPARE)/$(1)_$(2).txt: $(HANDOFF_COMPARE)/block_$(1)_$(2).txt $(HANDOFF_COMPARE)/model_$(1)_$(2).txt
 	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $$^ > $$@ 2>&1; true
@@ -139,7 +145,7 @@ HANDOFF_BAD := $(HANDOFF_COMPARE)/bad
 handoff_compare_bad: $(HANDOFF_COMPARE)/model_func_hi_slow.txt
 	@mkdir -p $(HANDOFF_BAD)
 	tclsh tests/cases/handoff/edit_arc.tcl $(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow.lib $(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib 'dfi_col_p0[0]' cell_rise 5
-	$(call handoff_session,flow/handoff_model_slack.tcl,model_bad,HANDOFF_MODE=func_hi HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func_hi.sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$(HANDOFF_BAD)/model_func_hi_slow.txt,openroad)
+	$(call handoff_session,flow/handoff_model_slack.tcl,model_bad,HANDOFF_MODE=func_hi HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow_early.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func_hi_slow.sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$(HANDOFF_BAD)/model_func_hi_slow.txt,openroad)
 	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $< $< > $(HANDOFF_BAD)/control.txt; \
 	  status=$$?; cat $(HANDOFF_BAD)/control.txt; \
 	  [ $$status -eq 0 ] || { echo "handoff_compare_bad: the model fails against its own table"; exit 1; }

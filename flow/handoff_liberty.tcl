@@ -17,6 +17,8 @@ foreach lib $libs {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
 
 # The port-only SDC can't hold the clock switch's setting, so the mode's
 # closed PHY clock is stopped at the switch here, as the mode's SDC does.
@@ -30,4 +32,177 @@ if { [regexp -line {^set idle_source_pin (\S+)$} $text -> idle_pin] } {
 }
 
 set name $::env(DESIGN)_${mode}_$corner
-write_timing_model -library_name $name -cell_name $::env(DESIGN) $::env(HANDOFF_OUT)
+set raw $::env(HANDOFF_OUT).raw
+write_timing_model -library_name $name -cell_name $::env(DESIGN) $raw
+
+# The model was written without the port loads, and the timer keeps each
+# net's reduced parasitics from then on, so the extraction is read again
+# before the block is timed with its loads.
+read_spef $::env(HANDOFF_SPEF)
+
+# The model's delay arcs stay as they are, and the chip derates them like
+# any cell. A setup or hold check at an input, however, nets the data path
+# against the clock path inside, which a derate at the top can't split.
+# Each check is moved by what the block's own derates take from that
+# input's slack, edge by edge, so the top sees the block's slack.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    if { [get_property $port direction] ne "input" } {
+      continue
+    }
+    set pin [sta::get_port_pin $port]
+    if { [sta::is_clock_src $pin] } {
+      continue
+    }
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        dict set slacks [get_full_name $port] $side $edge [get_property $pin slack_${side}_$edge]
+      }
+    }
+  }
+  return $slacks
+}
+set plain [input_slacks]
+
+# A clock-to-output table is the driver's delay at each load on top of the
+# arrival without the port's load, so the wire's share of that load is lost.
+# Each table is moved to meet the port's late arrival at the load of the
+# port-only SDC, and the model for early analysis (hold) has it moved to the
+# early arrival instead. An output timed from several clocks keeps the
+# spread of its tables.
+set arrivals {}
+foreach port [get_ports *] {
+  if { [get_property $port direction] ne "output" } {
+    continue
+  }
+  set pin [sta::get_port_pin $port]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if { [string is double -strict $arrival] && abs($arrival) < 1e9 } {
+        dict set arrivals [get_full_name $port] $edge $side $arrival
+      }
+    }
+  }
+}
+
+set sdc [open $::env(HANDOFF_SDC)]
+set loads {}
+foreach {match load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} [read $sdc]] {
+  dict set loads $port $load
+}
+close $sdc
+
+proc table_value { axis values load } {
+  set last [expr { [llength $axis] - 1 }]
+  set at 0
+  while { $at < $last - 1 && $load > [lindex $axis $at+1] } {
+    incr at
+  }
+  set x0 [lindex $axis $at]
+  set x1 [lindex $axis $at+1]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values $at+1]
+  return [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
+}
+
+source $::env(HANDOFF_DERATE)
+set derated [input_slacks]
+
+set file [open $raw]
+set lines [split [read $file] \n]
+close $file
+file delete $raw
+
+proc numbers { text } {
+  lmap number [split $text ,] { string trim $number }
+}
+
+# clock-to-output tables at the port's load, by output and edge
+set pin_load {}
+set pin {}
+set delay 0
+set edge {}
+set axis {}
+set reach {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set delay 0
+  } elseif { [regexp {^\s*timing_type : (\S+);} $line -> type] } {
+    set delay [expr { $type in {rising_edge falling_edge} }]
+  } elseif { [regexp {^\s*capacitance : (\S+);} $line -> capacitance] } {
+    dict set pin_load $pin $capacitance
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
+  } elseif { [regexp {^\s*(?:rise|fall)_transition\(} $line] } {
+    set edge {}
+  } elseif { [regexp {^\s*index_1\("([^"]+)"\)} $line -> text] } {
+    set axis [numbers $text]
+  } elseif { $delay && $edge ne {} && [regexp {^\s*values\("([^"]+)"\)} $line -> text] } {
+    if { ![dict exists $loads $pin] || ![dict exists $arrivals $pin $edge max] || ![dict exists $arrivals $pin $edge min] } {
+      utl::error HOF 7 "No load or arrival at $pin for its clock-to-output arc."
+    }
+    set value [table_value $axis [numbers $text] [expr { [dict get $loads $pin] + [dict get $pin_load $pin] }]]
+    if { [dict exists $reach $pin $edge] } {
+      lassign [dict get $reach $pin $edge] low high
+      dict set reach $pin $edge [list [expr { min($low, $value) }] [expr { max($high, $value) }]]
+    } else {
+      dict set reach $pin $edge [list $value $value]
+    }
+  }
+}
+
+set check_side {setup_rising max setup_falling max hold_rising min hold_falling min}
+set pin {}
+set check {}
+set delay 0
+set edge {}
+set moved 0
+set largest 0.0
+set shifted 0
+set anchored 0.0
+set output {}
+set early_output {}
+foreach line $lines {
+  set early_line $line
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set check {}
+    set delay 0
+  } elseif { [regexp {^\s*timing_type : (\S+);} $line -> type] } {
+    set check [expr { [dict exists $check_side $type] ? [dict get $check_side $type] : {} }]
+    set delay [expr { $type in {rising_edge falling_edge} }]
+  } elseif { [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
+  } elseif { [regexp {^\s*(?:rise|fall)_transition\(} $line] } {
+    set edge {}
+  } elseif { $check ne {} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail] } {
+    set before [dict get $plain $pin $check $edge]
+    set after [dict get $derated $pin $check $edge]
+    if { [string is double -strict $before] && [string is double -strict $after] && abs($before) < 1e9 && abs($after) < 1e9 } {
+      set shift [expr { $before - $after }]
+      set line "$head[format %.5f [expr { $value + $shift }]]$tail"
+      set early_line $line
+      incr moved
+      set largest [expr { max($largest, abs($shift)) }]
+    }
+  } elseif { $delay && $edge ne {} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head text tail] } {
+    lassign [dict get $reach $pin $edge] low high
+    set late [expr { [dict get $arrivals $pin $edge max] - $high }]
+    set soon [expr { [dict get $arrivals $pin $edge min] - $low }]
+    set line "$head[join [lmap number [numbers $text] { format %.5f [expr { $number + $late }] }] ,]$tail"
+    set early_line "$head[join [lmap number [numbers $text] { format %.5f [expr { $number + $soon }] }] ,]$tail"
+    incr shifted
+    set anchored [expr { max($anchored, abs($late)) }]
+  }
+  lappend output $line
+  lappend early_output $early_line
+}
+
+set file [open $::env(HANDOFF_OUT) w]
+puts -nonewline $file [join $output \n]
+close $file
+set file [open $::env(HANDOFF_EARLY_OUT) w]
+puts -nonewline $file [string map [list "library ($name)" "library (${name}_early)"] [join $early_output \n]]
+close $file
+puts [format "handoff_liberty: %s %s: %d check values derated as the block, by up to %.2f ps" $mode $corner $moved $largest]
+puts [format "handoff_liberty: %s %s: %d clock-to-output tables met at the port's load, moved by up to %.2f ps, and at the early arrival in %s" $mode $corner $shifted $anchored [file tail $::env(HANDOFF_EARLY_OUT)]]

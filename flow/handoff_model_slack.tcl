@@ -9,7 +9,8 @@ suppress_message STA 1212
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
-read_liberty $::env(HANDOFF_LIB)
+read_liberty -max $::env(HANDOFF_LIB)
+read_liberty -min $::env(HANDOFF_EARLY_LIB)
 
 # The top drives its inputs with the cell that the block's constraints name,
 # so the driver's library of this corner is read too.
@@ -102,4 +103,4 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 source [file join [file dirname [info script]] handoff_port_slack.tcl]
-write_port_slacks $::env(HANDOFF_OUT) "model $mode $corner: [file tail $::env(HANDOFF_LIB)], [file tail $::env(HANDOFF_LEF)], [file tail $::env(HANDOFF_SDC)]"
+write_port_slacks $::env(HANDOFF_OUT) "model $mode $corner: [file tail $::env(HANDOFF_LIB)] and [file tail $::env(HANDOFF_EARLY_LIB)], [file tail $::env(HANDOFF_LEF)], [file tail $::env(HANDOFF_SDC)]"

@@ -1,25 +1,35 @@
-# Port-only SDC of one mode, for the channel integrator
+# Port-only SDC of one mode at one corner, for the channel integrator
 #
 # Generated, not kept as files beside the mode SDCs, so that every period and
 # budget is written once, in the mode SDC that this reads back and cuts to ports.
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message STA 1140
 suppress_message STA 1111
 
-foreach lib $::env(SLOW_LIBS) {
+switch -- $corner {
+  slow { set libs $::env(SLOW_LIBS) }
+  fast { set libs $::env(FAST_LIBS) }
+  default { utl::error HOF 1 "Corner $corner is neither slow nor fast." }
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_ODB)
 
-# The port budgets count from the mean clock arrival at the port registers,
-# taken here at the slow corner with its extraction, as sign-off takes it.
+# The mode's constraints at this corner, read as sign-off reads them
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-set ::SIGNOFF_ROLE slow
+set ::SIGNOFF_ROLE $corner
 read_sdc $::env(SDC_DIR)/$mode.sdc
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+read_spef $::env(HANDOFF_SPEF)
+sta::find_timing
+
 set full $out.full
 write_sdc -no_timestamp $full
 
@@ -27,6 +37,23 @@ set file [open $full]
 set text [read $file]
 close $file
 regsub -all {\\\n\s*} $text { } text
+
+proc port_names { text } {
+  set names {}
+  foreach {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $text] {
+    lappend names $name
+  }
+  return $names
+}
+
+proc clock_pin { pin } {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if { [get_property $other is_register_clock] } {
+      return $other
+    }
+  }
+  return {}
+}
 
 # generated clocks off the ports, by their master
 array set master {}
@@ -36,7 +63,15 @@ foreach command [split $text "\n"] {
   }
 }
 
+set setup_uncertainty {}
+foreach {match value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) (\S+)$} $text] {
+  dict set setup_uncertainty $clock $value
+}
+
 set kept {}
+set derates {}
+set moved_budgets 0
+set moved_bounds 0
 array set dropped {}
 foreach command [split $text "\n"] {
   set command [string trim $command]
@@ -45,17 +80,7 @@ foreach command [split $text "\n"] {
   }
   set verb [lindex [split $command] 0]
 
-  # A block view carries no driver, and the integrator applies its own
-  # derates on the model's arcs.
-  if { $verb in {set_driving_cell set_timing_derate} } {
-    incr dropped($verb)
-    continue
-  }
-
-  # The west budgets count from the mean clock arrival at the port registers.
-  # With ideal clocks at the top that is the port clock's edge itself.
-  regsub -all {\s+-reference_pin \[get_pins \{[^\}]+\}\]} $command {} command
-
+  # generated clocks by their master
   set own_clock 0
   foreach name [array names master] {
     if { [regexp "^set_(clock_uncertainty|propagated_clock|clock_latency)\\s.*(\\m|\\{)${name}(\\M|\\})" $command] } {
@@ -67,6 +92,93 @@ foreach command [split $text "\n"] {
     incr dropped($verb)
     continue
   }
+
+  # A block view carries no driver, and the chip applies its own derates on
+  # the model's delay arcs. The block's derates go to a file of their own,
+  # from which the model's checks are derated.
+  if { $verb in {set_driving_cell set_timing_derate} } {
+    incr dropped($verb)
+    if { $verb eq "set_timing_derate" } {
+      lappend derates $command
+    }
+    continue
+  }
+
+  # The model's arcs start at the clock ports, so a budget that counts from
+  # a register's clock counts here from the port, moved by this corner's
+  # clock arrival at that register (late for -max, early for -min): later
+  # for an input, and earlier for an output, whose capture it delays.
+  if { $verb in {set_input_delay set_output_delay}
+       && [regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> reference] } {
+    regsub {\s+-reference_pin \[get_pins \{[^\}]+\}\]} $command {} command
+    set sides [regexp -all -inline {\s-(?:max|min)(?=\s|$)} $command]
+    if { [llength $sides] == 0 } {
+      set sides {max min}
+      regsub {^(\S+ \S+)} $command {\1 -SIDE} command
+    } else {
+      set sides [string trim [lindex $sides 0] " -"]
+      regsub "\\s-${sides}(?=\\s|\$)" $command { -SIDE} command
+    }
+    regexp {^\S+ (-?[0-9.]+)} $command -> value
+    set sign [expr { $verb eq "set_input_delay" ? 1 : -1 }]
+    foreach side $sides {
+      set arrival [get_property [get_pins $reference] arrival_${side}_rise]
+      regsub {^(\S+) \S+} $command "\\1 [format %.4f [expr { $value + $sign * $arrival }]]" moved
+      lappend kept [string map [list -SIDE -$side] $moved]
+      incr moved_budgets
+    }
+    continue
+  }
+
+  # A bound that ignores clock latency is counted from the clock port in the
+  # same way, one port at a time, so that the worst path keeps its slack:
+  # from an input, each register's early clock arrival comes off the bound
+  # and the capture clock's setup uncertainty, which such a bound leaves
+  # out, goes on it; to an output, the port's late arrival, latency
+  # included, goes on it.
+  if { $verb eq "set_max_delay" && [regexp {\s-ignore_clock_latency(\s|$)} $command] } {
+    set bound [lindex [regexp -all -inline {\S+} $command] end]
+    set from [regexp {\s-from\s} $command]
+    set to [regexp {\s-to\s} $command]
+    if { $from == $to || [regexp {get_(pins|cells|nets|clocks)\M} $command] } {
+      incr dropped($verb)
+      continue
+    }
+    foreach port [port_names $command] {
+      set pin [sta::get_port_pin [get_ports $port]]
+      set least [get_property $pin slack_max]
+      if { abs($least) > 1e9 } {
+        utl::error HOF 6 "No path reaches the bound on $port."
+      }
+      if { $from } {
+        # Each end's slack is read before any arrival, whose search would
+        # free the path ends.
+        set ends {}
+        foreach end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+          lappend ends [get_property $end endpoint] [get_property $end slack] [get_name [get_property $end endpoint_clock]]
+        }
+        set margin -1e30
+        foreach {endpoint slack capture} $ends {
+          set clock [clock_pin $endpoint]
+          set arrival [expr { $clock eq {} ? 0.0 : [get_property $clock arrival_min_rise] }]
+          if { [info exists master($capture)] } {
+            set capture $master($capture)
+          }
+          set margin [expr { max($margin, $bound - $slack - $arrival + [dict get $setup_uncertainty $capture]) }]
+        }
+        if { $margin < -1e29 } {
+          utl::error HOF 5 "No path from $port under its bound."
+        }
+        lappend kept "set_max_delay -from \[get_ports {$port}\] [format %.4f [expr { $least + $margin }]]"
+      } else {
+        set arrival [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+        lappend kept "set_max_delay -to \[get_ports {$port}\] [format %.4f [expr { $least + $arrival }]]"
+      }
+      incr moved_bounds
+    }
+    continue
+  }
+
   if { [regexp {get_(pins|cells|nets|lib_cells|lib_pins)\M} $command] } {
     incr dropped($verb)
     continue
@@ -77,15 +189,42 @@ foreach command [split $text "\n"] {
 }
 file delete $full
 
+# Input transitions from the block's driver at this corner, so that a model
+# written from this SDC sees the slew that sign-off assumed at every input.
+set transitions {}
+foreach port [get_ports *] {
+  if { [get_property $port direction] ne "input" } {
+    continue
+  }
+  set pin [sta::get_port_pin $port]
+  if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+    continue
+  }
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set slew [get_property $pin slew_${side}_$edge]
+      lappend transitions "set_input_transition -$edge -$side [format %.4f $slew] \[get_ports {[get_full_name $port]}\]"
+    }
+  }
+}
+
 set file [open $out w]
-puts $file "# $mode, ports only: written by flow/handoff_sdc.tcl from the mode's constraints, not edited by hand"
+puts $file "# $mode at the $corner corner, ports only: written by flow/handoff_sdc.tcl from the mode's constraints, not edited by hand"
 puts $file "set_units -time ps -capacitance fF"
-foreach command $kept {
+foreach command [concat $kept $transitions] {
+  puts $file $command
+}
+close $file
+
+set file [open $::env(HANDOFF_DERATE_OUT) w]
+puts $file "# $mode at the $corner corner, the block's derates: written by flow/handoff_sdc.tcl"
+foreach command $derates {
   puts $file $command
 }
 close $file
 
 foreach verb [lsort [array names dropped]] {
-  puts "handoff_sdc: $mode: $dropped($verb) $verb left out (internal objects, driver or derate)"
+  puts "handoff_sdc: $mode $corner: $dropped($verb) $verb left out (internal objects, driver or derate)"
 }
-puts "handoff_sdc: $mode: [llength $kept] commands in $out"
+puts "handoff_sdc: $mode $corner: $moved_budgets budgets and $moved_bounds bounds counted from the clock ports"
+puts "handoff_sdc: $mode $corner: [llength $kept] commands and [llength $transitions] input transitions in $out"
