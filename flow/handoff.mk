@@ -72,6 +72,7 @@ $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN)_physical.v $(HANDOFF_DIR)/$(DESIGN)_
 # fails it. The block's derates go beside it, for the model's checks.
 define handoff_sdc_rule
 $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_DIR)/inputs $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef
+	@mkdir -p $(HANDOFF_DIR)/derate
 	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$$@.new HANDOFF_DERATE_OUT=$(HANDOFF_DIR)/derate/$(1)_$(2).tcl,openroad)
 	$$(call handoff_session,flow/handoff_sdc_check.tcl,sdc_check_$(1)_$(2),HANDOFF_SDC=$$@.new HANDOFF_NETLIST=$(HANDOFF_NETLIST),sta)
 	@mv $$@.new $$@
