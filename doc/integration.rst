@@ -108,7 +108,9 @@ The west budgets count from the mean clock arrival at the block's port
 registers. The adapter's registers should therefore be clocked at that
 arrival, which is the block's clk_fab insertion (Figures). The Liberty
 models contain the real arcs from each clock pin, so the chip's timing with
-them needs no separate latency.
+them needs no separate latency. For the same reason the port-only SDCs
+count every budget from the clock at the block's pin: a west budget there
+is the one below, moved by the block's mean clk_fab arrival at that corner.
 
 
 Resets and strap
@@ -186,9 +188,10 @@ Port budgets
 
 The budgets below are in ps from the named clock at the block's pin (the
 west ones from the mean arrival at the port registers, as under Clocks),
-with 40 ps of setup and 8 ps of hold uncertainty on every clock. They are the
-integrator's SDC of each mode that ``make handoff`` writes, and they come
-from the block's mode constraints.
+with 40 ps of setup and 8 ps of hold uncertainty on every clock. They come
+from the block's mode constraints, and the integrator's SDC of each mode
+and corner that ``make handoff`` writes holds them counted from the clock
+pins, as under Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +254,10 @@ early at the fast corner, so every figure that rests on it is an estimate:
   store on top of its view's own figure,
 * the store's read delay in the gate-level simulation.
 
-The hand-off Liberty models leave every derate out, so an arc in them that
-passes a store uses its typical view unscaled and is an estimate too.
+The checks of the hand-off Liberty models carry the block's derates, the
+store's among them, and their delay arcs carry none, so a clock-to-output
+arc that passes a store uses its typical view unscaled and is an estimate
+too.
 
 
 Hand-off views
@@ -263,8 +268,9 @@ stage's routed database and GDS (``HANDOFF_ODB`` and ``HANDOFF_GDS`` name
 others). It first checks that every stage of the build was made from the
 checkout's files (``make check_stamps``) and stops if one was not.
 Each view has its own rule, and a view that can't be written fails the
-target. With 4 threads, ``make -j4 handoff THREADS=4`` takes about three
-minutes.
+target, as does a model that differs from the block (Timing with the
+models). On three cores, ``make -j3 handoff THREADS=3`` takes about 21
+minutes, most of it in the twelve sessions that load the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +288,26 @@ minutes.
    * - ``angora_pcs.v``, ``angora_pcs_physical.v``, ``angora_pcs_power.v``
      - Routed netlist without fillers and taps, with them, and with them and
        the supply pins
-   * - ``sdc/<mode>.sdc``
-     - Ports and clocks only, for func_hi, func_lo and scan_shift. Written
-       from the mode constraints, then read in OpenSTA on the routed
-       netlist, and failed on any warning or any internal object.
+   * - ``sdc/<mode>_<corner>.sdc``
+     - Ports and clocks only, for func_hi, func_lo and scan_shift at the
+       slow and fast corners. Written from the mode constraints at that
+       corner, with every budget counted from the clock pins and the input
+       transitions of the sign-off driver, then read in OpenSTA on the
+       routed netlist, and failed on any warning or any internal object.
    * - ``spef/angora_pcs_<corner>.spef``
      - OpenRCX with the kit's rules, slow and fast, each in its own session.
        The kit's rules have one process corner, so both are alike.
        ``spef/compare.txt`` gives the total capacitance against the sign-off
        extraction.
-   * - ``lib/angora_pcs_<mode>_<corner>.lib``
+   * - ``lib/angora_pcs_<mode>_<corner>.lib``, ``lib/angora_pcs_<mode>_<corner>_early.lib``
      - Timing models for each mode at the slow and fast corners, each from a
-       session with only that corner's views and SPEF, the mode's port-only
-       SDC, and the closed PHY clock stopped at the clock switch as in the
-       mode's own SDC
+       session with only that corner's views and SPEF, the port-only SDC of
+       that mode and corner, and the closed PHY clock stopped at the clock
+       switch as in the mode's own SDC. The first is read for late analysis
+       and the second, whose clock-to-output arcs hold the early arrivals,
+       for early analysis (``read_liberty -max`` and ``-min``). Both are
+       compared with the block's own port timing, and a model that differs
+       by more than 3 ps fails the target (Timing with the models).
    * - ``angora_pcs_pins.csv``
      - Port, direction, side, layer, centre and order along the edge. Fails
        on a port without a pin shape on the die edge.
@@ -305,8 +317,76 @@ minutes.
 The port-only SDCs can't hold the clock switch's internal case analysis, so
 read alone on the block's netlist they let both PHY clocks reach the flops.
 Flat timing of the block in the channel must therefore also set the switch
-as the mode's SDC does (the OR input of the closed PHY clock at 0). The
-port budgets in them are taken at the slow corner.
+as the mode's SDC does (the OR input of the closed PHY clock at 0). Flat
+timing must also read the block's own mode SDC, because the port-only SDCs
+count their budgets from the clock pins with the block's latency in them.
+
+
+Timing with the models
+======================
+
+Every model is checked against the block before it is handed over. ``make
+handoff`` places the model and the abstract as one instance in a top whose
+ports carry the pins' names, drives each input with the BUFx4 that sign-off
+assumes, derates the model's cells and nets by 5% early and late, and times
+it with the port-only SDC of its mode and corner, clocks propagated from the
+top's pins. The block itself is timed as sign-off times it, on the routed
+database with the sign-off extraction of that corner and the mode's own
+SDC. The worst setup and hold slack of every port must agree within 3 ps,
+which is less than the smallest sign-off margins (+3.7 ps setup, +4.1 ps
+hold), so a port that sign-off passes by more than that can't read as
+failing at the top, and the reverse.
+
+The chip should therefore time the block as this top does. The model's
+delay arcs take the chip's derates like any cell, while its setup and hold
+checks already carry the block's own and take none. The early model is
+read for early analysis, for example
+``read_liberty -max lib/angora_pcs_func_hi_slow.lib`` and
+``read_liberty -min lib/angora_pcs_func_hi_slow_early.lib``. The port-only
+SDC of the corner goes with them.
+
+.. list-table:: Largest difference, model minus block, on the build of release 1.0.1 (commit 5e8c995) with the hand-off scripts of commit 1e528fc (run record *Hand-off views*)
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Ports beyond 3 ps
+   * - func_hi, slow
+     - -9.4 at ``strap_rate_lo``
+     - +1.2 at ``dfi_col_p0[7]`` and others
+     - ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+   * - func_hi, fast
+     - -6.2 at ``strap_rate_lo``
+     - +0.6 at ``fab_req_data[0]``
+     - ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+   * - func_lo, slow
+     - -9.4 at ``strap_rate_lo``
+     - +1.2 at ``dfi_col_p0[0]`` and others
+     - ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+   * - func_lo, fast
+     - -6.2 at ``strap_rate_lo``
+     - +0.6 at ``fab_req_data[0]``
+     - ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+   * - scan_shift, slow
+     - -14.6 at ``scan_in[15]``
+     - -17.8 at ``scan_in[9]``
+     - 106, the south and status inputs and ``scan_out`` among them
+   * - scan_shift, fast
+     - -9.4 at ``scan_in[15]``
+     - -11.3 at ``scan_in[9]``
+     - 103
+
+Every difference beyond 3 ps is on the pessimistic side, so the models are
+safe to use but fail the target, and ``make handoff`` fails with them. The
+reset and strap inputs have long nets inside the block, which the top's
+driver sees as one lumped pin capacitance. In scan_shift the south budgets
+count from a clk_sch register whose clock path the capturing registers
+share, and the credit that sign-off takes for that common path (16.6 ps
+for ``scan_in[0]`` at the slow corner) can't be written into a budget at the
+pin. Every other port agrees within 1.2 ps in the functional modes and
+within 2.3 ps in scan_shift.
 
 
 Figures
@@ -385,5 +465,8 @@ more than the rising one. The figures of the descriptor store paths rest on
 its typical-only view and are estimates.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
-and the port-only SDCs have not been read into a chip-level run, and flat
-timing of the block in the channel has not been run.
+and the port-only SDCs have been read into a top of the block alone and
+timed against the block (Timing with the models), where the reset and strap
+inputs and the scan_shift south ports still differ by more than 3 ps. They
+have not been read into a chip-level run, and flat timing of the block in
+the channel has not been run.

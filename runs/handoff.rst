@@ -156,3 +156,225 @@ so that nothing downstream was rebuilt, and the floorplan and power grid
 checkpoints of that build are the 4-thread ones. The hand-off target no
 longer reaches into the flow, and settings of targets outside the flow no
 longer count in a stage's stamp.
+
+Models against the block's own timing
+-------------------------------------
+
+No run had shown that a model gives the block's own port timing, so ``make
+handoff`` now compares them (``make handoff_compare``). For each mode and
+corner the block is timed as sign-off times it: the routed database of the
+last stage, the sign-off extraction of that corner (``SS.spef`` or
+``FF.spef``), only that corner's libraries, and the mode's own SDC with
+``::clock_tree_built``, the corner's role, propagated clocks, on-chip
+variation and recovery and removal checks. Each model is timed as the
+integrator would time it: the model and the abstract as one instance in a
+top whose ports carry the pins' names, propagated clocks from the top's
+pins (so the clock latency is the model's), the port-only SDC of that mode
+and corner, the BUFx4 of the block's constraints on every input, and 5%
+early and late derates on the model's cells and nets. Each side writes
+every port's worst setup and hold slack (an input's over every path from
+it, an output's at the port), and the two tables must agree within 3 ps.
+A port on one side only, an unreadable line or a slack on one side and
+none on the other fails as well.
+
+The tolerance of 3 ps is below the smallest sign-off margins of release
+1.0.1 (+3.7 ps setup in func_hi, +4.1 ps hold), so a model within it can't
+show a port that sign-off passes by more than that as failing, or the
+reverse. The block's tables were also held against the sign-off run's own
+reports: at every mode and corner, each of the 224 output ports' setup
+slack and each hold slack is within 0.006 ps of the sign-off run's.
+
+Both were run on release 1.0.1's build (commit 5e8c995) with the hand-off
+scripts of commit 1e528fc, into a hand-off folder of its own, with the
+inputs named in the environment::
+
+   HANDOFF_DIR=<handoff> HANDOFF_CPUS=0-2 make -j3 handoff BUILD=<release 1.0.1 build> THREADS=3
+
+Named on the command line, ``HANDOFF_DIR`` counts as a flow setting in
+``make check_stamps`` (the filter ``HANDOFF_%=%`` matches no override), which
+then reports every stage as not built from this checkout. The whole run took
+about 21 minutes on three cores, 2,249 s in the tool sessions, of which the
+block sessions took 97 to 117 s each and the model sessions under 2 s.
+
+Release 1.0.1's models against its block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0.1's own models and port-only SDCs, in the same top, differ from
+the block by up to 408 ps. Beyond 3 ps are 404 of the 513 slacks of each
+functional mode at the fast corner, and every slack at the slow corner and
+in scan_shift::
+
+   handoff_compare: setup: largest difference -315.176 ps at scan_out[26]
+   handoff_compare: hold: largest difference +264.606 ps at fab_req_ready
+   FAIL handoff_compare model_func_hi_slow.txt against block_func_hi_slow.txt: 513 slacks beyond 3 ps, 0 other faults
+
+The differences have six causes, each seen in the paths of func_hi at the
+slow corner.
+
+* The west budgets count from the clock at a port register (``-reference_pin``),
+  123.7 ps late and 103.6 ps early after the clk_fab pin at the slow corner.
+  The port-only SDC dropped the reference, so at the top they counted from
+  the pin: the west inputs read about 140 ps better for setup and 100 ps
+  worse for hold, the west outputs 120 ps worse for setup and 115 ps
+  better for hold.
+* The bounds that ignore clock latency (``scan_out`` to 1000 ps from the
+  last flop, and the reset and strap inputs) can't ignore it in a model,
+  whose arcs start at the clock pins: ``scan_out`` lost up to 315 ps, the
+  reset inputs gained up to 122 ps.
+* The checks of the east status inputs net a data path of about 330 ps
+  against the clock's 330 ps inside. The chip's 5% on the model's cells
+  can't split them, and the model's checks came out 43 to 45 ps better
+  than the block's.
+* A clock-to-output arc holds the late arrival alone, which the top then
+  takes for hold. The kit's pins have a larger capacitance for the late
+  corner than the early one, so even without a derate the early arrival at
+  ``dfi_col_p0[0]`` is 20 ps before the late one (395.0 against 414.7 ps),
+  and the east outputs read 14 to 17 ps better for hold, ``fab_req_ready``,
+  which has a short path beside its long one, 264 ps.
+* Every input had no slew in the model session. Sign-off's BUFx4 gives the
+  clock pins about 20 ps, which slows the first clock buffer by about 5 ps,
+  so the outputs read 5 ps better for setup.
+* With the sign-off driver left out of the top as well, the outputs read a
+  further 5.8 ps better (its delay into ``clk_hbm_a``), and without the
+  chip's 5% derates on the model, 31 ps better for setup and 30 ps for hold.
+  These two belong to the top and are part of the comparison above.
+
+Fixes in the model scripts
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/handoff_sdc.tcl`` writes a port-only SDC for each mode and corner
+(``sdc/<mode>_<corner>.sdc``), from the mode's SDC read at that corner with
+its extraction. A budget with a reference register is moved by that
+register's clock arrival at that corner, late for ``-max`` and early for
+``-min``, later for an input and earlier for an output
+(``set_input_delay 523.6557 ... -max`` for ``fab_req_valid`` in place of
+400 from the register). A bound that ignores clock latency is written for
+each port so that its worst path keeps its slack: to an output, the port's
+late arrival goes on the bound (``scan_out[0]``: 1313.79 ps), and from an
+input, each reached register's early clock arrival comes off it and the
+capture clock's setup uncertainty, which such a bound leaves out, goes on
+it (``rst_sch_n``: 1008.18 ps). The SDC also carries the input transitions
+of the sign-off driver at that corner, and the block's derates go to a file
+beside it.
+
+``flow/handoff_liberty.tcl`` writes each model from that SDC and then
+corrects it in the same session:
+
+* Each setup and hold check at an input is moved by what the block's
+  derates take from that input's slack, edge by edge (up to 43.8 ps in
+  func_hi at the slow corner, 25.2 ps at the fast one). The chip's derates
+  then apply to the model's delay arcs alone.
+* Each clock-to-output table is moved to meet the port's late arrival at
+  the load of the SDC (up to 3.6 ps slow, 5.1 ps fast), because the model
+  writer adds only the driver's delay for the port's load and loses the
+  wire's share. The extraction is read again after the model is written,
+  since the timer kept the reduced parasitics of the unloaded ports, and a
+  first try without that moved the tables by up to 18 ps the wrong way.
+* A second model, ``<mode>_<corner>_early.lib``, has every clock-to-output
+  table at the early arrival, for early analysis (``read_liberty -min``).
+
+After the fixes, functional modes agree within 1.3 ps at every port but two
+reset and strap inputs, and scan_shift does not yet:
+
+.. list-table:: Largest difference, model minus block (ps), release 1.0.1's build
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Ports beyond 3 ps after
+   * - func_hi slow
+     - -315.2 (``scan_out[26]``)
+     - -9.4 (``strap_rate_lo``)
+     - +264.6 (``fab_req_ready``)
+     - +1.2 (``dfi_col_p0[7]`` and others)
+     - 2: ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+   * - func_hi fast
+     - -219.7 (``scan_out[26]``)
+     - -6.2 (``strap_rate_lo``)
+     - +158.9 (``fab_req_ready``)
+     - +0.6 (``fab_req_data[0]``)
+     - 2: ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+   * - func_lo slow
+     - -313.3 (``scan_out[26]``)
+     - -9.4 (``strap_rate_lo``)
+     - +264.6 (``fab_req_ready``)
+     - +1.2 (``dfi_col_p0[0]`` and others)
+     - 2: ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+   * - func_lo fast
+     - -218.2 (``scan_out[26]``)
+     - -6.2 (``strap_rate_lo``)
+     - +158.9 (``fab_req_ready``)
+     - +0.6 (``fab_req_data[0]``)
+     - 2: ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+   * - scan_shift slow
+     - +389.4 (``dfi_init_complete``)
+     - -14.6 (``scan_in[15]``)
+     - +407.5 (``dp_tag_p1[24]``)
+     - -17.8 (``scan_in[9]``, ``scan_in[20]``)
+     - 106: the south and status inputs, ``scan_out``, ``strap_rate_lo``, ``rst_fab_n``
+   * - scan_shift fast
+     - +264.9 (``dfi_init_complete``)
+     - -9.4 (``scan_in[15]``)
+     - +273.4 (``dp_tag_p1[24]``)
+     - -11.3 (``scan_in[9]``)
+     - 103: as at the slow corner
+
+Without those ports, the largest difference is 1.2 ps for setup and 1.2 ps
+for hold in func_hi and func_lo at the slow corner, 0.6 ps at the fast one,
+and 2.3 ps in scan_shift. ``make handoff`` therefore fails on this build::
+
+   handoff_compare: beyond 3 ps: rst_fab_n setup: block 961.996, model 955.965, difference -6.031 ps
+   handoff_compare: beyond 3 ps: strap_rate_lo setup: block 738.784, model 729.409, difference -9.375 ps
+   FAIL handoff_compare model_func_hi_slow.txt against block_func_hi_slow.txt: 2 slacks beyond 3 ps, 0 other faults
+   handoff_compare: 6 of 6 models differ from the block, see <handoff>/compare
+
+Every other view was written and passed its check in the same run (LEF,
+netlists, SPEF, the six port-only SDCs in OpenSTA, the twelve models, pin
+order).
+
+What is left
+^^^^^^^^^^^^
+
+Both remaining differences make the model pessimistic, and neither is
+fixed yet.
+
+* ``rst_fab_n`` and ``strap_rate_lo`` have long nets inside the block
+  (``rst_fab_n``'s pin is 11.8 fF). Sign-off's BUFx4 drives the extracted
+  net, whose far end it doesn't fully see, but at the top it drives the
+  model's lumped pin capacitance and is slower by 6.0 and 9.4 ps.
+* In scan_shift the south and status budgets count from a clk_sch register
+  that shares its clock path with the registers that capture them, so
+  sign-off removes the common path's pessimism (16.6 ps for ``scan_in[0]``
+  at the slow corner)::
+
+      -40.00 10273.07   clock uncertainty
+       16.59 10289.66   clock reconvergence pessimism
+
+  A budget moved to the clock pin can't carry that credit, and the model
+  reads the inputs 14 to 18 ps worse (9 to 11 ps at the fast corner) and
+  ``scan_out`` up to 12.7 ps worse. A fix would take each port's credit
+  from its worst path into the moved budget.
+
+Not checked: the models and SDCs in a chip-level run, and the hand-off SPEF
+and the models against the sign-off extraction's resistances (the model
+sessions read the hand-off's own OpenRCX extraction, whose total
+capacitance equals the sign-off one; an earlier try of the func_hi slow
+model from the sign-off extraction gave the same port slacks as from its
+own). The models still list VDD and VSS as plain inputs.
+
+Bad input
+^^^^^^^^^
+
+``make handoff_compare_bad`` moves the rising clock-to-output table of
+``dfi_col_p0[0]`` in a copy of the func_hi slow model by 5 ps and compares
+it with the unedited model's own table, against which the unedited model
+passes. Run on the same hand-off folder::
+
+   edit_arc: dfi_col_p0[0] cell_rise moved by 5 ps in <handoff>/compare/bad/angora_pcs_func_hi_slow.lib
+   PASS handoff_compare model_func_hi_slow.txt against model_func_hi_slow.txt: every slack within 3 ps
+   handoff_compare: beyond 3 ps: dfi_col_p0[0] setup: block 197.901, model 192.651, difference -5.250 ps
+   FAIL handoff_compare model_func_hi_slow.txt against model_func_hi_slow.txt: 1 slacks beyond 3 ps, 0 other faults
+   handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone
