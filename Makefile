@@ -46,7 +46,7 @@ all: ci
 # line, other than the build folder, count as settings.
 # Settings of the targets outside the flow (hand-off, gate-level runs, own
 # checks) don't count, so that those targets never rebuild a stage.
-flow_overrides = $(filter-out BUILD=% THREADS=% HANDOFF_%=% GATE_%=% ODB=% SPEF=% SPEF_FAST=% CORNER=%,$(MAKEOVERRIDES))
+flow_overrides = $(filter-out BUILD=% THREADS=% HANDOFF_% GATE_% OTHER=% ODB=% SPEF=% SPEF_FAST=% CORNER=%,$(MAKEOVERRIDES))
 stamp_settings = THREADS=$(THREADS) $(flow_overrides)
 define write_stamp
 @mkdir -p $(@D)
