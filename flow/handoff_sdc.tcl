@@ -63,6 +63,47 @@ foreach command [split $text "\n"] {
   }
 }
 
+# common-path credit of each port
+# An input budget that counts from a register's clock shares that
+# register's clock path with the registers that capture the port, and
+# sign-off takes the common path's pessimism off the port's slack (16.59 ps
+# at scan_in[0] in scan_shift at the slow corner). Moved to the clock port,
+# the budget has no common path left, so each port's credit (its worst
+# slack with the removal on, less its worst slack with it off) goes into its
+# own budget.
+proc port_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    if { [sta::is_clock_src [sta::get_port_pin $port]] } {
+      continue
+    }
+    foreach side {max min} {
+      dict set slacks [get_full_name $port] $side [get_property $port slack_$side]
+    }
+  }
+  return $slacks
+}
+set with_removal [port_slacks]
+sta::set_crpr_enabled 0
+sta::find_timing
+set without_removal [port_slacks]
+sta::set_crpr_enabled 1
+sta::find_timing
+
+proc common_path_credit { port side } {
+  set timed {}
+  foreach slack [list [dict get $::with_removal $port $side] [dict get $::without_removal $port $side]] {
+    lappend timed [expr { [string is double -strict $slack] && abs($slack) < 1e9 }]
+  }
+  if { $timed eq {0 0} } {
+    return 0.0
+  }
+  if { $timed ne {1 1} } {
+    utl::error HOF 8 "A $side slack at $port with common-path removal on or off only."
+  }
+  return [expr { [dict get $::with_removal $port $side] - [dict get $::without_removal $port $side] }]
+}
+
 set setup_uncertainty {}
 foreach {match value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) (\S+)$} $text] {
   dict set setup_uncertainty $clock $value
@@ -71,6 +112,7 @@ foreach {match value clock} [regexp -all -inline -line {^set_clock_uncertainty -
 set kept {}
 set derates {}
 set moved_budgets 0
+set largest_credit 0.0
 set moved_bounds 0
 array set dropped {}
 foreach command [split $text "\n"] {
@@ -107,7 +149,12 @@ foreach command [split $text "\n"] {
   # The model's arcs start at the clock ports, so a budget that counts from
   # a register's clock counts here from the port, moved by this corner's
   # clock arrival at that register (late for -max, early for -min): later
-  # for an input, and earlier for an output, whose capture it delays.
+  # for an input, and earlier for an output, whose capture it delays. An
+  # input's budget also takes its common-path credit. An output's takes
+  # none, because sign-off's capture at the register, credit included,
+  # comes to the register's arrival on the same side (dfi_col_p0[0] in
+  # scan_shift at the slow corner: 345.49 ps and 16.59 ps of credit, against
+  # a late arrival of 362.08 ps).
   if { $verb in {set_input_delay set_output_delay}
        && [regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> reference] } {
     regsub {\s+-reference_pin \[get_pins \{[^\}]+\}\]} $command {} command
@@ -121,11 +168,18 @@ foreach command [split $text "\n"] {
     }
     regexp {^\S+ (-?[0-9.]+)} $command -> value
     set sign [expr { $verb eq "set_input_delay" ? 1 : -1 }]
+    set ports [port_names $command]
+    if { [llength $ports] != 1 } {
+      utl::error HOF 9 "A budget with a reference pin names [llength $ports] ports: $command"
+    }
     foreach side $sides {
       set arrival [get_property [get_pins $reference] arrival_${side}_rise]
-      regsub {^(\S+) \S+} $command "\\1 [format %.4f [expr { $value + $sign * $arrival }]]" moved
+      set credit [expr { $sign > 0 ? [common_path_credit [lindex $ports 0] $side] : 0.0 }]
+      set delay [expr { $value + $sign * $arrival + ($side eq "max" ? -$credit : $credit) }]
+      regsub {^(\S+) \S+} $command "\\1 [format %.4f $delay]" moved
       lappend kept [string map [list -SIDE -$side] $moved]
       incr moved_budgets
+      set largest_credit [expr { max($largest_credit, $credit) }]
     }
     continue
   }
@@ -227,4 +281,5 @@ foreach verb [lsort [array names dropped]] {
   puts "handoff_sdc: $mode $corner: $dropped($verb) $verb left out (internal objects, driver or derate)"
 }
 puts "handoff_sdc: $mode $corner: $moved_budgets budgets and $moved_bounds bounds counted from the clock ports"
+puts [format "handoff_sdc: %s %s: common-path credit of up to %.2f ps in the moved input budgets" $mode $corner $largest_credit]
 puts "handoff_sdc: $mode $corner: [llength $kept] commands and [llength $transitions] input transitions in $out"
