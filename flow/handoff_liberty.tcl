@@ -110,6 +110,106 @@ proc table_value { axis values load } {
 source $::env(HANDOFF_DERATE)
 set derated [input_slacks]
 
+# The top's driver sees a model pin as one lumped capacitance, where in the
+# block it drives the extracted net, whose resistance hides part of the far
+# end. A long net inside (rst_fab_n, strap_rate_lo) makes the top slower by
+# several picoseconds. Each check is therefore moved once more, by the
+# driver's delay into the model's pin in a top less what the same driver
+# takes from the input's slack in the block, both with the driver of the
+# block's constraints and its derates. The clock ports keep their
+# transitions, so that only the data driver counts.
+set common [open $::env(SDC_DIR)/common.tcl]
+if { ![regexp -line {^set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]$} [read $common] -> driver driver_pin] } {
+  utl::error HOF 10 "No set_driving_cell on all inputs in $::env(SDC_DIR)/common.tcl."
+}
+close $common
+set data_inputs [dict keys $derated]
+set_driving_cell -lib_cell $driver -pin $driver_pin [get_ports $data_inputs]
+set driven [input_slacks]
+
+# driver into the model's pin, in a top in OpenSTA
+set probe $::env(HANDOFF_OUT).probe
+file mkdir $probe
+array set width {}
+array set direction {}
+foreach port [get_ports *] {
+  if { [get_property $port direction] ni {input output} } {
+    continue
+  }
+  set name [get_full_name $port]
+  set index -1
+  regexp {^(.*)\[(\d+)\]$} $name -> name index
+  set width($name) [expr { max([info exists width($name)] ? $width($name) : -1, $index) }]
+  set direction($name) [get_property $port direction]
+}
+set file [open $probe/top.v w]
+puts $file "module top ([join [lsort [array names width]] {, }]);"
+set connections {}
+foreach name [lsort [array names width]] {
+  set range [expr { $width($name) < 0 ? {} : "\[$width($name):0\] " }]
+  puts $file "  $direction($name) $range$name;"
+  lappend connections ".$name\($name\)"
+}
+puts $file "  $::env(DESIGN) u_block ([join $connections {, }]);"
+puts $file "endmodule"
+close $file
+
+set derate_file [open $::env(HANDOFF_DERATE)]
+set global_derates [lsearch -all -inline -not -regexp [split [read $derate_file] \n] {get_|^#|^\s*$}]
+close $derate_file
+set file [open $probe/probe.tcl w]
+puts $file "read_liberty [lsearch -inline $libs *INVBUF_RVT*]"
+puts $file "read_liberty $raw"
+puts $file "read_verilog $probe/top.v"
+puts $file "link_design top"
+puts $file "read_sdc $::env(HANDOFF_SDC)"
+puts $file [join $global_derates \n]
+puts $file "sta::set_analysis_type_cmd on_chip_variation"
+puts $file [list set data_inputs $data_inputs]
+puts $file [list set driver $driver]
+puts $file [list set driver_pin $driver_pin]
+puts $file [list set out $probe/delays.txt]
+puts $file {proc pin_arrivals {} {
+  sta::find_timing
+  set arrivals {}
+  foreach pin [get_pins u_block/*] {
+    set port [get_property $pin lib_pin_name]
+    if { $port ni $::data_inputs } {
+      continue
+    }
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        dict set arrivals $port $side $edge [get_property $pin arrival_${side}_$edge]
+      }
+    }
+  }
+  return $arrivals
+}
+set undriven [pin_arrivals]
+set_driving_cell -lib_cell $driver -pin $driver_pin [get_ports $data_inputs]
+set file [open $out w]
+dict for {port sides} [pin_arrivals] {
+  dict for {side edges} $sides {
+    dict for {edge arrival} $edges {
+      set before [dict get $undriven $port $side $edge]
+      if { [string is double -strict $arrival] && [string is double -strict $before] && abs($arrival) < 1e9 && abs($before) < 1e9 } {
+        puts $file [list $port $side $edge [expr { $arrival - $before }]]
+      }
+    }
+  }
+}
+close $file}
+close $file
+exec sta -no_init -no_splash -exit $probe/probe.tcl > $probe/probe.log 2>@1
+set file [open $probe/delays.txt]
+set lumped {}
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line port side edge delay
+  dict set lumped $port $side $edge $delay
+}
+close $file
+file delete -force $probe
+
 set file [open $raw]
 set lines [split [read $file] \n]
 close $file
@@ -159,6 +259,7 @@ set delay 0
 set edge {}
 set moved 0
 set largest 0.0
+set largest_drive 0.0
 set shifted 0
 set anchored 0.0
 set output {}
@@ -178,8 +279,15 @@ foreach line $lines {
   } elseif { $check ne {} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail] } {
     set before [dict get $plain $pin $check $edge]
     set after [dict get $derated $pin $check $edge]
+    set with_driver [dict get $driven $pin $check $edge]
     if { [string is double -strict $before] && [string is double -strict $after] && abs($before) < 1e9 && abs($after) < 1e9 } {
-      set shift [expr { $before - $after }]
+      if { ![string is double -strict $with_driver] || abs($with_driver) > 1e9 || ![dict exists $lumped $pin $check $edge] } {
+        utl::error HOF 11 "No slack at $pin with the driver in the block, or no driver delay in the top."
+      }
+      set top_delay [dict get $lumped $pin $check $edge]
+      set drive [expr { $check eq "max" ? $after - $with_driver - $top_delay : $after - $with_driver + $top_delay }]
+      set shift [expr { $before - $after + $drive }]
+      set largest_drive [expr { max($largest_drive, abs($drive)) }]
       set line "$head[format %.5f [expr { $value + $shift }]]$tail"
       set early_line $line
       incr moved
@@ -204,5 +312,5 @@ close $file
 set file [open $::env(HANDOFF_EARLY_OUT) w]
 puts -nonewline $file [string map [list "library ($name)" "library (${name}_early)"] [join $early_output \n]]
 close $file
-puts [format "handoff_liberty: %s %s: %d check values derated as the block, by up to %.2f ps" $mode $corner $moved $largest]
+puts [format "handoff_liberty: %s %s: %d check values derated as the block and driven as in the block, moved by up to %.2f ps, the driver's share up to %.2f ps" $mode $corner $moved $largest $largest_drive]
 puts [format "handoff_liberty: %s %s: %d clock-to-output tables met at the port's load, moved by up to %.2f ps, and at the early arrival in %s" $mode $corner $shifted $anchored [file tail $::env(HANDOFF_EARLY_OUT)]]
