@@ -162,10 +162,15 @@ handoff_compare_bad: $(HANDOFF_COMPARE)/model_func_hi_slow.txt
 $(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(HANDOFF_DIR)/inputs scripts/pin_order.tcl
 	$(call handoff_session,scripts/pin_order.tcl,pin_order,HANDOFF_OUT=$@,openroad)
 
-# manifest
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
+# Manifest. The GDS and each SPEF also get a digest without their dates (the
+# GDS's library and structure dates, the SPEF's *DATE line), so that two
+# runs of one build can be held against each other.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) scripts/compare_builds.py
 	@{ echo "# $(DESIGN) hand-off views from $(abspath $(HANDOFF_ODB)) and $(abspath $(HANDOFF_GDS))"; \
-	   echo "# file bytes sha256"; \
-	   cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$^); do \
-	     echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
-	   done; } > $@
+	   echo "# file bytes sha256 sha256_without_dates"; \
+	   for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)); do \
+	     path=$(HANDOFF_DIR)/$$file; undated=-; \
+	     case $$file in *.gds|*.spef) undated=$$(python3 scripts/compare_builds.py --digest $$path) || exit 1;; esac; \
+	     echo "$$file $$(stat -c %s $$path) $$(sha256sum $$path | cut -d ' ' -f 1) $$undated"; \
+	   done; } > $@.new
+	@mv $@.new $@
