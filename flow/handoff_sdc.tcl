@@ -105,14 +105,42 @@ proc common_path_credit { port side } {
 }
 
 set setup_uncertainty {}
-foreach {match value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) (\S+)$} $text] {
-  dict set setup_uncertainty $clock $value
+set hold_uncertainty {}
+foreach {match side value clock} [regexp -all -inline -line {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $text] {
+  dict set ${side}_uncertainty $clock $value
+}
+
+# The clock arrival at an output's reference register at which sign-off
+# captures the port, common-path credit included, from the port's own slack
+# and arrival on its worse edge:
+#   setup: slack = period + capture - uncertainty - budget - arrival
+#   hold:  slack = arrival - capture - uncertainty + budget
+# A port that no path reaches on that side keeps the register's arrival.
+proc capture_arrival { port side budget clock register_arrival } {
+  set pin [sta::get_port_pin [get_ports $port]]
+  set least {}
+  foreach edge {rise fall} {
+    set slack [get_property $pin slack_${side}_$edge]
+    set arrival [get_property $pin arrival_${side}_$edge]
+    if { [string is double -strict $slack] && abs($slack) < 1e9 && ($least eq {} || $slack < [lindex $least 0]) } {
+      set least [list $slack $arrival]
+    }
+  }
+  if { $least eq {} } {
+    return $register_arrival
+  }
+  lassign $least slack arrival
+  if { $side eq "max" } {
+    return [expr { $slack + $arrival + $budget + [dict get $::setup_uncertainty $clock] - [get_property [get_clocks $clock] period] }]
+  }
+  return [expr { $arrival - $slack - [dict get $::hold_uncertainty $clock] + $budget }]
 }
 
 set kept {}
 set derates {}
 set moved_budgets 0
 set largest_credit 0.0
+set largest_capture 0.0
 set moved_bounds 0
 array set dropped {}
 foreach command [split $text "\n"] {
@@ -148,13 +176,15 @@ foreach command [split $text "\n"] {
 
   # The model's arcs start at the clock ports, so a budget that counts from
   # a register's clock counts here from the port, moved by this corner's
-  # clock arrival at that register (late for -max, early for -min): later
-  # for an input, and earlier for an output, whose capture it delays. An
-  # input's budget also takes its common-path credit. An output's takes
-  # none, because sign-off's capture at the register, credit included,
-  # comes to the register's arrival on the same side (dfi_col_p0[0] in
-  # scan_shift at the slow corner: 345.49 ps and 16.59 ps of credit, against
-  # a late arrival of 362.08 ps).
+  # clock arrival at that register. An input's is moved later, by the late
+  # arrival for -max and the early one for -min, and then by its common-path
+  # credit. An output's is moved earlier, by the arrival at which sign-off
+  # captures it there. That arrival is not the register's own: sign-off
+  # times clk_sch's capture path early up to the clock switch and late after
+  # it, and gives back only the credit of the path that the launching flop
+  # shares (scan_out[1], launched from a clk_fab-tree flop in scan_shift,
+  # is captured 10.4 ps before the register's late arrival at the slow
+  # corner).
   if { $verb in {set_input_delay set_output_delay}
        && [regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> reference] } {
     regsub {\s+-reference_pin \[get_pins \{[^\}]+\}\]} $command {} command
@@ -172,14 +202,23 @@ foreach command [split $text "\n"] {
     if { [llength $ports] != 1 } {
       utl::error HOF 9 "A budget with a reference pin names [llength $ports] ports: $command"
     }
+    if { ![regexp {\s-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock] } {
+      utl::error HOF 13 "A budget with a reference pin names no clock: $command"
+    }
     foreach side $sides {
       set arrival [get_property [get_pins $reference] arrival_${side}_rise]
-      set credit [expr { $sign > 0 ? [common_path_credit [lindex $ports 0] $side] : 0.0 }]
-      set delay [expr { $value + $sign * $arrival + ($side eq "max" ? -$credit : $credit) }]
+      if { $sign > 0 } {
+        set credit [common_path_credit [lindex $ports 0] $side]
+        set delay [expr { $value + $arrival + ($side eq "max" ? -$credit : $credit) }]
+        set largest_credit [expr { max($largest_credit, $credit) }]
+      } else {
+        set capture [capture_arrival [lindex $ports 0] $side $value $clock $arrival]
+        set delay [expr { $value - $capture }]
+        set largest_capture [expr { max($largest_capture, abs($capture - $arrival)) }]
+      }
       regsub {^(\S+) \S+} $command "\\1 [format %.4f $delay]" moved
       lappend kept [string map [list -SIDE -$side] $moved]
       incr moved_budgets
-      set largest_credit [expr { max($largest_credit, $credit) }]
     }
     continue
   }
@@ -281,5 +320,5 @@ foreach verb [lsort [array names dropped]] {
   puts "handoff_sdc: $mode $corner: $dropped($verb) $verb left out (internal objects, driver or derate)"
 }
 puts "handoff_sdc: $mode $corner: $moved_budgets budgets and $moved_bounds bounds counted from the clock ports"
-puts [format "handoff_sdc: %s %s: common-path credit of up to %.2f ps in the moved input budgets" $mode $corner $largest_credit]
+puts [format "handoff_sdc: %s %s: common-path credit of up to %.2f ps in the moved input budgets, outputs captured up to %.2f ps off the reference register's arrival" $mode $corner $largest_credit $largest_capture]
 puts "handoff_sdc: $mode $corner: [llength $kept] commands and [llength $transitions] input transitions in $out"
