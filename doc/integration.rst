@@ -269,8 +269,8 @@ others). It first checks that every stage of the build was made from the
 checkout's files (``make check_stamps``) and stops if one was not.
 Each view has its own rule, and a view that can't be written fails the
 target, as does a model that differs from the block (Timing with the
-models). On three cores, ``make -j3 handoff THREADS=3`` takes about 21
-minutes, most of it in the twelve sessions that load the whole block.
+models). On three cores, ``make -j3 handoff THREADS=3`` takes about 12
+minutes, most of it in the timing sessions that load the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,9 @@ minutes, most of it in the twelve sessions that load the whole block.
      - Port, direction, side, layer, centre and order along the edge. Fails
        on a port without a pin shape on the die edge.
    * - ``manifest.txt``
-     - File, bytes and SHA-256 of each view
+     - File, bytes and SHA-256 of each view, and for the GDS and both SPEFs
+       a second SHA-256 without their dates
+       (``python3 scripts/compare_builds.py --digest FILE``)
 
 The port-only SDCs can't hold the clock switch's internal case analysis, so
 read alone on the block's netlist they let both PHY clocks reach the flops.
@@ -345,48 +347,59 @@ read for early analysis, for example
 ``read_liberty -min lib/angora_pcs_func_hi_slow_early.lib``. The port-only
 SDC of the corner goes with them.
 
-.. list-table:: Largest difference, model minus block, on the build of release 1.0.1 (commit 5e8c995) with the hand-off scripts of commit 1e528fc (run record *Hand-off views*)
+.. list-table:: Largest difference, model minus block, on the build of release 1.0.1 (commit 5e8c995) with the hand-off scripts of commit d8d5921 (before) and cdaf6a0 (after), run record *Hand-off views*
    :header-rows: 1
-   :widths: 18 26 26 30
+   :widths: 18 20 20 20 22
 
    * - Mode, corner
-     - Setup (ps)
-     - Hold (ps)
-     - Ports beyond 3 ps
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
    * - func_hi, slow
      - -9.4 at ``strap_rate_lo``
+     - +1.2 at ``strap_rate_lo``
      - +1.2 at ``dfi_col_p0[7]`` and others
-     - ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+     - +1.2 at ``dfi_col_p0[7]`` and others
    * - func_hi, fast
      - -6.2 at ``strap_rate_lo``
+     - +0.6 at ``dfi_init_complete``
      - +0.6 at ``fab_req_data[0]``
-     - ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+     - +0.6 at ``dfi_col_p0[1]`` and others
    * - func_lo, slow
      - -9.4 at ``strap_rate_lo``
+     - +1.2 at ``strap_rate_lo``
      - +1.2 at ``dfi_col_p0[0]`` and others
-     - ``strap_rate_lo``, ``rst_fab_n`` (-6.0)
+     - +1.2 at ``dfi_col_p0[0]`` and others
    * - func_lo, fast
      - -6.2 at ``strap_rate_lo``
+     - +0.6 at ``dfi_init_complete``
      - +0.6 at ``fab_req_data[0]``
-     - ``strap_rate_lo``, ``rst_fab_n`` (-3.8)
+     - +0.6 at ``dfi_col_p0[0]`` and others
    * - scan_shift, slow
      - -14.6 at ``scan_in[15]``
+     - +2.3 at ``dfi_init_complete`` and others
      - -17.8 at ``scan_in[9]``
-     - 106, the south and status inputs and ``scan_out`` among them
+     - +2.3 at ``dfi_col_p0[1]`` and others
    * - scan_shift, fast
      - -9.4 at ``scan_in[15]``
+     - +1.3 at ``scan_in[34]``
      - -11.3 at ``scan_in[9]``
-     - 103
+     - +1.3 at ``dfi_col_p0[0]`` and others
 
-Every difference beyond 3 ps is on the pessimistic side, so the models are
-safe to use but fail the target, and ``make handoff`` fails with them. The
-reset and strap inputs have long nets inside the block, which the top's
-driver sees as one lumped pin capacitance. In scan_shift the south budgets
-count from a clk_sch register whose clock path the capturing registers
-share, and the credit that sign-off takes for that common path (16.6 ps
-for ``scan_in[0]`` at the slow corner) can't be written into a budget at the
-pin. Every other port agrees within 1.2 ps in the functional modes and
-within 2.3 ps in scan_shift.
+Before, 2 ports of each functional model and over 100 of each scan_shift
+model were beyond 3 ps and ``make handoff`` failed. Now every port of
+every model is within 2.3 ps and it passes. Three things were added to
+the models for that. Each input check also carries the difference between
+the BUFx4 driving the model's lumped pin capacitance and the same driver on
+the block's extracted net, up to 11.4 ps at ``strap_rate_lo``, whose net
+inside is long. A chip that drives the reset and strap pins with another
+cell will see part of that difference again. Each input budget that the
+block counts from a clk_sch register carries its common-path credit, up to
+16.6 ps at the south inputs in scan_shift. Each output budget with such a
+register is moved by the clock arrival at which sign-off captures the port,
+which for the two scan outputs whose chains end on the clk_fab tree lies
+up to 10.4 ps before the register's own arrival.
 
 
 Figures
@@ -448,7 +461,7 @@ same build (run record *Release 1.0.1*).
      - 598 ps slow, 617 ps fast, against 625 ps (open)
      - gate level
    * - Total capacitance, OpenRCX
-     - 89,270.8 fF, equal to the sign-off extraction
+     - 89,246.4 fF, equal to the sign-off extraction
      - hand-off
 
 
