@@ -192,7 +192,8 @@ inputs named in the environment::
 
 Named on the command line, ``HANDOFF_DIR`` counts as a flow setting in
 ``make check_stamps`` (the filter ``HANDOFF_%=%`` matches no override), which
-then reports every stage as not built from this checkout. The whole run took
+then reports every stage as not built from this checkout. The filter has
+since been corrected (commit a61a82c). The whole run took
 about 21 minutes on three cores, 2,249 s in the tool sessions, of which the
 block sessions took 97 to 117 s each and the model sessions under 2 s.
 
