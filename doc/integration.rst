@@ -405,11 +405,12 @@ up to 10.4 ps before the register's own arrival.
 Figures
 =======
 
-The figures are from the layout of release 1.0.1 (commit 5e8c995), built from
-an empty build folder. "Sign-off" is the sign-off command in that build's
-``make signoff``, "own checks" the project's checks in the same run,
-"gate level" its routed-netlist runs, and "hand-off" ``make handoff`` on the
-same build (run record *Release 1.0.1*).
+The figures are from release 1.0.2, the layout of commit de4f00e, built
+from an empty build folder in one invocation of ``make signoff``.
+"Sign-off" is the sign-off command in that run, "own checks" the project's
+checks in the same run, "gate level" its routed-netlist runs, and
+"hand-off" ``make handoff`` on the same build at commit 337e53b (run record
+*Release 1.0.2*). The figures equal release 1.0.1's.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +469,9 @@ same build (run record *Release 1.0.1*).
 What is signed off
 ==================
 
-On the layout of release 1.0.1 (commit 5e8c995) the sign-off command gives
+On the layout of release 1.0.2 (commit de4f00e) the sign-off command gives
 SIGNOFF PASS, in ``make signoff`` and in ``signoff run
-signoff/angora_pcs.toml --release`` (run record *Release 1.0.1*). The design
+signoff/angora_pcs.toml --release`` (run record *Release 1.0.2*). The design
 is not signed off against every target: the gate-level run of the rate
 switch misses its 625 ps phase target (598 ps at a flop at the slow
 corner), because every cell of the clk_sch path delays the falling edge
@@ -479,7 +480,7 @@ its typical-only view and are estimates.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and
-timed against the block (Timing with the models), where the reset and strap
-inputs and the scan_shift south ports still differ by more than 3 ps. They
-have not been read into a chip-level run, and flat timing of the block in
+timed against the block (Timing with the models), where every port of
+every model agrees with the block within 2.3 ps on release 1.0.2's build.
+They have not been read into a chip-level run, and flat timing of the block in
 the channel has not been run.

@@ -12,8 +12,8 @@ routed layout, ``routed.png`` shows the routing layers M2 to M7
 (``make image_routed``) and ``layout.png`` the units, macros, power straps
 and clock trunk (``make image_layout``). ``signoff.csv`` is written by ``signoff
 run signoff/angora_pcs.toml --record`` and holds the main figures of the
-sign-off run on the ECO layout (e36803f), for the record check. Both
-pictures show the layout of release 1.0.1.
+sign-off run on release 1.0.2's build A, for the record check. Both
+pictures show the layout of release 1.0.2.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +348,58 @@ pictures show the layout of release 1.0.1.
      - 11,719
      - 76,607
      - ``release.rst``, ``eco.rst``
+   * - Postcts twice from release 1.0.1's cts checkpoint, mirroring in the repair's session (and again under ``setarch -R``)
+     - 19f36fa+
+     - postcts, DEF after each step
+     - +11.8 (flow estimate)
+     - 0
+     - +7.7 (flow estimate)
+     -
+     -
+     -
+     - 75,479
+     - ``repeatability.rst``
+   * - Postcts and shift_hold twice from the same checkpoint, mirroring in a session of its own
+     - de4f00e
+     - shift_hold
+     - +11.8 (flow estimate)
+     - 0
+     - +7.7 (flow estimate)
+     -
+     -
+     -
+     - 75,479
+     - ``repeatability.rst``
+   * - Hand-off models against the block on release 1.0.1's build (``make handoff``, two rounds of model fixes)
+     - 5e8c995, hand-off f911253
+     - hand-off
+     - +3.7 / +9.7 (extracted)
+     -
+     - +4.1 (func_hi)
+     -
+     -
+     - 11,719
+     - 76,607
+     - ``handoff.rst``
+   * - Release 1.0.2, build A: ``make signoff`` in one invocation from an empty build folder, ``signoff run --release``, ``make handoff``
+     - de4f00e, hand-off 337e53b
+     - sign-off, own checks, gate-level runs, release bars, hand-off
+     - +3.7 / +9.7 (extracted)
+     - 0
+     - +5.1 (scan_shift), +4.1 (func_hi)
+     - 0
+     - 0 router, 0 deck
+     - 11,719
+     - 76,607
+     - ``release.rst``, ``repeatability.rst``
+   * - Release 1.0.2, build B: a second clean build to GDS, compared with build A
+     - de4f00e
+     - global route compared; detailed route running (first attempt killed by the OOM killer)
+     - 
+     -
+     - 
+     -
+     - 
+     -
+     - 
+     - ``repeatability.rst``

@@ -503,3 +503,40 @@ passes. Run on the hand-off folder of the run above::
    handoff_compare: beyond 3 ps: dfi_col_p0[0] setup: block 197.901, model 192.651, difference -5.250 ps
    FAIL handoff_compare model_func_hi_slow.txt against model_func_hi_slow.txt: 1 slacks beyond 3 ps, 0 other faults
    handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone
+
+Release 1.0.2
+^^^^^^^^^^^^^
+
+``make -j3 handoff HANDOFF_CPUS=0-5`` in a clean checkout of 337e53b on
+release 1.0.2's build A (the layout of de4f00e, whose stage stamps that
+checkout matches) passed in 591 s, with 1,698 s in the tool sessions. The
+differences are those of release 1.0.1's build:
+
+.. list-table:: Largest difference, model minus block (ps), release 1.0.2's build A, scripts of 337e53b
+   :header-rows: 1
+
+   * - Mode
+     - Slow, setup
+     - Slow, hold
+     - Fast, setup
+     - Fast, hold
+   * - func_hi
+     - +1.245 (``strap_rate_lo``)
+     - +1.240 (``dfi_col_p0[1]`` and 51 more)
+     - +0.591 (``dfi_init_complete``, ``dfi_phyupd_req``)
+     - +0.591 (``dfi_col_p0[1]`` and 94 more)
+   * - func_lo
+     - +1.245 (``strap_rate_lo``)
+     - +1.238 (``dfi_col_p0[0]`` and 116 more)
+     - +0.590 (``dfi_init_complete``, ``strap_rate_lo``)
+     - +0.590 (``dfi_col_p0[0]`` and 37 more)
+   * - scan_shift
+     - +2.281 (``dfi_init_complete`` and 4 more)
+     - +2.279 (``dfi_col_p0[1]`` and 54 more)
+     - +1.321 (``scan_in[34]``)
+     - +1.319 (``dfi_col_p0[0]`` and 46 more)
+
+``make handoff_compare_bad`` on the same build failed as it should::
+
+   handoff_compare: beyond 3 ps: dfi_col_p0[0] setup: block 197.901, model 192.651, difference -5.250 ps
+   handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone

@@ -1,3 +1,146 @@
+Release 1.0.2
+=============
+
+Release 1.0.2 is the layout of commit de4f00e, with the hand-off views of
+commit 337e53b. It differs from release 1.0.1 in two things. The
+flow now rebuilds its own layout: the mirroring step after each
+placement-stage repair runs in a session of its own, which gives the same
+database from one checkpoint every time (record *Repeatable builds*). And
+the hand-off models are compared with the block's own port timing in each
+mode and corner, and their scripts were corrected until every port agrees
+within 3 ps (run record *Hand-off views*). The RTL, the constraints and
+the limits are those of release 1.0.1.
+
+Every run below was made on one machine of 15 cores (AMD EPYC, virtual)
+with 47 GiB of memory and no swap, at the flow's default of 6 threads.
+
+1. ``make signoff`` in one invocation, from a clean checkout of de4f00e with
+   an empty build folder (build A). It built every stage, the GDS, ran the
+   sign-off command and the own checks. The stages up to global route of a
+   second clean build (build B, below) ran beside it, and B's detailed
+   route beside its sign-off part.
+2. ``signoff run signoff/angora_pcs.toml --release`` on build A in the same
+   checkout, then ``--record`` in a run of its own, which wrote
+   ``runs/signoff.csv``.
+3. ``make handoff`` on build A in the same checkout, then again in a clean
+   checkout of 337e53b, whose stage files are those of de4f00e
+   (``make check_stamps`` passed), with the hand-off scripts that compare
+   each model with the block.
+4. A second clean build of de4f00e to GDS (build B), in another clean
+   checkout with an empty build folder: ``make grt``, then ``make gds``
+   once build A's ECO route had ended, so that no two detailed routes ran
+   at once (each needs about 25 GB). ``make compare_builds`` then compared
+   the two builds stage by stage.
+
+Stage and part times of build A (s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - synth, floorplan, pdn, place, cts, postcts, shift_hold, grt
+     - 250, 35, 75, 366, 84, 375, 143, 1,254
+   * - route
+     - 3,808
+   * - eco_func, eco_shift, eco, eco_swap
+     - 204 (after a 290 s extraction), 128, 1,657 (route, 0 violations), 115 (after a 279 s extraction)
+   * - ``make signoff``: flow, sign-off command, own checks, gate-level runs
+     - flow 9,063, sign-off command 1,036, check_clock 65, check_slvt 8, check_scan 154, floorplan check 22, gate-level runs 363 (slow) and 351 (fast), four_state 2; 11,064 in all
+   * - ``signoff run --release``, ``signoff run --record``
+     - 976, 909
+   * - ``make handoff`` at de4f00e, at 337e53b
+     - 513 (511 in the tool sessions), 591 (1,698 in the sessions, three at a time)
+
+``make signoff`` ended::
+
+   == signoff: PASS
+   SIGNOFF PASS angora_pcs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == gate_sim_slow: OPEN, shortest clk_sch phase 598 ps against 625 ps
+   == gate_sim_fast: OPEN, shortest clk_sch phase 617 ps against 625 ps
+   make signoff: OPEN (gate_sim_slow: shortest clk_sch phase 598 ps against 625 ps, gate_sim_fast: shortest clk_sch phase 617 ps against 625 ps)
+
+Every other part passed, and each gate-level part failed on the phase
+alone (commands, resets, handshake and a latency of 8 cycles pass). The
+sign-off figures equal release 1.0.1's but for the wire length of one net
+(M2 +0.5 um, M4 -0.5 um, 1 fF of wire capacitance): setup +3.691 ps in
+func_hi, +9.701 ps in func_lo, hold +4.113 ps, and the same ECO edits (1
+added, 5 resized, 34 swapped in place in func_hi, 7 added in scan_shift,
+then one Vt swap).
+
+The release run ended::
+
+   SIGNOFF PASS angora_pcs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the figures of the sign-off command in ``make signoff``. The sign-off
+command refuses ``--release`` and ``--record`` in one run ("CI and releases
+compare figures with the record; write it in a run of your own"), so
+``runs/signoff.csv`` was written by a third sign-off run on the same build,
+``signoff run signoff/angora_pcs.toml --record --out build/signoff_record``
+(909 s, ``SIGNOFF PASS angora_pcs: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, the record itself being what it wrote). Against release 1.0's file it moved setup to +3.691 ps, hold to +4.113 ps, power to 46.6016 mW and the wire length to 508,705 um.
+
+``make handoff`` at de4f00e wrote the views of release 1.0.1's scripts, and
+its SPEF matched the sign-off extraction (89,246.4 fF at both corners). At
+337e53b ``make check_stamps`` found every stage built from that checkout,
+and ``make handoff`` wrote the corrected views and passed its comparison in
+every mode and corner::
+
+   PASS handoff_compare model_func_hi_slow.txt against block_func_hi_slow.txt: every slack within 3 ps
+   PASS handoff_compare model_scan_shift_slow.txt against block_scan_shift_slow.txt: every slack within 3 ps
+
+The largest differences, model minus block, are +1.2 ps (func_hi and
+func_lo) and +2.3 ps (scan_shift) at the slow corner, +0.6 and +1.3 ps at
+the fast one, as on release 1.0.1's build, and ``make
+handoff_compare_bad`` failed at the edited arc alone (-5.25 ps at
+``dfi_col_p0[0]``). The views of 337e53b are the release's. Its manifest
+gives each view's SHA-256, and for the GDS and the SPEFs also a digest
+without their dates::
+
+   angora_pcs.gds 127050028 081cedec3cfec24248376fb14bfe83ab1c667f4ad0c9afc0d2cf6f2d95b0b6c1 35b9be00b11b13ae688ad34b69708ff8196815fa1f124c5b145d05f556704bfe
+
+Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave the same database, DEF and netlist as build A at every stage up to global route (``make compare_builds``: 22 files compared, 0 differ). Its first detailed route was killed by the kernel's out-of-memory killer at 07:13, 44 minutes in, while build A's release run used about 20 GB beside it (B's processes had the higher OOM score, so A's run went on). The route was started again once A's record run had ended, and its comparison is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.2
+     - Release 1.0.1
+     - Release 1.0
+   * - Setup func_hi / func_lo / scan_shift, SS (ps)
+     - +3.7 / +9.7 / +292.5
+     - +3.7 / +9.7 / +292.5
+     - +2.3 / +6.4 / +292.1
+   * - Hold func_hi / scan_shift, FF (ps)
+     - +4.1 / +5.1
+     - +4.1 / +5.1
+     - +4.2 / +4.8
+   * - Cells, SLVT share, static IR drop
+     - 76,607, 8.4%, 2.68%
+     - 76,607, 8.4%, 2.68%
+     - 76,607, 8.4%, 2.68%
+   * - Shortest clk_sch phase, slow / fast (ps)
+     - 598 / 617
+     - 598 / 617 (fast part run again)
+     - 598 / 617 (by hand)
+   * - Hand-off models against the block, largest difference
+     - 1.2 ps func_hi and func_lo, 2.3 ps scan_shift (slow corner)
+     - up to 408 ps (compared later, record *Hand-off views*)
+     - not compared
+   * - Two clean builds agree
+     - yes up to global route; later stages open
+     - no (mirroring at postcts)
+     - no
+   * - ``make signoff``
+     - 11,064 s in one invocation, OPEN (gate_sim)
+     - 14,366 s in two invocations, OPEN (gate_sim)
+     - 1,608 s, flow reused, PASS (gate-level runs outside it)
+
+Release 1.0.1's 14,366 s were measured on a machine of the same kind, whose
+detailed route took 5,309 s. Build A's took 3,808 s, with nothing running
+beside it but the waiting build B, so the times depend on the load beside
+a run as much as on the flow.
+
 Release 1.0.1
 =============
 

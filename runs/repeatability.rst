@@ -82,3 +82,32 @@ Attempts
 
 The place stage also mirrors, inside its session. Its database has been the
 same in three clean builds, so it was left as it is.
+
+Two clean builds
+----------------
+
+Two clean checkouts of de4f00e with empty build folders were built at 6
+threads on one machine: build A by ``make signoff`` (the release build of
+*Release 1.0.2*) and build B by ``make grt`` beside it, then ``make gds``
+once A's ECO route had ended, because a detailed route needs about 25 GB
+and the machine has 47 GiB. ``make compare_builds`` on the two found every
+stage up to global route the same::
+
+   same    postcts/angora_pcs.odb
+   same    postcts/angora_pcs.def
+   same    shift_hold/angora_pcs.odb
+   same    shift_hold/angora_pcs.def
+   same    grt/angora_pcs.odb
+   same    grt/angora_pcs.def
+   compare_builds: 22 files compared, 0 differ, 1 missing or unreadable
+
+(the missing file being the GDS, which only the last stage writes). Build
+A's postcts and shift_hold databases also equal those of the two trial
+runs above, so four runs gave one layout there.
+
+B's first detailed route was killed by the kernel's out-of-memory killer
+44 minutes in (``Out of memory: Killed process 29252 (openroad.bin)
+total-vm:25195300kB ... oom_score_adj:500``), while A's ``signoff run
+--release`` used about 20 GB beside it. B's processes had been given the
+higher OOM score so that A's run went on. B's route was started again once
+A's last sign-off run had ended.

@@ -9,9 +9,9 @@ It is one flat block in ASAP7 for 800 MHz (`func_hi`) and 600 MHz (`func_lo`)
 on one layout, with full scan (`scan_shift`) and eight `fakeregfile_32x46`
 descriptor stores.
 
-![Layout of release 1.0.1](runs/layout.png)
+![Layout of release 1.0.2](runs/layout.png)
 
-The layout of release 1.0.1, drawn from its database by `make image_layout`.
+The layout of release 1.0.2, drawn from its database by `make image_layout`.
 The registers are tinted by unit as in the placement picture, and the rest
 of the logic is grey, because synthesis keeps only the register names. The
 descriptor stores sit flush with the north and south edges inside their
@@ -22,30 +22,35 @@ switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
 **The sign-off command gives SIGNOFF PASS on this layout, but the design is
-not signed off against every target.** Release 1.0.1 (commit 5e8c995) was
-built from a clean checkout with an empty build folder (the stages up to
-global route in a first `make route`, then `make signoff`), `signoff run
-signoff/angora_pcs.toml --release` on it gave `SIGNOFF PASS` (30 checks),
-and `make handoff` built the hand-off views from the same build. One target of the requirements is missed: on the routed netlist,
-the rate switch's shortest clk_sch phase is 598 ps at the slow corner
-against 625 ps (`make signoff` of release 1.0.1, part gate_sim_slow). Every
-cell on the clk_sch path delays the falling edge 2 to 5 ps more than the
-rising one, so with the PLL's 50% clocks the low phase at the flops comes
-out short. Three different attempts missed it, and it stays listed in
-`signoff/pending`, which is why `make signoff` ends OPEN, not PASS.
+not signed off against every target.** Release 1.0.2 is the layout of
+commit de4f00e. `make signoff` built it in one invocation from a clean
+checkout with an empty build folder, in 11,064 s on a 15-core machine with
+47 GiB, and its sign-off command gave `SIGNOFF PASS` (30 checks); `signoff
+run signoff/angora_pcs.toml --release` on the same build gave it again in 976 s.
+A second clean build of de4f00e, made beside it, agrees with it byte for byte at every stage up to global route; the comparison of its detailed route, ECO stages and GDS is still open (record *Repeatable builds*). The hand-off views come from commit 337e53b on the
+same build, and each Liberty model gives the block's own port slack
+within 2.3 ps in every mode and corner. One target of the
+requirements is missed: on the routed netlist, the rate switch's shortest
+clk_sch phase is 598 ps at the slow corner against 625 ps (`make signoff`
+of release 1.0.2, part gate_sim_slow). Every cell on the clk_sch path
+delays the falling edge 2 to 5 ps more than the rising one, so with the
+PLL's 50% clocks the low phase at the flops comes out short. Three
+different attempts missed it, and it stays listed in `signoff/pending`,
+which is why `make signoff` ends OPEN, not PASS.
 
 ## Targets and results
 
-The figures come from release 1.0.1, commit 5e8c995: "make signoff" is that
-run from a clean checkout with an empty build folder (the sign-off command
-and the own checks in it), "release" is `signoff run --release` on the same
-build, and "CI" is `make ci` from a clean checkout of 5e8c995.
+The figures come from release 1.0.2, the layout of commit de4f00e: "make
+signoff" is that run from a clean checkout with an empty build folder (the
+sign-off command and the own checks in it), "release" is `signoff run
+--release` on the same build, "hand-off" is `make handoff` on it at commit
+337e53b, and "CI" is `make ci` from a clean checkout of a61a82c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | make signoff, bench `test=workload_hi` |
 | Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | make signoff, bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim; fast corner run again with the SDF fix |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | make signoff |
 | Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff |
 | Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | make signoff |
@@ -56,12 +61,13 @@ build, and "CI" is `make ci` from a clean checkout of 5e8c995.
 | Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | make signoff |
 | Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | make signoff, floorplan check |
 | Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | make signoff, check_scan |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim; fast corner run again with the SDF fix |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim |
 | DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | make signoff |
 | Netlist against RTL | matches | rtl and equiv pass | make signoff |
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | make signoff |
-| CI time | aim 20 minutes | 918 s (beside a flow run) | CI |
+| Hand-off models against the block's port slack (own check) | within 3 ps | within 1.2 ps (func_hi, func_lo) and 2.3 ps (scan_shift) at the slow corner, 0.6 and 1.3 ps at the fast one; one edited arc fails alone | hand-off |
+| CI time | aim 20 minutes | 770 s (a61a82c, beside a detailed route) | CI |
 
 ## What is closed and what is open
 
@@ -76,8 +82,10 @@ and skew, SLVT share, scan shift, four-state simulation, starting
 utilization, clk_sch duty, and the rate switch and latency on the routed
 netlist at both corners), each seen to fail on a bad input (tests/cases/);
 the hand-off views (`make handoff`) and the integration notes
-(doc/integration.rst). Every check of the sign-off command passes on the
-layout of release 1.0.1, built from an empty build folder.
+(doc/integration.rst), with each Liberty model compared with the block's
+own port timing (`make handoff_compare`); two clean builds of one commit
+agree at every stage up to global route (the later stages are still being compared). Every check of the sign-off command passes on the layout
+of release 1.0.2, built from an empty build folder in one invocation.
 
 Open:
 
@@ -91,11 +99,11 @@ Open:
   layout*). The target can only be met with equal edge delays at every
   sink, at both corners. Commands, resets, handshake and latency pass in
   the same runs.
-- The flow does not rebuild the same layout twice: the mirroring step of
-  postcts gave two east-edge hold buffers another orientation in a second
-  clean build, and one net's route then differed (record *ECO on the routed
-  database*). The ECO stages close each such layout, but figures can move
-  by a few picoseconds from one build to the next.
+- Two clean builds of de4f00e agree byte for byte at every stage up to
+  global route. The second build's detailed route was killed once by the
+  kernel's out-of-memory killer while the first build's sign-off ran beside
+  it, and its route, ECO stages and GDS are not yet compared (record
+  *Repeatable builds*).
 - The incremental global route of the ECO sessions drops the wires of every
   net that the repair changed, Vt swaps included, so those nets are routed
   again and lose some of the slack that the sessions saw. The swap stage
@@ -104,30 +112,35 @@ Open:
   (*Mutant survivors after RTL freeze*); 28 of 30 is over the bar.
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
-- The hand-off views have not been read into a chip-level run.
-- `flow/eco_route.tcl` repeats the filler step of `flow/route.tcl`, and
-  `flow/postcts.tcl` and `flow/shift_hold.tcl` share a closing block.
-  Merging them would change the stamps of routed stages.
+- The hand-off views have not been read into a chip-level run. The models
+  agree with the block with the BUFx4 driver of the block's constraints at
+  every input; another driver at the reset and strap pins sees part of
+  their long internal nets' delay again (doc/integration.rst).
 
 ## Releases
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
-| 1.0.1 | 5e8c995 | clean checkout, empty build folder | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
+| 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
+| 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
 
-Release 1.0.1 differs from 1.0 in its ECO stages: the detailed route keeps
-every wire that the edits leave, the sessions repair setup with 10 ps of
-margin, and a last stage swaps Vt flavours on the routed layout with its
-own extraction. Its `make signoff` also runs the gate-level runs and
-reports them. In that run the fast part read the slow corner's SDF, which
-`make signoff` had exported to it; `tb/gate.mk` now sets the path itself
-(commit 0dcb250), and the fast part, run again alone on the same build,
-gave 617 ps with every other criterion passing. The clean rebuild of
-33a46e0 lost 9.5 ps in the full reroute of the old ECO route and failed
-setup. The record *Release 1.0.1*
-gives each run.
+Release 1.0.2 keeps release 1.0.1's RTL, constraints and ECO stages. Its
+flow runs the mirroring step of postcts and shift_hold in a session of its
+own, because inside the repair's session that step visited nets of equal
+length in the order of their memory addresses, and four runs from one
+checkpoint gave three different layouts (record *Repeatable builds*).
+A second clean build of de4f00e agrees with the release build at every stage up to global route; the rest is not yet compared. Its hand-off models are corrected and compared with the
+block (record *Hand-off views*). Its figures equal release 1.0.1's. All
+times are from machines of one kind (15 cores, 47 GiB), and they depend on
+what runs beside a build: release 1.0.1's detailed route took 5,309 s,
+release 1.0.2's 3,808 s. Release 1.0.1 differs from 1.0 in its ECO
+stages, which keep every wire that the edits leave, repair setup with
+10 ps of margin and end with a Vt swap stage timed with its own
+extraction. The clean rebuild of 33a46e0 lost 9.5 ps in the full reroute
+of the old ECO route and failed setup. The record *Release 1.0.2* gives
+each run.
 
 ## Layout of the repository
 
@@ -180,13 +193,20 @@ time the routed layout with the sign-off command's own extraction of it
 setup and hold mode by mode, route only the nets that the edits touched,
 and then swap Vt flavours on the routed ECO layout with its own extraction
 until no func_hi path is within 2 ps (record *ECO on the routed database*).
-From an empty build folder it took 14,366 s (about four hours: 2,724 s for the stages up to global route, then 11,642 s of `make signoff`) for release 1.0.1 (stage
-times in *Release 1.0.1*). Each stage's checkpoint depends on a stamp of
-its inputs' contents, so a restored build folder is reused. The flow runs
-at 6 threads (`THREADS`), and even at one thread count a rebuild can differ
-in a few wires (see above). `make handoff` reads the build's database as it
+From an empty build folder it took 11,064 s in one invocation for release
+1.0.2, on a 15-core machine with 47 GiB at the default 6 threads (stage
+times in *Release 1.0.2*). A detailed route needs about 25 GB, so two
+builds can't route at once on such a machine. Each stage's checkpoint
+depends on a stamp of its inputs' contents, so a restored build folder is
+reused. The flow runs at 6 threads (`THREADS`), and two clean builds at
+one thread count give the same databases at every stage compared so far, up to global route (`make compare_builds OTHER=folder`
+compares two build folders stage by stage and the GDS without its dates).
+`make handoff` reads the build's database as it
 stands and first checks that every stage was built from this checkout
-(`make check_stamps`).
+(`make check_stamps`), then writes every view and compares each Liberty
+model's port slack with the block's own in sign-off timing, within 3 ps
+(`make handoff_compare`; `make handoff_compare_bad` shows it failing on one
+edited arc).
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
 for one corner (`GATE_CPUS=2-3` pins it to those cores),
