@@ -44,7 +44,7 @@ The figures come from release 1.0.2, the layout of commit de4f00e: "make
 signoff" is that run from a clean checkout with an empty build folder (the
 sign-off command and the own checks in it), "release" is `signoff run
 --release` on the same build, "hand-off" is `make handoff` on it at commit
-337e53b, and "CI" is `make ci` from a clean checkout of a61a82c.
+337e53b, and "CI" is `make ci` from a clean checkout of 733891c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +67,7 @@ sign-off command and the own checks in it), "release" is `signoff run
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | make signoff |
 | Hand-off models against the block's port slack (own check) | within 3 ps | within 1.2 ps (func_hi, func_lo) and 2.3 ps (scan_shift) at the slow corner, 0.6 and 1.3 ps at the fast one; one edited arc fails alone | hand-off |
-| CI time | aim 20 minutes | 770 s (a61a82c, beside a detailed route) | CI |
+| CI time | aim 20 minutes | 588 s (733891c, beside a detailed route) | CI |
 
 ## What is closed and what is open
 
