@@ -394,7 +394,7 @@ pictures show the layout of release 1.0.2.
      - ``release.rst``, ``repeatability.rst``
    * - Release 1.0.2, build B: a second clean build to GDS, compared with build A
      - de4f00e
-     - global route compared; detailed route running (first attempt killed by the OOM killer)
+     - ECO route (compared through eco_shift)
      - 
      -
      - 

@@ -98,7 +98,7 @@ without their dates::
 
    angora_pcs.gds 127050028 081cedec3cfec24248376fb14bfe83ab1c667f4ad0c9afc0d2cf6f2d95b0b6c1 35b9be00b11b13ae688ad34b69708ff8196815fa1f124c5b145d05f556704bfe
 
-Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave the same database, DEF and netlist as build A at every stage up to global route (``make compare_builds``: 22 files compared, 0 differ). Its first detailed route was killed by the kernel's out-of-memory killer at 07:13, 44 minutes in, while build A's release run used about 20 GB beside it (B's processes had the higher OOM score, so A's run went on). The route was started again once A's record run had ended, and its comparison is open.
+Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave the same database, DEF, netlist and sign-off extraction as build A at every stage through eco_shift (``make compare_builds``). Its first detailed route was killed by the kernel's out-of-memory killer 44 minutes in, while build A's release run used about 20 GB beside it (B's processes had the higher OOM score, so A's run went on). The route was started again once A's record run had ended (3,455 s). Its ECO route, swap stage and GDS are not yet compared.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave
      - up to 408 ps (compared later, record *Hand-off views*)
      - not compared
    * - Two clean builds agree
-     - yes up to global route; later stages open
+     - yes through eco_shift; later stages open
      - no (mirroring at postcts)
      - no
    * - ``make signoff``

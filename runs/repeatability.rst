@@ -111,3 +111,15 @@ total-vm:25195300kB ... oom_score_adj:500``), while A's ``signoff run
 --release`` used about 20 GB beside it. B's processes had been given the
 higher OOM score so that A's run went on. B's route was started again once
 A's last sign-off run had ended.
+
+After the second route (3,455 s), the two builds also agreed at route,
+eco_func (with the sign-off command's extraction of the routed layout) and
+eco_shift::
+
+   same    route/angora_pcs.odb
+   same    route/angora_pcs.def
+   same    eco_func/angora_pcs.odb
+   same    eco_func/parasitics/SS.spef
+   same    eco_shift/angora_pcs.odb
+   same    eco_shift/angora_pcs.def
+
