@@ -394,12 +394,12 @@ pictures show the layout of release 1.0.2.
      - ``release.rst``, ``repeatability.rst``
    * - Release 1.0.2, build B: a second clean build to GDS, compared with build A
      - de4f00e
-     - ECO route (compared through eco_shift)
-     - 
+     - GDS, compared with build A (sign-off not run)
+     - +3.7 (swap stage, extracted)
      -
-     - 
+     - +5.1 (swap stage)
      -
-     - 
+     - 0 router
      -
-     - 
+     - 76,607
      - ``repeatability.rst``

@@ -98,7 +98,31 @@ without their dates::
 
    angora_pcs.gds 127050028 081cedec3cfec24248376fb14bfe83ab1c667f4ad0c9afc0d2cf6f2d95b0b6c1 35b9be00b11b13ae688ad34b69708ff8196815fa1f124c5b145d05f556704bfe
 
-Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave the same database, DEF, netlist and sign-off extraction as build A at every stage through eco_shift (``make compare_builds``). Its first detailed route was killed by the kernel's out-of-memory killer 44 minutes in, while build A's release run used about 20 GB beside it (B's processes had the higher OOM score, so A's run went on). The route was started again once A's record run had ended (3,455 s). Its ECO route, swap stage and GDS are not yet compared.
+Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave the same database, DEF, netlist and sign-off extractions as build A at every stage, and the same GDS apart from its date words (``make compare_builds``: 42 files compared, 0 differ, ``PASS compare_builds``). Its first detailed route was killed by the kernel's out-of-memory killer 44 minutes in, while build A's release run used about 20 GB beside it (B's processes had the higher OOM score, so A's run went on), and was started again once A's record run had ended. B's times: synth 250, floorplan 32, pdn 74, place 365, cts 86, postcts 375, shift_hold 145, grt 1,251, route 3,455 (second attempt), eco 2,157, eco_swap 170 s. The sign-off command was not run on B.
+
+Checksums (SHA-256) of the last stage in both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Build A
+     - Build B
+   * - ``eco_swap/angora_pcs.odb``
+     - 4e3860f17e915e9afb76ea937c0abea7e29aa2a5a77b62db1915cb4394180e0c
+     - the same
+   * - ``eco_swap/angora_pcs.def``
+     - 1ae9c40c8ff943af67493d69c71375fb5bf4a8e7b48dc58ebafa0f39208c37d7
+     - the same
+   * - ``eco_swap/angora_pcs.v``
+     - 434452f1a48b664b9d5cbc8c0a890e026eedfbb125d3cf8f00517fbe89b37c76
+     - the same
+   * - ``eco_swap/angora_pcs.gds``
+     - 081cedec3cfec24248376fb14bfe83ab1c667f4ad0c9afc0d2cf6f2d95b0b6c1
+     - e9fda98e33a1c62bde72a8f206da471c8e57991ad96ee60cd3b18d2a589d284c
+   * - GDS without its dates
+     - 35b9be00b11b13ae688ad34b69708ff8196815fa1f124c5b145d05f556704bfe
+     - the same
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +152,7 @@ Build B, a second clean build of de4f00e (``make grt``, then ``make gds``), gave
      - up to 408 ps (compared later, record *Hand-off views*)
      - not compared
    * - Two clean builds agree
-     - yes through eco_shift; later stages open
+     - yes, every stage and the GDS apart from its dates
      - no (mirroring at postcts)
      - no
    * - ``make signoff``

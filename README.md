@@ -27,7 +27,7 @@ commit de4f00e. `make signoff` built it in one invocation from a clean
 checkout with an empty build folder, in 11,064 s on a 15-core machine with
 47 GiB, and its sign-off command gave `SIGNOFF PASS` (30 checks); `signoff
 run signoff/angora_pcs.toml --release` on the same build gave it again in 976 s.
-A second clean build of de4f00e agrees with it byte for byte at every stage through the ECO edit stages (eco_shift), sign-off extraction included; the comparison of its ECO route, swap stage and GDS is still open (record *Repeatable builds*). The hand-off views come from commit 337e53b on the
+A second clean build of de4f00e agrees with it byte for byte at every stage, sign-off extractions included, and in the GDS apart from its date words (`make compare_builds`: 42 files, 0 differ; record *Repeatable builds*). The hand-off views come from commit 337e53b on the
 same build, and each Liberty model gives the block's own port slack
 within 2.3 ps in every mode and corner. One target of the
 requirements is missed: on the routed netlist, the rate switch's shortest
@@ -84,7 +84,7 @@ netlist at both corners), each seen to fail on a bad input (tests/cases/);
 the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst), with each Liberty model compared with the block's
 own port timing (`make handoff_compare`); two clean builds of one commit
-agree byte for byte at every stage through eco_shift (the ECO route, swap stage and GDS are still being compared). Every check of the sign-off command passes on the layout
+agree byte for byte at every stage and in the GDS apart from its dates. Every check of the sign-off command passes on the layout
 of release 1.0.2, built from an empty build folder in one invocation.
 
 Open:
@@ -99,9 +99,9 @@ Open:
   layout*). The target can only be met with equal edge delays at every
   sink, at both corners. Commands, resets, handshake and latency pass in
   the same runs.
-- Two clean builds of de4f00e agree byte for byte at every stage through
-  eco_shift. The second build's ECO route, swap stage and GDS are not yet
-  compared (record *Repeatable builds*).
+- The sign-off command was run on the first of the two identical builds
+  only. The second build's sign-off figures follow from its identical
+  database, netlist and GDS, and were not measured.
 - The incremental global route of the ECO sessions drops the wires of every
   net that the repair changed, Vt swaps included, so those nets are routed
   again and lose some of the slack that the sessions saw. The swap stage
@@ -129,7 +129,7 @@ flow runs the mirroring step of postcts and shift_hold in a session of its
 own, because inside the repair's session that step visited nets of equal
 length in the order of their memory addresses, and four runs from one
 checkpoint gave three different layouts (record *Repeatable builds*).
-A second clean build of de4f00e agrees with the release build at every stage through eco_shift; the rest is not yet compared. Its hand-off models are corrected and compared with the
+A second clean build of de4f00e gives the same database at every stage and the same GDS apart from its dates. Its hand-off models are corrected and compared with the
 block (record *Hand-off views*). Its figures equal release 1.0.1's. All
 times are from machines of one kind (15 cores, 47 GiB), and they depend on
 what runs beside a build: release 1.0.1's detailed route took 5,309 s,
@@ -197,7 +197,7 @@ times in *Release 1.0.2*). A detailed route needs about 25 GB, so two
 builds can't route at once on such a machine. Each stage's checkpoint
 depends on a stamp of its inputs' contents, so a restored build folder is
 reused. The flow runs at 6 threads (`THREADS`), and two clean builds at
-one thread count give the same databases at every stage compared so far, through eco_shift (`make compare_builds OTHER=folder`
+one thread count give the same database at every stage and the same GDS apart from its dates (`make compare_builds OTHER=folder`
 compares two build folders stage by stage and the GDS without its dates).
 `make handoff` reads the build's database as it
 stands and first checks that every stage was built from this checkout
