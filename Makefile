@@ -4,6 +4,7 @@ include flow/eco.mk
 include scripts/checks.mk
 include tb/gate.mk
 include flow/handoff.mk
+include flow/counter_clear.mk
 
 RTL_FILES := $(RTL_FILES)
 SHELL := /bin/bash
