@@ -151,14 +151,18 @@ timing_postcts: $(foreach mode,$(MODES),$(BUILD)/shift_hold/timing_$(mode).rpt)
 # own technology wrapper and stream script, used in place. The descriptor
 # store has no GDS in the kit, so its cell stays empty.
 GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+define stream_gds
+@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(@D) \
+  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+@GDS_ALLOW_EMPTY='$(MACRO_NAME)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+@echo "gds: $@"
+endef
+
 $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(@D) \
-	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@GDS_ALLOW_EMPTY='$(MACRO_NAME)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@echo "gds: $@"
+	$(stream_gds)
 
 gds: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 

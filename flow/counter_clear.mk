@@ -5,6 +5,7 @@
 # sign-off configuration and its benches read.
 
 CC_PATCH_DIR := eco/counter_clear
+include $(CC_PATCH_DIR)/settings.mk
 CC_PATCHES := $(sort $(wildcard $(CC_PATCH_DIR)/*.patch))
 CC_DIR := $(BUILD)/counter_clear
 CC_SOURCE := $(CC_DIR)/source
@@ -46,3 +47,67 @@ $(CC_DIR)/synth/$(DESIGN).v: $(CC_SOURCE)/design.json $(CC_DIR)/synth/inputs
 	@cat $(@D)/cells.rpt
 
 counter_clear_synth: $(CC_DIR)/synth/$(DESIGN).v
+
+# Registers that the patch changes: the released and the patched RTL compared
+# by yosys, each register it leaves unproven settled later by z3
+CC_RELEASED_LAYOUT := $(BUILD)/$(FINAL_STAGE)
+$(CC_DIR)/rtl_diff/inputs: FORCE
+	$(call write_stamp,$(RTL_FILES) $(CC_PATCHES) flow/eco_rtl_diff.tcl flow/config.mk)
+
+$(CC_DIR)/rtl_diff/status.txt: $(CC_SOURCE)/design.json $(CC_DIR)/rtl_diff/inputs
+	@mkdir -p $(@D)
+	@echo "counter_clear rtl_diff"
+	@start=$$(date +%s); \
+	RELEASED_FILES="$(RTL_FILES)" PATCHED_FILES="$(CC_RTL_FILES)" STAGE_DIR=$(@D) \
+	  yosys -q -l $(@D)/rtl_diff.log -c flow/eco_rtl_diff.tcl > $(@D)/rtl_diff.out 2>&1; rc=$$?; \
+	echo "counter_clear_rtl_diff $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$rc -ne 0 ] || ! grep -q 'unproven' $@; then tail -5 $(@D)/rtl_diff.log; rm -f $@; exit 1; fi
+	@grep '^rtl_diff' $(@D)/rtl_diff.out
+
+# the patch: differing registers settled, the edit chosen and proved by z3
+CC_PATCH := $(CC_DIR)/patch/patch.txt
+$(CC_DIR)/patch/inputs: FORCE
+	$(call write_stamp,flow/eco_patch.py flow/config.mk $(CC_PATCH_DIR)/settings.mk)
+
+$(CC_PATCH): $(CC_DIR)/rtl_diff/status.txt $(CC_DIR)/synth/$(DESIGN).v $(CC_RELEASED_LAYOUT)/$(DESIGN).odb $(CC_DIR)/patch/inputs
+	@mkdir -p $(@D)
+	@echo "counter_clear patch"
+	@start=$$(date +%s); \
+	python3 flow/eco_patch.py --liberty $(SLOW_LIBS) --routed $(CC_RELEASED_LAYOUT)/$(DESIGN).v \
+	  --synth $(CC_DIR)/synth/$(DESIGN).v --rtl-status $< --out $(@D) --prefix $(CC_PREFIX) \
+	  --inserted $(CC_INSERTED_PORTS) > $(@D)/patch.log 2>&1; rc=$$?; \
+	echo "counter_clear_patch $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$rc -ne 0 ]; then tail -20 $(@D)/patch.log; rm -f $@; exit 1; fi
+	@grep -E '^(registers that differ|round|patch)' $(@D)/differences.txt
+
+# layout stages: the edit on the released routed database, then the route
+$(CC_DIR)/eco_edit/inputs: FORCE
+	$(call write_stamp,flow/eco_apply.tcl flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk)
+
+$(CC_DIR)/eco_edit/$(DESIGN).odb: $(CC_PATCH) $(CC_RELEASED_LAYOUT)/$(DESIGN).odb $(CC_DIR)/eco_edit/inputs
+	@mkdir -p $(@D)
+	@echo "counter_clear eco_edit"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) STAGE_INPUT=$(CC_RELEASED_LAYOUT)/$(DESIGN).odb ECO_PATCH=$(CC_PATCH) ECO_PREFIX=$(CC_PREFIX) \
+	  openroad -no_init -no_splash -exit flow/eco_apply.tcl > $(@D)/eco_edit.log 2>&1; rc=$$?; \
+	echo "counter_clear_eco_edit $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$rc -ne 0 ]; then grep -E 'ERROR|Error' $(@D)/eco_edit.log | head; tail -5 $(@D)/eco_edit.log; exit $$rc; fi
+	@cat $(@D)/eco.summary
+
+$(CC_DIR)/eco_route/inputs: FORCE
+	$(call write_stamp,flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/config.mk flow/eco.mk)
+
+$(CC_DIR)/eco_route/$(DESIGN).odb: $(CC_DIR)/eco_edit/$(DESIGN).odb $(CC_DIR)/eco_route/inputs
+	@mkdir -p $(@D)
+	@echo "counter_clear eco_route"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) STAGE_INPUT=$< openroad -no_init -no_splash -exit flow/eco.tcl > $(@D)/eco_route.log 2>&1; rc=$$?; \
+	echo "counter_clear_eco_route $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$rc -ne 0 ]; then grep -E 'ERROR|Error' $(@D)/eco_route.log | head; tail -5 $(@D)/eco_route.log; exit $$rc; fi
+
+# GDS of the ECO layout, as the released layout's
+$(CC_DIR)/eco_route/$(DESIGN).gds: $(CC_DIR)/eco_route/$(DESIGN).odb
+	$(stream_gds)
+
+.PHONY: counter_clear
+counter_clear: $(CC_DIR)/eco_route/$(DESIGN).gds
