@@ -111,3 +111,16 @@ $(CC_DIR)/eco_route/$(DESIGN).gds: $(CC_DIR)/eco_route/$(DESIGN).odb
 
 .PHONY: counter_clear
 counter_clear: $(CC_DIR)/eco_route/$(DESIGN).gds
+
+# Hand-off views of release 1.1, from the ECO's routed database, GDS and
+# sign-off extraction, into a folder of their own. The hand-off's stamp
+# holds the digest of whichever database and GDS it read.
+HANDOFF_ECO_ODB ?= $(CC_DIR)/eco_route/$(DESIGN).odb
+HANDOFF_ECO_GDS ?= $(CC_DIR)/eco_route/$(DESIGN).gds
+HANDOFF_ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)_counter_clear/parasitics
+HANDOFF_ECO_DIR ?= $(BUILD)/handoff_counter_clear
+
+.PHONY: handoff_counter_clear
+handoff_counter_clear:
+	$(MAKE) handoff HANDOFF_ODB=$(HANDOFF_ECO_ODB) HANDOFF_GDS=$(HANDOFF_ECO_GDS) \
+	  HANDOFF_SIGNOFF_SPEF_DIR=$(HANDOFF_ECO_SPEF_DIR) HANDOFF_DIR=$(HANDOFF_ECO_DIR)

@@ -8,7 +8,13 @@ HANDOFF_CPUS ?= 0-$(shell n=$$(nproc); echo $$(( n < 4 ? n - 1 : 3 )))
 HANDOFF_CORNERS := slow fast
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
-HANDOFF_TOLERANCE_PS := 3
+# A model may read worse than the block at a port by up to 3 ps, never
+# better. Its writer moves every slack 0.01 ps to the worse side, which
+# covers OpenSTA's float rounding (integration notes, Timing with the
+# models).
+HANDOFF_OPTIMISM_PS := 0
+HANDOFF_PESSIMISM_PS := 3
+HANDOFF_MARGIN_PS := 0.01
 
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
@@ -20,12 +26,12 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAN
 
 HANDOFF_COMPARISONS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/$(mode)_$(corner).txt))
 
-.PHONY: handoff handoff_sdc_check handoff_compare handoff_compare_bad
+.PHONY: handoff handoff_sdc_check handoff_compare handoff_compare_bad handoff_drivers
 
 handoff: $(HANDOFF_DIR)/manifest.txt handoff_compare
 	@cat $<
 	@cat $(HANDOFF_DIR)/spef/compare.txt
-	@cat $(filter-out $(HANDOFF_LOGS)/check_%,$(wildcard $(HANDOFF_LOGS)/*.time)) \
+	@cat $(filter-out $(HANDOFF_LOGS)/check_% $(HANDOFF_LOGS)/drivers_% $(HANDOFF_LOGS)/model_bad%,$(wildcard $(HANDOFF_LOGS)/*.time)) \
 	  | awk '{ total += $$2 } END { printf "handoff: %d s in the tool sessions\n", total }'
 
 # The views follow the database, the GDS and the scripts and constraints that
@@ -110,7 +116,7 @@ $(HANDOFF_DIR)/spef/compare.txt: $(HANDOFF_SPEFS)
 # model for early analysis
 define handoff_liberty_rule
 $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib $(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib &: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef
-	$$(call handoff_session,flow/handoff_liberty.tcl,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_DERATE=$(HANDOFF_DIR)/derate/$(1)_$(2).tcl HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib,openroad)
+	$$(call handoff_session,flow/handoff_liberty.tcl,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_DERATE=$(HANDOFF_DIR)/derate/$(1)_$(2).tcl HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS) HANDOFF_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib,openroad)
 	@grep -h '^handoff_liberty:' $(HANDOFF_LOGS)/lib_$(1)_$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(mode),$(corner)))))
@@ -129,7 +135,7 @@ $(HANDOFF_COMPARE)/model_$(1)_$(2).txt: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/lib
 	$$(call handoff_session,flow/handoff_model_slack.tcl,model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2)_early.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$$@,openroad)
 
 $(HANDOFF_COMPARE)/$(1)_$(2).txt: $(HANDOFF_COMPARE)/block_$(1)_$(2).txt $(HANDOFF_COMPARE)/model_$(1)_$(2).txt
-	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $$^ > $$@ 2>&1; true
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_OPTIMISM_PS) $(HANDOFF_PESSIMISM_PS) $$^ > $$@ 2>&1; true
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rule,$(mode),$(corner)))))
 
@@ -139,24 +145,42 @@ handoff_compare: $(HANDOFF_COMPARISONS)
 	@failed=0; for file in $^; do tail -1 $$file | grep -q '^PASS handoff_compare' || failed=$$(( failed + 1 )); done; \
 	if [ $$failed -ne 0 ]; then echo "handoff_compare: $$failed of $(words $^) models differ from the block, see $(HANDOFF_COMPARE)"; exit 1; fi
 
-# One arc of the func_hi slow model edited by 5 ps must fail the comparison
-# at that port alone. The unedited model's own table stands in for the
-# block's, so the control passes whatever the model's other differences.
+# Two arcs of the func_hi slow model edited must fail the comparison at
+# those ports alone: one 5 ps slower, beyond the pessimism limit, and one
+# 0.01 ps faster, which reads better than the block. The unedited model's
+# own table stands in for the block's, so the control passes whatever the
+# model's other differences.
 HANDOFF_BAD := $(HANDOFF_COMPARE)/bad
 handoff_compare_bad: $(HANDOFF_COMPARE)/model_func_hi_slow.txt
 	@mkdir -p $(HANDOFF_BAD)
-	tclsh tests/cases/handoff/edit_arc.tcl $(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow.lib $(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib 'dfi_col_p0[0]' cell_rise 5
+	tclsh tests/cases/handoff/edit_arc.tcl $(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow.lib $(HANDOFF_BAD)/slower.lib 'dfi_col_p0[0]' cell_rise 5
+	tclsh tests/cases/handoff/edit_arc.tcl $(HANDOFF_BAD)/slower.lib $(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib 'dfi_col_p1[0]' cell_rise -0.01
 	$(call handoff_session,flow/handoff_model_slack.tcl,model_bad,HANDOFF_MODE=func_hi HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_BAD)/$(DESIGN)_func_hi_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_slow_early.lib HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func_hi_slow.sdc HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_OUT=$(HANDOFF_BAD)/model_func_hi_slow.txt,openroad)
-	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $< $< > $(HANDOFF_BAD)/control.txt; \
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_OPTIMISM_PS) $(HANDOFF_PESSIMISM_PS) $< $< > $(HANDOFF_BAD)/control.txt; \
 	  status=$$?; cat $(HANDOFF_BAD)/control.txt; \
 	  [ $$status -eq 0 ] || { echo "handoff_compare_bad: the model fails against its own table"; exit 1; }
-	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $< $(HANDOFF_BAD)/model_func_hi_slow.txt > $(HANDOFF_BAD)/edited.txt; \
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_OPTIMISM_PS) $(HANDOFF_PESSIMISM_PS) $< $(HANDOFF_BAD)/model_func_hi_slow.txt > $(HANDOFF_BAD)/edited.txt; \
 	  status=$$?; cat $(HANDOFF_BAD)/edited.txt; \
-	  [ $$status -ne 0 ] || { echo "handoff_compare_bad: the edited arc passed"; exit 1; }; \
-	  [ "$$(grep -c '^handoff_compare: beyond' $(HANDOFF_BAD)/edited.txt)" -eq 1 ] \
-	    && grep -q '^handoff_compare: beyond .*: dfi_col_p0\[0\] setup' $(HANDOFF_BAD)/edited.txt \
-	    || { echo "handoff_compare_bad: the failure is not the edited arc alone"; exit 1; }
-	@echo "handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone"
+	  [ $$status -ne 0 ] || { echo "handoff_compare_bad: the edited arcs passed"; exit 1; }; \
+	  [ "$$(grep -c '^handoff_compare: beyond limit' $(HANDOFF_BAD)/edited.txt)" -eq 2 ] \
+	    && grep -q '^handoff_compare: beyond limit, pessimistic: dfi_col_p0\[0\] setup' $(HANDOFF_BAD)/edited.txt \
+	    && grep -q '^handoff_compare: beyond limit, optimistic: dfi_col_p1\[0\] setup' $(HANDOFF_BAD)/edited.txt \
+	    || { echo "handoff_compare_bad: the failures are not the edited arcs alone"; exit 1; }
+	@echo "handoff_compare_bad: the edited arcs fail the comparison at dfi_col_p0[0] (pessimistic) and dfi_col_p1[0] (optimistic) alone"
+
+# Setup slack at the reset and strap pins with other drivers than the
+# block's, in the block and in a top with the func_hi model, for the
+# integration notes. Not part of make handoff.
+HANDOFF_DRIVER_PORTS := rst_fab_n rst_sch_n strap_rate_lo
+HANDOFF_DRIVERS := $(foreach cell,HB1xp67 BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx24,$(cell)_ASAP7_75t_R)
+handoff_drivers: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/drivers/func_hi_$(corner).txt)
+	@cat $^
+
+define handoff_drivers_rule
+$(HANDOFF_DIR)/drivers/func_hi_$(1).txt: $(HANDOFF_DIR)/inputs $(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_$(1).lib $(HANDOFF_DIR)/sdc/func_hi_$(1).sdc $(HANDOFF_DIR)/spef/$(DESIGN)_$(1).spef
+	$$(call handoff_session,flow/handoff_drivers.tcl,drivers_func_hi_$(1),HANDOFF_MODE=func_hi HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func_hi_$(1).sdc HANDOFF_DERATE=$(HANDOFF_DIR)/derate/func_hi_$(1).tcl HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(1).spef HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_$(1).lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/$(DESIGN)_func_hi_$(1)_early.lib HANDOFF_OUT=$$@,openroad)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_drivers_rule,$(corner))))
 
 # pin order
 $(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(HANDOFF_DIR)/inputs scripts/pin_order.tcl

@@ -1,6 +1,6 @@
 # Port slacks of a Liberty model against those of the block, one mode and
-# corner: tclsh flow/handoff_compare.tcl TOLERANCE_PS BLOCK_TABLE MODEL_TABLE
-lassign $argv tolerance block_table model_table
+# corner: tclsh flow/handoff_compare.tcl OPTIMISM_PS PESSIMISM_PS BLOCK_TABLE MODEL_TABLE
+lassign $argv optimism pessimism block_table model_table
 set failures {}
 
 proc fail { message } {
@@ -53,9 +53,9 @@ foreach port [dict keys $model] {
   }
 }
 
-# differences, model minus block
-array set largest {setup 0.0 hold 0.0}
-array set where {setup {} hold {}}
+# differences, model minus block: the highest is the most optimistic
+array set highest {}
+array set lowest {}
 set timed 0
 set beyond {}
 dict for {port block_values} $block {
@@ -78,15 +78,18 @@ dict for {port block_values} $block {
     }
     incr timed
     set difference [expr { $theirs - $ours }]
-    set size [expr { abs($difference) }]
-    if { $size > abs($largest($check)) + 0.0005 } {
-      set largest($check) $difference
-      set where($check) [list $port]
-    } elseif { $size >= abs($largest($check)) - 0.0005 } {
-      lappend where($check) $port
+    foreach extreme {highest lowest} sign {1 -1} {
+      upvar 0 ${extreme}($check) value
+      if { ![info exists value] || $sign * $difference > $sign * [lindex $value 0] + 0.0005 } {
+        set value [list $difference [list $port]]
+      } elseif { $sign * $difference >= $sign * [lindex $value 0] - 0.0005 } {
+        lset value 1 end+1 $port
+      }
     }
-    if { $size > $tolerance } {
-      lappend beyond [format "%s %s: block %.3f, model %.3f, difference %+.3f ps" $port $check $ours $theirs $difference]
+    if { $difference > $optimism + 1e-9 } {
+      lappend beyond [format "optimistic: %s %s: block %.3f, model %.3f, difference %+.3f ps" $port $check $ours $theirs $difference]
+    } elseif { -$difference > $pessimism + 1e-9 } {
+      lappend beyond [format "pessimistic: %s %s: block %.3f, model %.3f, difference %+.3f ps" $port $check $ours $theirs $difference]
     }
   }
 }
@@ -94,23 +97,33 @@ dict for {port block_values} $block {
 set title "[file tail $model_table] against [file tail $block_table]"
 puts "handoff_compare: $title, [dict size $block] ports, $timed slacks compared"
 foreach check {setup hold} {
-  set ports [lrange $where($check) 0 7]
-  if { [llength $where($check)] > 8 } {
-    lappend ports "and [expr { [llength $where($check)] - 8 }] more"
+  if { ![info exists highest($check)] } {
+    puts "handoff_compare: $check: no slack on both sides"
+    continue
   }
-  puts [format "handoff_compare: %s: largest difference %+.3f ps at %s" $check $largest($check) [join $ports {, }]]
+  set text {}
+  foreach extreme {highest lowest} {
+    lassign [set ${extreme}($check)] difference where
+    set ports [lrange $where 0 7]
+    if { [llength $where] > 8 } {
+      lappend ports "and [expr { [llength $where] - 8 }] more"
+    }
+    lappend text [format "%s %+.3f ps at %s" $extreme $difference [join $ports {, }]]
+  }
+  puts "handoff_compare: $check: difference [join $text {, }]"
 }
+set limits "model at most $optimism ps better and $pessimism ps worse than the block"
 foreach line [lrange $beyond 0 19] {
-  puts "handoff_compare: beyond $tolerance ps: $line"
+  puts "handoff_compare: beyond limit, $line"
 }
 if { [llength $beyond] > 20 } {
-  puts "handoff_compare: beyond $tolerance ps: [expr { [llength $beyond] - 20 }] more"
+  puts "handoff_compare: beyond limit, [expr { [llength $beyond] - 20 }] more"
 }
 foreach message [lrange $failures 0 19] {
   puts "handoff_compare: $message"
 }
 if { [llength $beyond] || [llength $failures] } {
-  puts "FAIL handoff_compare $title: [llength $beyond] slacks beyond $tolerance ps, [llength $failures] other faults"
+  puts "FAIL handoff_compare $title: [llength $beyond] slacks beyond the limits ($limits), [llength $failures] other faults"
   exit 1
 }
-puts "PASS handoff_compare $title: every slack within $tolerance ps"
+puts "PASS handoff_compare $title: every slack within the limits ($limits)"

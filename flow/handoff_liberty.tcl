@@ -40,94 +40,60 @@ write_timing_model -library_name $name -cell_name $::env(DESIGN) $raw
 # before the block is timed with its loads.
 read_spef $::env(HANDOFF_SPEF)
 
-# The model's delay arcs stay as they are, and the chip derates them like
-# any cell. A setup or hold check at an input, however, nets the data path
-# against the clock path inside, which a derate at the top can't split.
-# Each check is moved by what the block's own derates take from that
-# input's slack, edge by edge, so the top sees the block's slack.
-proc input_slacks {} {
-  set slacks {}
-  foreach port [get_ports *] {
-    if { [get_property $port direction] ne "input" } {
-      continue
-    }
-    set pin [sta::get_port_pin $port]
-    if { [sta::is_clock_src $pin] } {
-      continue
-    }
-    foreach side {max min} {
-      foreach edge {rise fall} {
-        dict set slacks [get_full_name $port] $side $edge [get_property $pin slack_${side}_$edge]
-      }
-    }
-  }
-  return $slacks
-}
-set plain [input_slacks]
-
-# A clock-to-output table is the driver's delay at each load on top of the
-# arrival without the port's load, so the wire's share of that load is lost.
-# Each table is moved to meet the port's late arrival at the load of the
-# port-only SDC, and the model for early analysis (hold) has it moved to the
-# early arrival instead. An output timed from several clocks keeps the
-# spread of its tables.
-set arrivals {}
-foreach port [get_ports *] {
-  if { [get_property $port direction] ne "output" } {
-    continue
-  }
-  set pin [sta::get_port_pin $port]
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      set arrival [get_property $pin arrival_${side}_$edge]
-      if { [string is double -strict $arrival] && abs($arrival) < 1e9 } {
-        dict set arrivals [get_full_name $port] $edge $side $arrival
-      }
-    }
-  }
-}
-
-set sdc [open $::env(HANDOFF_SDC)]
-set loads {}
-foreach {match load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} [read $sdc]] {
-  dict set loads $port $load
-}
-close $sdc
-
-proc table_value { axis values load } {
-  set last [expr { [llength $axis] - 1 }]
-  set at 0
-  while { $at < $last - 1 && $load > [lindex $axis $at+1] } {
-    incr at
-  }
-  set x0 [lindex $axis $at]
-  set x1 [lindex $axis $at+1]
-  set y0 [lindex $values $at]
-  set y1 [lindex $values $at+1]
-  return [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
-}
-
+# The block as sign-off times it at its ports: its derates, and its driver
+# on every input, the clock ports included
 source $::env(HANDOFF_DERATE)
-set derated [input_slacks]
-
-# The top's driver sees a model pin as one lumped capacitance, where in the
-# block it drives the extracted net, whose resistance hides part of the far
-# end. A long net inside (rst_fab_n, strap_rate_lo) makes the top slower by
-# several picoseconds. Each check is therefore moved once more, by the
-# driver's delay into the model's pin in a top less what the same driver
-# takes from the input's slack in the block, both with the driver of the
-# block's constraints and its derates. The clock ports keep their
-# transitions, so that only the data driver counts.
 set common [open $::env(SDC_DIR)/common.tcl]
 if { ![regexp -line {^set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]$} [read $common] -> driver driver_pin] } {
   utl::error HOF 10 "No set_driving_cell on all inputs in $::env(SDC_DIR)/common.tcl."
 }
 close $common
-set data_inputs [dict keys $derated]
-set_driving_cell -lib_cell $driver -pin $driver_pin [get_ports $data_inputs]
-set driven [input_slacks]
+set_driving_cell -lib_cell $driver -pin $driver_pin [all_inputs]
 
-# driver into the model's pin, in a top in OpenSTA
+proc port_timing {} {
+  sta::find_timing
+  set timing {}
+  foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    set direction [get_property $port direction]
+    if { $direction ni {input output} || [sta::is_clock_src $pin] } {
+      continue
+    }
+    set property [expr { $direction eq "input" ? "slack" : "arrival" }]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set value [get_property $pin ${property}_${side}_$edge]
+        if { [string is double -strict $value] && abs($value) < 1e9 } {
+          dict set timing [get_full_name $port] $side $edge $value
+        }
+      }
+    }
+  }
+  return $timing
+}
+set block [port_timing]
+
+# The same in a small top in OpenSTA: the raw model as one instance, the
+# port-only SDC, the block's driver on every input and the block's global
+# derates on the model's arcs, as the chip will time it. The top's driver
+# sees each model pin as one lumped capacitance, where in the block it
+# drives the extracted net, whose resistance hides part of the far end, and
+# the model's arcs start from the SDC's ideal input ramp. Both miss the
+# block's timing behind a long net, at the reset and strap pins and at the
+# clock pins alike (the early clk_scan arrival came out 2.3 ps late).
+set derate_file [open $::env(HANDOFF_DERATE)]
+set global_derates [lsearch -all -inline -not -regexp [split [read $derate_file] \n] {get_|^#|^\s*$}]
+close $derate_file
+array set chip_derate {}
+foreach command $global_derates {
+  if { [regexp {^set_timing_derate -(early|late) (\S+)$} $command -> side value] } {
+    set chip_derate($side) $value
+  }
+}
+if { ![info exists chip_derate(early)] || ![info exists chip_derate(late)] } {
+  utl::error HOF 12 "No global early and late derate in $::env(HANDOFF_DERATE)."
+}
+
 set probe $::env(HANDOFF_OUT).probe
 file mkdir $probe
 array set width {}
@@ -136,77 +102,42 @@ foreach port [get_ports *] {
   if { [get_property $port direction] ni {input output} } {
     continue
   }
-  set name [get_full_name $port]
+  set port_name [get_full_name $port]
   set index -1
-  regexp {^(.*)\[(\d+)\]$} $name -> name index
-  set width($name) [expr { max([info exists width($name)] ? $width($name) : -1, $index) }]
-  set direction($name) [get_property $port direction]
+  regexp {^(.*)\[(\d+)\]$} $port_name -> port_name index
+  set width($port_name) [expr { max([info exists width($port_name)] ? $width($port_name) : -1, $index) }]
+  set direction($port_name) [get_property $port direction]
 }
 set file [open $probe/top.v w]
 puts $file "module top ([join [lsort [array names width]] {, }]);"
 set connections {}
-foreach name [lsort [array names width]] {
-  set range [expr { $width($name) < 0 ? {} : "\[$width($name):0\] " }]
-  puts $file "  $direction($name) $range$name;"
-  lappend connections ".$name\($name\)"
+foreach port_name [lsort [array names width]] {
+  set range [expr { $width($port_name) < 0 ? {} : "\[$width($port_name):0\] " }]
+  puts $file "  $direction($port_name) $range$port_name;"
+  lappend connections ".$port_name\($port_name\)"
 }
 puts $file "  $::env(DESIGN) u_block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 
-set derate_file [open $::env(HANDOFF_DERATE)]
-set global_derates [lsearch -all -inline -not -regexp [split [read $derate_file] \n] {get_|^#|^\s*$}]
-close $derate_file
 set file [open $probe/probe.tcl w]
 puts $file "read_liberty [lsearch -inline $libs *INVBUF_RVT*]"
 puts $file "read_liberty $raw"
 puts $file "read_verilog $probe/top.v"
 puts $file "link_design top"
 puts $file "read_sdc $::env(HANDOFF_SDC)"
+puts $file "set_driving_cell -lib_cell $driver -pin $driver_pin \[all_inputs\]"
 puts $file [join $global_derates \n]
 puts $file "sta::set_analysis_type_cmd on_chip_variation"
-puts $file [list set data_inputs $data_inputs]
-puts $file [list set driver $driver]
-puts $file [list set driver_pin $driver_pin]
-puts $file [list set out $probe/delays.txt]
-puts $file {proc pin_arrivals {} {
-  sta::find_timing
-  set arrivals {}
-  foreach pin [get_pins u_block/*] {
-    set port [get_property $pin lib_pin_name]
-    if { $port ni $::data_inputs } {
-      continue
-    }
-    foreach side {max min} {
-      foreach edge {rise fall} {
-        dict set arrivals $port $side $edge [get_property $pin arrival_${side}_$edge]
-      }
-    }
-  }
-  return $arrivals
-}
-set undriven [pin_arrivals]
-set_driving_cell -lib_cell $driver -pin $driver_pin [get_ports $data_inputs]
-set file [open $out w]
-dict for {port sides} [pin_arrivals] {
-  dict for {side edges} $sides {
-    dict for {edge arrival} $edges {
-      set before [dict get $undriven $port $side $edge]
-      if { [string is double -strict $arrival] && [string is double -strict $before] && abs($arrival) < 1e9 && abs($before) < 1e9 } {
-        puts $file [list $port $side $edge [expr { $arrival - $before }]]
-      }
-    }
-  }
-}
-close $file}
+puts $file "sta::set_recovery_removal_checks_enabled 1"
+puts $file "proc port_timing [list {} [info body port_timing]]"
+puts $file "set file \[open $probe/timing.txt w\]"
+puts $file "puts \$file \[port_timing\]"
+puts $file "close \$file"
 close $file
 exec sta -no_init -no_splash -exit $probe/probe.tcl > $probe/probe.log 2>@1
-set file [open $probe/delays.txt]
-set lumped {}
-foreach line [split [string trim [read $file]] \n] {
-  lassign $line port side edge delay
-  dict set lumped $port $side $edge $delay
-}
+set file [open $probe/timing.txt]
+set top [read $file]
 close $file
 file delete -force $probe
 
@@ -215,53 +146,30 @@ set lines [split [read $file] \n]
 close $file
 file delete $raw
 
-proc numbers { text } {
-  lmap number [split $text ,] { string trim $number }
-}
-
-# clock-to-output tables at the port's load, by output and edge
-set pin_load {}
-set pin {}
-set delay 0
-set edge {}
-set axis {}
-set reach {}
-foreach line $lines {
-  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-    set delay 0
-  } elseif { [regexp {^\s*timing_type : (\S+);} $line -> type] } {
-    set delay [expr { $type in {rising_edge falling_edge} }]
-  } elseif { [regexp {^\s*capacitance : (\S+);} $line -> capacitance] } {
-    dict set pin_load $pin $capacitance
-  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
-  } elseif { [regexp {^\s*(?:rise|fall)_transition\(} $line] } {
-    set edge {}
-  } elseif { [regexp {^\s*index_1\("([^"]+)"\)} $line -> text] } {
-    set axis [numbers $text]
-  } elseif { $delay && $edge ne {} && [regexp {^\s*values\("([^"]+)"\)} $line -> text] } {
-    if { ![dict exists $loads $pin] || ![dict exists $arrivals $pin $edge max] || ![dict exists $arrivals $pin $edge min] } {
-      utl::error HOF 7 "No load or arrival at $pin for its clock-to-output arc."
-    }
-    set value [table_value $axis [numbers $text] [expr { [dict get $loads $pin] + [dict get $pin_load $pin] }]]
-    if { [dict exists $reach $pin $edge] } {
-      lassign [dict get $reach $pin $edge] low high
-      dict set reach $pin $edge [list [expr { min($low, $value) }] [expr { max($high, $value) }]]
-    } else {
-      dict set reach $pin $edge [list $value $value]
-    }
-  }
-}
-
-set check_side {setup_rising max setup_falling max hold_rising min hold_falling min}
+# Each setup and hold check at an input is moved by what the top's slack
+# has over the block's, edge by edge. A check nets the data path against
+# the clock path inside, which a derate at the top can't split, so the
+# block's derates and drivers go into the check. Each clock-to-output table
+# is moved so that the top, with its derate, meets the block's late arrival
+# at the port, and in the model for early analysis (hold) its early
+# arrival. An output timed from several clocks keeps the spread of its
+# tables.
+# OpenSTA keeps times in single-precision floats, which resolve about 1 fs
+# at scan_shift's 10 ns period, so a model fitted exactly still read up to
+# 3 fs better than the block at some ports. Every slack at the top is
+# therefore moved by a further margin to the pessimistic side.
+set margin $::env(HANDOFF_MARGIN_PS)
+set check_side {setup_rising max setup_falling max recovery_rising max recovery_falling max
+  hold_rising min hold_falling min removal_rising min removal_falling min}
 set pin {}
 set check {}
 set delay 0
 set edge {}
 set moved 0
-set largest 0.0
-set largest_drive 0.0
+set largest_check 0.0
 set shifted 0
-set anchored 0.0
+set largest_late 0.0
+set largest_early 0.0
 set output {}
 set early_output {}
 foreach line $lines {
@@ -277,34 +185,91 @@ foreach line $lines {
   } elseif { [regexp {^\s*(?:rise|fall)_transition\(} $line] } {
     set edge {}
   } elseif { $check ne {} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail] } {
-    set before [dict get $plain $pin $check $edge]
-    set after [dict get $derated $pin $check $edge]
-    set with_driver [dict get $driven $pin $check $edge]
-    if { [string is double -strict $before] && [string is double -strict $after] && abs($before) < 1e9 && abs($after) < 1e9 } {
-      if { ![string is double -strict $with_driver] || abs($with_driver) > 1e9 || ![dict exists $lumped $pin $check $edge] } {
-        utl::error HOF 11 "No slack at $pin with the driver in the block, or no driver delay in the top."
+    if { [dict exists $block $pin $check $edge] } {
+      if { ![dict exists $top $pin $check $edge] } {
+        utl::error HOF 11 "No $check slack at $pin in the top, where the block has one."
       }
-      set top_delay [dict get $lumped $pin $check $edge]
-      set drive [expr { $check eq "max" ? $after - $with_driver - $top_delay : $after - $with_driver + $top_delay }]
-      set shift [expr { $before - $after + $drive }]
-      set largest_drive [expr { max($largest_drive, abs($drive)) }]
+      set shift [expr { [dict get $top $pin $check $edge] - [dict get $block $pin $check $edge] + $margin }]
       set line "$head[format %.5f [expr { $value + $shift }]]$tail"
       set early_line $line
       incr moved
-      set largest [expr { max($largest, abs($shift)) }]
+      set largest_check [expr { max($largest_check, abs($shift)) }]
     }
   } elseif { $delay && $edge ne {} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head text tail] } {
-    lassign [dict get $reach $pin $edge] low high
-    set late [expr { [dict get $arrivals $pin $edge max] - $high }]
-    set soon [expr { [dict get $arrivals $pin $edge min] - $low }]
-    set line "$head[join [lmap number [numbers $text] { format %.5f [expr { $number + $late }] }] ,]$tail"
-    set early_line "$head[join [lmap number [numbers $text] { format %.5f [expr { $number + $soon }] }] ,]$tail"
+    foreach side {max min} {
+      if { ![dict exists $block $pin $side $edge] || ![dict exists $top $pin $side $edge] } {
+        utl::error HOF 7 "No $side arrival at $pin in the block or in the top."
+      }
+    }
+    set late [expr { ([dict get $block $pin max $edge] - [dict get $top $pin max $edge] + $margin) / $chip_derate(late) }]
+    set early [expr { ([dict get $block $pin min $edge] - [dict get $top $pin min $edge] - $margin) / $chip_derate(early) }]
+    set numbers [lmap number [split $text ,] { string trim $number }]
+    set line "$head[join [lmap number $numbers { format %.5f [expr { $number + $late }] }] ,]$tail"
+    set early_line "$head[join [lmap number $numbers { format %.5f [expr { $number + $early }] }] ,]$tail"
     incr shifted
-    set anchored [expr { max($anchored, abs($late)) }]
+    set largest_late [expr { max($largest_late, abs($late)) }]
+    set largest_early [expr { max($largest_early, abs($early)) }]
   }
   lappend output $line
   lappend early_output $early_line
 }
+
+# Supply pins
+# The model writer lists the block's supply terminals as plain inputs. They
+# become pg_pins with the library's nominal voltage, and every signal pin
+# names them, as the kit's cells do.
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if { $type in {POWER GROUND} } {
+    dict set supplies [$bterm getName] $type
+  }
+}
+set power [lsort [dict keys [dict filter $supplies value POWER]]]
+set ground [lsort [dict keys [dict filter $supplies value GROUND]]]
+if { [llength $power] != 1 || [llength $ground] != 1 } {
+  utl::error HOF 15 "The block has [llength $power] power and [llength $ground] ground terminals, not one each."
+}
+if { ![regexp -line {^\s*nom_voltage\s*:\s*(\S+);} [join $output \n] -> voltage] } {
+  utl::error HOF 16 "No nom_voltage in the model."
+}
+
+proc supply_pins { lines power ground voltage } {
+  set result {}
+  set skip 0
+  set signal 0
+  set found {}
+  foreach line $lines {
+    if { $skip } {
+      if { [regexp {^\s*\}\s*$} $line] } {
+        set skip 0
+      }
+      continue
+    }
+    if { [regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && $name in [list $power $ground] } {
+      set type [expr { $name eq $power ? "primary_power" : "primary_ground" }]
+      lappend result "${indent}pg_pin(\"$name\") \{" "$indent  voltage_name : \"$name\";" "$indent  pg_type : $type;" "$indent\}"
+      lappend found $name
+      set skip 1
+      continue
+    }
+    lappend result $line
+    if { [regexp {^\s*nom_voltage\s*:} $line] } {
+      lappend result "  voltage_map ($power, $voltage);" "  voltage_map ($ground, 0);"
+    } elseif { [regexp {^\s*pin\(} $line] } {
+      set signal 1
+    } elseif { $signal && [regexp {^(\s*)direction : } $line -> indent] } {
+      lappend result "${indent}related_power_pin : \"$power\";" "${indent}related_ground_pin : \"$ground\";"
+      set signal 0
+    }
+  }
+  if { [lsort $found] ne [lsort [list $power $ground]] } {
+    utl::error HOF 17 "The model lists [llength $found] of the supply pins $power and $ground."
+  }
+  return $result
+}
+set output [supply_pins $output [lindex $power 0] [lindex $ground 0] $voltage]
+set early_output [supply_pins $early_output [lindex $power 0] [lindex $ground 0] $voltage]
 
 set file [open $::env(HANDOFF_OUT) w]
 puts -nonewline $file [join $output \n]
@@ -312,5 +277,6 @@ close $file
 set file [open $::env(HANDOFF_EARLY_OUT) w]
 puts -nonewline $file [string map [list "library ($name)" "library (${name}_early)"] [join $early_output \n]]
 close $file
-puts [format "handoff_liberty: %s %s: %d check values derated as the block and driven as in the block, moved by up to %.2f ps, the driver's share up to %.2f ps" $mode $corner $moved $largest $largest_drive]
-puts [format "handoff_liberty: %s %s: %d clock-to-output tables met at the port's load, moved by up to %.2f ps, and at the early arrival in %s" $mode $corner $shifted $anchored [file tail $::env(HANDOFF_EARLY_OUT)]]
+puts [format "handoff_liberty: %s %s: %d check values moved to the block's slack with its derates and drivers, by up to %.2f ps" $mode $corner $moved $largest_check]
+puts [format "handoff_liberty: %s %s: %d clock-to-output tables moved to the block's late arrival by up to %.2f ps, and to its early arrival by up to %.2f ps in %s" $mode $corner $shifted $largest_late $largest_early [file tail $::env(HANDOFF_EARLY_OUT)]]
+puts "handoff_liberty: $mode $corner: $power and $ground as supply pins at $voltage V, a margin of $margin ps on every slack"

@@ -67,26 +67,39 @@ close $file
 read_verilog $verilog
 link_design $top
 
-# Every signal pin of the abstract must have a port in the model and back.
-# The model also lists the supply pins, as plain inputs.
+# Every signal pin of the abstract must have a port in the model and back,
+# and the abstract's supply pins must be the pg_pins of both models.
 set supplies {}
 foreach mterm [$master getMTerms] {
   if { [$mterm getSigType] in {POWER GROUND} } {
     lappend supplies [$mterm getName]
   }
 }
-set model_pins 0
-foreach pin [get_pins u_block/*] {
-  if { [get_property $pin lib_pin_name] ni $supplies } {
-    incr model_pins
-  }
-}
+set model_pins [llength [get_pins u_block/*]]
 set abstract_pins 0
 foreach name [array names width] {
   incr abstract_pins [expr { $width($name) < 0 ? 1 : $width($name) + 1 }]
 }
 if { $model_pins != $abstract_pins } {
   utl::error HOF 3 "The model has $model_pins signal pins and the abstract $abstract_pins."
+}
+set models [get_lib_cells */$design]
+if { [llength $models] != 2 } {
+  utl::error HOF 18 "[llength $models] models of $design are loaded, not the late and the early one."
+}
+foreach cell $models {
+  set ports [$cell liberty_port_iterator]
+  set supply_pins {}
+  while { [$ports has_next] } {
+    set port [$ports next]
+    if { [$port is_pwr_gnd] } {
+      lappend supply_pins [get_name $port]
+    }
+  }
+  $ports finish
+  if { [lsort $supply_pins] ne [lsort $supplies] } {
+    utl::error HOF 19 "[get_full_name $cell] has supply pins {$supply_pins}, the abstract {$supplies}."
+  }
 }
 
 read_sdc $::env(HANDOFF_SDC)
