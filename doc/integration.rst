@@ -143,6 +143,9 @@ The derivation is in *Angora-PCS specification* (Resets, Minimum lengths).
 It must be stable while ``rst_sch_n`` is low and must name a PLL that runs.
 In shift both reset pins are held high. The reset and strap pins are timed
 as unclocked inputs with at most 1000 ps from the pin and no hold check.
+Their nets run far inside the block, so the Liberty models are exact for
+them only with the driver that the block assumes, a BUFx4 (Timing with the
+models, Other drivers at the reset and strap pins).
 
 
 Front end after a reset
@@ -254,10 +257,9 @@ early at the fast corner, so every figure that rests on it is an estimate:
   store on top of its view's own figure,
 * the store's read delay in the gate-level simulation.
 
-The checks of the hand-off Liberty models carry the block's derates, the
-store's among them, and their delay arcs carry none, so a clock-to-output
-arc that passes a store uses its typical view unscaled and is an estimate
-too.
+The hand-off Liberty models are fitted to the block's timing with all its
+derates, the store's among them, so a model's check or clock-to-output arc
+that passes a store is an estimate as well.
 
 
 Hand-off views
@@ -268,9 +270,25 @@ stage's routed database and GDS (``HANDOFF_ODB`` and ``HANDOFF_GDS`` name
 others). It first checks that every stage of the build was made from the
 checkout's files (``make check_stamps``) and stops if one was not.
 Each view has its own rule, and a view that can't be written fails the
-target, as does a model that differs from the block (Timing with the
-models). On three cores, ``make -j3 handoff THREADS=3`` takes about 12
-minutes, most of it in the timing sessions that load the whole block.
+target, as does a model that reads better than the block at any port or
+more than 3 ps worse (Timing with the models). On two cores, ``make -j2
+handoff THREADS=2`` took 19 minutes on release 1.0.2's build, most of it
+in the timing sessions that load the whole block.
+
+Release 1.1, the counter clear ECO, gets its views from the ECO's routed
+database and GDS (``<build>/counter_clear/eco_route/angora_pcs.odb`` and
+``.gds``) and its own sign-off extraction
+(``<build>/signoff/angora_pcs_counter_clear/parasitics``), into
+``<build>/handoff_counter_clear``::
+
+   make handoff_counter_clear
+
+The target runs ``make handoff`` with those inputs, so the views come from
+the same scripts and pass the same checks. ``HANDOFF_ECO_ODB``,
+``HANDOFF_ECO_GDS``, ``HANDOFF_ECO_SPEF_DIR`` and ``HANDOFF_ECO_DIR`` name
+other inputs or another folder. The folder's input stamp holds the SHA-256
+of the database and the GDS that were read, so a new ECO database or GDS
+writes every view again.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +323,11 @@ minutes, most of it in the timing sessions that load the whole block.
        that mode and corner, and the closed PHY clock stopped at the clock
        switch as in the mode's own SDC. The first is read for late analysis
        and the second, whose clock-to-output arcs hold the early arrivals,
-       for early analysis (``read_liberty -max`` and ``-min``). Both are
-       compared with the block's own port timing, and a model that differs
-       by more than 3 ps fails the target (Timing with the models).
+       for early analysis (``read_liberty -max`` and ``-min``). VDD and VSS
+       are supply pins (``pg_pin``). Both are compared with the block's own
+       port timing, and a model that reads better than the block at any
+       port, or more than 3 ps worse, fails the target (Timing with the
+       models). A model without VDD and VSS as its supply pins fails too.
    * - ``angora_pcs_pins.csv``
      - Port, direction, side, layer, centre and order along the edge. Fails
        on a port without a pin shape on the die edge.
@@ -334,72 +354,194 @@ assumes, derates the model's cells and nets by 5% early and late, and times
 it with the port-only SDC of its mode and corner, clocks propagated from the
 top's pins. The block itself is timed as sign-off times it, on the routed
 database with the sign-off extraction of that corner and the mode's own
-SDC. The worst setup and hold slack of every port must agree within 3 ps,
-which is less than the smallest sign-off margins (+3.7 ps setup, +4.1 ps
-hold), so a port that sign-off passes by more than that can't read as
-failing at the top, and the reverse.
+SDC. At every port, the model's worst setup and hold slack must never be
+better than the block's and at most 3 ps worse. The 3 ps is less than the
+smallest sign-off margins (+3.7 ps setup, +4.1 ps hold), so a port that
+sign-off passes by more than that can't read as failing at the top.
 
 The chip should therefore time the block as this top does. The model's
-delay arcs take the chip's derates like any cell, while its setup and hold
-checks already carry the block's own and take none. The early model is
-read for early analysis, for example
+delay arcs take the chip's 5% like any cell, while its setup and hold
+checks already carry the block's own derates and take none. The early model
+is read for early analysis, for example
 ``read_liberty -max lib/angora_pcs_func_hi_slow.lib`` and
 ``read_liberty -min lib/angora_pcs_func_hi_slow_early.lib``. The port-only
-SDC of the corner goes with them.
+SDC of the corner goes with them. Both models declare VDD and VSS as supply
+pins (``pg_pin`` with the corner's ``voltage_map``, 0.63 V slow and 0.77 V
+fast), and every signal pin names them as its related power and ground
+pins, as the kit's cells do.
 
-.. list-table:: Largest difference, model minus block, on the build of release 1.0.1 (commit 5e8c995) with the hand-off scripts of commit d8d5921 (before) and cdaf6a0 (after), run record *Hand-off views*
+How the models are fitted
+-------------------------
+
+OpenROAD's model writer gives the block's internal arcs from an ideal ramp
+at each pin. The top differs from the block in two ways that it can't see.
+Its driver sees each model pin as one lumped capacitance, where in the
+block the same driver drives the extracted net, whose resistance hides part
+of the far end. And the block's pins load the driver less in early
+analysis than in late (``clk_scan`` 5.2 against 5.8 fF), where the model
+has one capacitance. Both matter most behind a
+long net: at the reset and strap pins, and at the clock pins. With the
+models of release 1.0.2, the early ``clk_scan`` edge reached the first clock
+buffer's output 2.3 ps later at the top than in the block, so at the slow
+corner in scan_shift every output read up to 2.3 ps better for hold and
+every input up to 2.3 ps better for setup.
+
+The model's writer therefore times the raw model once more in a small top
+of its own, as the comparison will, with the block's driver on every input,
+clock ports included. Each input check is then moved by what that top's
+slack has over the block's, edge by edge, and each clock-to-output table by
+what the block's arrival at the port has over the top's, late in the model
+and early in the early model. For example, at the slow corner in func_hi,
+the checks moved by up to 45.0 ps (the block's derates on the status
+inputs) and the late tables by up to 3.5 ps.
+
+OpenSTA keeps times as single-precision floats, which resolve 0.98 fs at
+scan_shift's 10,000 ps period. A block slack and a model slack each take
+several roundings at that size, and in two fits without a margin the
+scan_shift model still read up to 3 fs better than the block at some scan
+inputs at the slow corner. Every slack at the top is therefore moved a further 10 fs to the
+worse side, so that no model reads better than the block.
+
+.. list-table:: Model slack minus block slack, highest and lowest over every port (ps), release 1.0.2 (commit de4f00e) with the hand-off scripts of commit 337e53b (before) and a1cce14 (after), run record *Hand-off views*
    :header-rows: 1
    :widths: 18 20 20 20 22
 
    * - Mode, corner
-     - Setup before (ps)
-     - Setup after (ps)
-     - Hold before (ps)
-     - Hold after (ps)
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
    * - func_hi, slow
-     - -9.4 at ``strap_rate_lo``
-     - +1.2 at ``strap_rate_lo``
-     - +1.2 at ``dfi_col_p0[7]`` and others
-     - +1.2 at ``dfi_col_p0[7]`` and others
+     - -0.107 to +1.245
+     - -0.011 to -0.009
+     - -0.108 to +1.240
+     - -0.011 to -0.009
    * - func_hi, fast
-     - -6.2 at ``strap_rate_lo``
-     - +0.6 at ``dfi_init_complete``
-     - +0.6 at ``fab_req_data[0]``
-     - +0.6 at ``dfi_col_p0[1]`` and others
+     - -0.103 to +0.591
+     - -0.011 to -0.009
+     - -0.103 to +0.591
+     - -0.011 to -0.009
    * - func_lo, slow
-     - -9.4 at ``strap_rate_lo``
-     - +1.2 at ``strap_rate_lo``
-     - +1.2 at ``dfi_col_p0[0]`` and others
-     - +1.2 at ``dfi_col_p0[0]`` and others
+     - -0.106 to +1.245
+     - -0.011 to -0.009
+     - -0.108 to +1.238
+     - -0.010 to -0.009
    * - func_lo, fast
-     - -6.2 at ``strap_rate_lo``
-     - +0.6 at ``dfi_init_complete``
-     - +0.6 at ``fab_req_data[0]``
-     - +0.6 at ``dfi_col_p0[0]`` and others
+     - -0.101 to +0.590
+     - -0.011 to -0.009
+     - -0.101 to +0.590
+     - -0.011 to -0.009
    * - scan_shift, slow
-     - -14.6 at ``scan_in[15]``
-     - +2.3 at ``dfi_init_complete`` and others
-     - -17.8 at ``scan_in[9]``
-     - +2.3 at ``dfi_col_p0[1]`` and others
+     - -1.480 to +2.281
+     - -0.012 to -0.008
+     - -1.482 to +2.279
+     - -0.011 to -0.009
    * - scan_shift, fast
-     - -9.4 at ``scan_in[15]``
-     - +1.3 at ``scan_in[34]``
-     - -11.3 at ``scan_in[9]``
-     - +1.3 at ``dfi_col_p0[0]`` and others
+     - -0.963 to +1.321
+     - -0.011 to -0.008
+     - -0.963 to +1.319
+     - -0.011 to -0.009
 
-Before, 2 ports of each functional model and over 100 of each scan_shift
-model were beyond 3 ps and ``make handoff`` failed. Now every port of
-every model is within 2.3 ps and it passes. Three things were added to
-the models for that. Each input check also carries the difference between
-the BUFx4 driving the model's lumped pin capacitance and the same driver on
-the block's extracted net, up to 11.4 ps at ``strap_rate_lo``, whose net
-inside is long. A chip that drives the reset and strap pins with another
-cell will see part of that difference again. Each input budget that the
-block counts from a clk_sch register carries its common-path credit, up to
-16.6 ps at the south inputs in scan_shift. Each output budget with such a
-register is moved by the clock arrival at which sign-off captures the port,
-which for the two scan outputs whose chains end on the clk_fab tree lies
-up to 10.4 ps before the register's own arrival.
+Other drivers at the reset and strap pins
+-----------------------------------------
+
+The models are exact only with a BUFx4 at the pin. Their checks are single
+values, fitted to the transition that a BUFx4 gives through the block's
+long nets behind ``rst_fab_n``, ``rst_sch_n`` and ``strap_rate_lo``, while
+the top times its own driver into one lumped capacitance. With any other
+driver, the model's setup slack at these pins differs from the block's by
+the figures below (``make handoff_drivers``, which times the block and the
+func_hi model with each driver on the three pins in turn). A positive figure
+means that the model reads better than the block.
+
+.. list-table:: Model slack minus block slack with another driver, func_hi (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Driver
+     - ``rst_fab_n`` slow
+     - ``rst_sch_n`` slow
+     - ``strap_rate_lo`` slow
+     - ``rst_fab_n`` fast
+     - ``rst_sch_n`` fast
+     - ``strap_rate_lo`` fast
+   * - HB1xp67
+     - +15.8
+     - +6.6
+     - +24.0
+     - +2.8
+     - +2.3
+     - +6.2
+   * - BUFx2
+     - +3.6
+     - +0.6
+     - +4.7
+     - -0.5
+     - +0.1
+     - -0.8
+   * - BUFx3
+     - +0.9
+     - -0.6
+     - +0.7
+     - -0.4
+     - -0.3
+     - -0.4
+   * - BUFx4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - BUFx6f
+     - -2.3
+     - -2.0
+     - -1.6
+     - +0.2
+     - -0.8
+     - +0.3
+   * - BUFx8
+     - -1.8
+     - -0.9
+     - -0.7
+     - +0.6
+     - -0.3
+     - +0.7
+   * - BUFx12
+     - -2.0
+     - -1.2
+     - -0.6
+     - +0.9
+     - -0.4
+     - +1.0
+   * - BUFx24
+     - -1.0
+     - -1.4
+     - +0.3
+     - +1.7
+     - -0.4
+     - +1.9
+
+Every other driver of the table reads better than the block at one pin
+and corner at least, the weaker ones mostly at the slow corner and the
+stronger ones at the fast corner. The figures were measured in func_hi
+only. The integrator must therefore do one of the following for each of
+the three pins.
+
+* Drive the pin from a BUFx4 placed close to it, so that the chip's net to
+  the pin is short.
+* With another driver of the table, take its figure for that pin and corner
+  off the setup slack that the model gives, wherever the figure is
+  positive. For example, a BUFx2 on ``strap_rate_lo`` costs 4.7 ps at the
+  slow corner and nothing at the fast one.
+* With a driver that is not in the table, time the block flat in the chip,
+  with its netlist, its extraction and its mode SDC.
+
+These pins have at least 564 ps of setup slack with any driver in the table
+(``strap_rate_lo`` with HB1xp67 at the slow corner), so none of the figures
+can turn a pass into a failure. They matter because the models must never
+read better than the block. The other inputs have short nets inside, and
+other drivers were not measured at them.
 
 
 Figures
@@ -410,7 +552,9 @@ from an empty build folder in one invocation of ``make signoff``.
 "Sign-off" is the sign-off command in that run, "own checks" the project's
 checks in the same run, "gate level" its routed-netlist runs, and
 "hand-off" ``make handoff`` on the same build at commit 337e53b (run record
-*Release 1.0.2*). The figures equal release 1.0.1's.
+*Release 1.0.2*) and again at a1cce14, which gave the same views apart from
+the Liberty models (run record *Hand-off views*). The figures equal release
+1.0.1's.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +624,8 @@ its typical-only view and are estimates.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and
-timed against the block (Timing with the models), where every port of
-every model agrees with the block within 2.3 ps on release 1.0.2's build.
+timed against the block (Timing with the models). On release 1.0.2's
+build no model reads better than the block at any port, and none reads
+more than 0.012 ps worse.
 They have not been read into a chip-level run, and flat timing of the block in
 the channel has not been run.

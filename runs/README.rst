@@ -403,3 +403,14 @@ pictures show the layout of release 1.0.2.
      -
      - 76,607
      - ``repeatability.rst``
+   * - Hand-off models fitted in a top and never better than the block, on release 1.0.2's build A (``make handoff``, ``handoff_compare_bad``, ``handoff_drivers``)
+     - de4f00e, hand-off a1cce14
+     - hand-off
+     - +3.7 / +9.7 (extracted)
+     -
+     - +4.1 (func_hi)
+     -
+     -
+     - 11,719
+     - 76,607
+     - ``handoff.rst``

@@ -540,3 +540,210 @@ differences are those of release 1.0.1's build:
 
    handoff_compare: beyond 3 ps: dfi_col_p0[0] setup: block 197.901, model 192.651, difference -5.250 ps
    handoff_compare_bad: the edited arc fails the comparison at dfi_col_p0[0] alone
+
+Models that never read better than the block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On release 1.0.2's build every model still read better than the block at
+some ports, by up to 1.245 ps in func_hi and func_lo and 2.281 ps in
+scan_shift, always by the same amount at many ports of one side. For
+release 1.1 a model must never read better than the block. We read the
+worst paths of scan_shift at the slow corner on both sides. At
+``dfi_col_p0[1]`` for hold, the block's early clock leaves the pin at
+11.757 ps through the sign-off driver, which takes the net's whole delay
+into its own (the early pin load is 5.235 fF)::
+
+   5.235   30.153   11.757   11.757 ^ clk_scan (in)
+           30.754    0.000   11.757 ^ wire5635/A (BUFx16f_ASAP7_75t_L)
+  26.801   23.292   25.379   37.136 ^ wire5635/Y (BUFx16f_ASAP7_75t_L)
+
+The model's arcs were written from the SDC's ideal ramp at the pin, which
+gives the net 1.53 ps and a slower edge at the first buffer (in the model
+session, early)::
+
+   5.235   30.153    0.000    0.000 ^ clk_scan (in)
+           35.264    1.532    1.532 ^ wire5635/A (BUFx16f_ASAP7_75t_L)
+  26.801   23.453   26.440   27.972 ^ wire5635/Y (BUFx16f_ASAP7_75t_L)
+
+and at the top the same driver sees the model pin as one lumped 5.848 fF::
+
+   5.848   31.181   11.413   11.413 ^ clk_scan (in)
+           31.181    0.000   11.413 ^ u_block/clk_scan (angora_pcs)
+
+So the early edge reached ``wire5635/Y`` at 39.385 ps at the top against
+37.136 ps in the block, 2.25 ps late, which is the 2.28 ps by which every
+output read better for hold and every input for setup. The late edge came
+1.45 ps late as well, which made the other side 1.48 ps pessimistic. In
+func_hi the PHY clock pins (2.6 fF late, 2.0 fF early) gave 1.24 ps. The
+scripts of commit cdaf6a0 had corrected this difference at the data pins
+only.
+
+``flow/handoff_liberty.tcl`` (commit a1cce14) no longer derives the
+corrections term by term. It times the block with its derates and the
+BUFx4 of the constraints on every input, clock ports included, then times
+the raw model in a small top in OpenSTA as the comparison will, and moves
+each input check by what the top's slack has over the block's, edge by
+edge, and each clock-to-output table by what the block's arrival at the
+port has over the top's, divided by the chip's 5% derate (late in the
+model, early in the early model). The first version of this fix added the
+clock driver's term to the old formula, and it still left differences of
+-0.003 to +0.003 ps in scan_shift at the slow corner. With the top fitted
+directly and no margin, five models read within 0.001 ps of the block
+either way (func_lo at the slow corner was not run so), and the scan_shift
+model at the slow corner from -0.003 to +0.002 ps, better at
+``scan_in[13]``, ``scan_in[20]``, ``scan_in[35]`` and ``scan_in[43]`` (the
+models written into a scratch folder and compared with the block tables of
+release 1.0.2's hand-off)::
+
+   handoff_compare: beyond limit, optimistic: scan_in[13] setup: block 9394.427, model 9394.429, difference +0.002 ps
+
+OpenSTA keeps times as single-precision floats, which resolve 0.98 fs
+between 8,192 and 16,384 ps, the range of every slack and required time in
+scan_shift (10,000 ps period), and 0.12 fs in the functional modes. A slack
+takes about five roundings at that size on each side, so two exact fits can
+differ by about 5 fs. The models therefore move every slack at the top by
+a further 10 fs to the worse side (``HANDOFF_MARGIN_PS``), and the
+comparison now fails a model that reads better than the block by any
+amount, or more than 3 ps worse (``HANDOFF_OPTIMISM_PS`` 0,
+``HANDOFF_PESSIMISM_PS`` 3).
+
+The models also declare VDD and VSS as supply pins: ``pg_pin`` with
+``voltage_map`` at the library's nominal voltage (0.63 V slow, 0.77 V fast)
+and ``related_power_pin`` and ``related_ground_pin`` on every signal pin, as
+the kit's cells do. OpenSTA reads them as power and ground ports, no longer
+as pins of the instance, and the model session now fails unless both
+models have exactly the abstract's supply pins as such.
+
+``make -j2 handoff HANDOFF_DIR=<hand-off folder> HANDOFF_CPUS=13-14
+THREADS=2`` on release 1.0.2's build (de4f00e, stamps checked) passed in
+1,164 s, with 2,279 s in the tool sessions, from an empty folder. Every
+view but the models is the same as in the release 1.0.2 hand-off (same
+SHA-256, the SPEFs apart from their dates), and so are the six block
+tables. The model sessions took 105 to 124 s each on two cores, the block
+sessions 107 to 122 s and the SDC sessions 117 to 140 s::
+
+   handoff_liberty: scan_shift slow: 422 check values moved to the block's slack with its derates and drivers, by up to 47.96 ps
+   handoff_liberty: scan_shift slow: 448 clock-to-output tables moved to the block's late arrival by up to 2.21 ps, and to its early arrival by up to 190.35 ps in angora_pcs_scan_shift_slow_early.lib
+   handoff_liberty: scan_shift slow: VDD and VSS as supply pins at 0.63 V, a margin of 0.01 ps on every slack
+   handoff_compare: setup: difference highest -0.008 ps at scan_in[14], scan_in[18], scan_in[20], scan_in[35], scan_in[43], scan_out[22], lowest -0.012 ps at dfi_phyupd_req, scan_in[4], ...
+   PASS handoff_compare model_scan_shift_slow.txt against block_scan_shift_slow.txt: every slack within the limits (model at most 0 ps better and 3 ps worse than the block)
+
+The early tables move far (190 ps) because the raw model holds the late
+arrival only, and an output such as ``fab_req_ready`` has a short path
+beside its long one.
+
+.. list-table:: Model slack minus block slack, highest and lowest over every port (ps), release 1.0.2's build, scripts of 337e53b (before) and a1cce14 (after)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func_hi slow
+     - -0.107 to +1.245
+     - -0.011 to -0.009
+     - -0.108 to +1.240
+     - -0.011 to -0.009
+   * - func_hi fast
+     - -0.103 to +0.591
+     - -0.011 to -0.009
+     - -0.103 to +0.591
+     - -0.011 to -0.009
+   * - func_lo slow
+     - -0.106 to +1.245
+     - -0.011 to -0.009
+     - -0.108 to +1.238
+     - -0.010 to -0.009
+   * - func_lo fast
+     - -0.101 to +0.590
+     - -0.011 to -0.009
+     - -0.101 to +0.590
+     - -0.011 to -0.009
+   * - scan_shift slow
+     - -1.480 to +2.281
+     - -0.012 to -0.008
+     - -1.482 to +2.279
+     - -0.011 to -0.009
+   * - scan_shift fast
+     - -0.963 to +1.321
+     - -0.011 to -0.008
+     - -0.963 to +1.319
+     - -0.011 to -0.009
+
+Under the new limits, release 1.0.2's own models fail in every mode and
+corner, with 234 to 336 slacks that read better than the block, for
+example in func_hi at the slow corner::
+
+   handoff_compare: beyond limit, optimistic: dfi_col_p0[1] hold: block 329.100, model 330.340, difference +1.240 ps
+
+``make handoff_compare_bad`` now edits two arcs of the func_hi slow model,
+one 5 ps slower and one 0.01 ps faster, and both fail at their port
+alone::
+
+   handoff_compare: beyond limit, pessimistic: dfi_col_p0[0] setup: block 197.997, model 192.747, difference -5.250 ps
+   handoff_compare: beyond limit, optimistic: dfi_col_p1[0] setup: block 179.826, model 179.837, difference +0.011 ps
+   handoff_compare_bad: the edited arcs fail the comparison at dfi_col_p0[0] (pessimistic) and dfi_col_p1[0] (optimistic) alone
+
+The supply check was run by hand on three models. Release 1.0.2's func_hi
+slow model, with VDD and VSS as plain inputs, and a copy of the new one
+without its supply pins both stop with ``The model has 341 signal pins and
+the abstract 339`` (in OpenROAD the instance then shows VDD and VSS as
+pins). The new late model with an early model that has no supply
+pins stops with ``angora_pcs_func_hi_slow/angora_pcs has supply pins {},
+the abstract {VSS VDD}``.
+
+Other drivers at the reset and strap pins
+"""""""""""""""""""""""""""""""""""""""""
+
+The models' checks are single values, fitted with the BUFx4 at every input.
+``make handoff_drivers`` (``flow/handoff_drivers.tcl``) times the block as
+the model's writer does and the func_hi model in a top, with each of eight
+RVT drivers on ``rst_fab_n``, ``rst_sch_n`` and ``strap_rate_lo`` in turn.
+It took 88 s (slow) and 93 s (fast) on the same folder::
+
+   strap_rate_lo HB1xp67_ASAP7_75t_R 564.775 588.821 +24.046 +24.056
+   strap_rate_lo BUFx2_ASAP7_75t_R 705.526 710.238 +4.712 +4.722
+   strap_rate_lo BUFx4_ASAP7_75t_R 738.784 738.774 -0.010 +0.000
+   strap_rate_lo BUFx24_ASAP7_75t_R 851.629 853.566 +1.937 +1.947   (fast)
+
+At the slow corner a weaker driver than BUFx4 reads better than the block,
+by up to 24.0 ps with HB1xp67, and a stronger one up to 2.3 ps worse. At
+the fast corner the stronger ones read better, by up to 1.9 ps with BUFx24.
+The integration notes give the whole table and what the integrator must do
+(Timing with the models, Other drivers at the reset and strap pins). The
+figures are for func_hi only.
+
+Release 1.1 views
+"""""""""""""""""
+
+``make handoff_counter_clear`` runs ``make handoff`` on the ECO's routed
+database and GDS, its sign-off extraction and a folder of its own. The ECO
+layout is not built yet. Without it the target stops at the stamp::
+
+   handoff: no build/counter_clear/eco_route/angora_pcs.odb
+
+It was run on the released layout instead, with the ECO's inputs named on
+the command line (``HANDOFF_ECO_ODB``, ``HANDOFF_ECO_GDS``,
+``HANDOFF_ECO_SPEF_DIR``, ``HANDOFF_ECO_DIR``). The folder's stamp holds the
+SHA-256 of that database and GDS and the settings::
+
+   4e3860f17e915e9afb76ea937c0abea7e29aa2a5a77b62db1915cb4394180e0c  build/eco_swap/angora_pcs.odb
+   081cedec3cfec24248376fb14bfe83ab1c667f4ad0c9afc0d2cf6f2d95b0b6c1  build/eco_swap/angora_pcs.gds
+
+``make -j2 handoff_counter_clear`` with those names, ``HANDOFF_CPUS=13-14``
+and ``THREADS=2`` passed in 1,280 s (2,521 s in the tool sessions, beside
+other jobs on the machine). Its twelve models, six SDCs, LEF and netlist
+are the same, byte for byte, as those of ``make handoff`` above, and all
+six comparisons pass with the same figures. Run again with the same inputs
+it took 1 s and wrote nothing, since the stamp was unchanged. The stamp
+alone (``make <folder>/inputs``) written into a scratch folder three times,
+twice with the same database and then with the ECO stage's
+(``build/eco/angora_pcs.odb``), kept its date the second time and was
+written again the third, with that database's digest.
+
+Not checked: the release 1.1 views themselves, since the ECO layout does
+not exist; whether the ECO's stages were built from this checkout, since
+``make check_stamps`` covers the released flow only and the ECO's layout
+stages have no stamps yet; the models and SDCs in a chip-level run; other
+drivers than BUFx4 at inputs other than the reset and strap pins.

@@ -27,9 +27,9 @@ commit de4f00e. `make signoff` built it in one invocation from a clean
 checkout with an empty build folder, in 11,064 s on a 15-core machine with
 47 GiB, and its sign-off command gave `SIGNOFF PASS` (30 checks); `signoff
 run signoff/angora_pcs.toml --release` on the same build gave it again in 976 s.
-A second clean build of de4f00e agrees with it byte for byte at every stage, sign-off extractions included, and in the GDS apart from its date words (`make compare_builds`: 42 files, 0 differ; record *Repeatable builds*). The hand-off views come from commit 337e53b on the
-same build, and each Liberty model gives the block's own port slack
-within 2.3 ps in every mode and corner. One target of the
+A second clean build of de4f00e agrees with it byte for byte at every stage, sign-off extractions included, and in the GDS apart from its date words (`make compare_builds`: 42 files, 0 differ; record *Repeatable builds*). The hand-off views come from commit a1cce14 on the
+same build, and no Liberty model reads better than the block's own port
+slack at any port, in any mode or corner, nor more than 0.012 ps worse. One target of the
 requirements is missed: on the routed netlist, the rate switch's shortest
 clk_sch phase is 598 ps at the slow corner against 625 ps (`make signoff`
 of release 1.0.2, part gate_sim_slow). Every cell on the clk_sch path
@@ -44,7 +44,7 @@ The figures come from release 1.0.2, the layout of commit de4f00e: "make
 signoff" is that run from a clean checkout with an empty build folder (the
 sign-off command and the own checks in it), "release" is `signoff run
 --release` on the same build, "hand-off" is `make handoff` on it at commit
-337e53b, and "CI" is `make ci` from a clean checkout of 733891c.
+a1cce14, and "CI" is `make ci` from a clean checkout of 733891c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +66,7 @@ sign-off command and the own checks in it), "release" is `signoff run
 | Netlist against RTL | matches | rtl and equiv pass | make signoff |
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | make signoff |
-| Hand-off models against the block's port slack (own check) | within 3 ps | within 1.2 ps (func_hi, func_lo) and 2.3 ps (scan_shift) at the slow corner, 0.6 and 1.3 ps at the fast one; one edited arc fails alone | hand-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | hand-off |
 | CI time | aim 20 minutes | 588 s (733891c, beside a detailed route) | CI |
 
 ## What is closed and what is open
@@ -111,9 +111,12 @@ Open:
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
 - The hand-off views have not been read into a chip-level run. The models
-  agree with the block with the BUFx4 driver of the block's constraints at
-  every input; another driver at the reset and strap pins sees part of
-  their long internal nets' delay again (doc/integration.rst).
+  are fitted with the BUFx4 driver of the block's constraints at every
+  input. With another driver at the reset and strap pins they can read
+  better than the block, by up to 24 ps with HB1xp67 at the slow corner,
+  and doc/integration.rst says what the integrator must do then.
+- The views of release 1.1 (`make handoff_counter_clear`) have not been
+  made, because the ECO layout is not built yet.
 
 ## Releases
 
@@ -202,15 +205,17 @@ compares two build folders stage by stage and the GDS without its dates).
 `make handoff` reads the build's database as it
 stands and first checks that every stage was built from this checkout
 (`make check_stamps`), then writes every view and compares each Liberty
-model's port slack with the block's own in sign-off timing, within 3 ps
-(`make handoff_compare`; `make handoff_compare_bad` shows it failing on one
-edited arc).
+model's port slack with the block's own in sign-off timing: never better,
+at most 3 ps worse (`make handoff_compare`; `make handoff_compare_bad`
+shows it failing on an arc edited either way).
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
 for one corner (`GATE_CPUS=2-3` pins it to those cores),
 `scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
-build/handoff, doc/integration.rst), `make gds`, `make image_routed`, `make
+build/handoff, doc/integration.rst), `make handoff_counter_clear` (the same
+for release 1.1, into build/handoff_counter_clear), `make handoff_drivers`
+(the models with other drivers at the reset and strap pins), `make gds`, `make image_routed`, `make
 image_layout`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
 Debian package rumur).
