@@ -4,7 +4,6 @@ include flow/eco.mk
 include scripts/checks.mk
 include tb/gate.mk
 include flow/handoff.mk
-include flow/counter_clear.mk
 
 RTL_FILES := $(RTL_FILES)
 SHELL := /bin/bash
@@ -247,3 +246,6 @@ tcl:
 	@test -n "$(SCRIPT)" || { echo "tcl: give SCRIPT=file.tcl"; exit 1; }
 	@mkdir -p $(or $(STAGE_DIR),$(BUILD)/tcl)
 	STAGE_DIR=$(or $(STAGE_DIR),$(BUILD)/tcl) STAGE_INPUT=$(STAGE_INPUT) openroad -no_init -no_splash -exit $(SCRIPT)
+
+# counter clear ECO (release 1.1), after the released flow that it starts from
+include flow/counter_clear.mk

@@ -34,10 +34,12 @@ $(CC_SOURCE)/design.json: $(CC_DIR)/source.inputs
 counter_clear_source: $(CC_SOURCE)/design.json
 
 # synthesis of the patched RTL with the released settings
-$(CC_DIR)/synth/inputs: FORCE
-	$(call write_stamp,$(synth_files) $(CC_PATCHES))
+# Stamps of the stages that read the copy hold its RTL's content, so that a
+# new copy of unchanged RTL rebuilds nothing.
+$(CC_DIR)/synth/inputs: FORCE | $(CC_SOURCE)/design.json
+	$(call write_stamp,$(CC_RTL_FILES) flow/synth.tcl flow/config.mk)
 
-$(CC_DIR)/synth/$(DESIGN).v: $(CC_SOURCE)/design.json $(CC_DIR)/synth/inputs
+$(CC_DIR)/synth/$(DESIGN).v: $(CC_DIR)/synth/inputs | $(CC_SOURCE)/design.json
 	@mkdir -p $(@D)
 	@echo "counter_clear synth"
 	@start=$$(date +%s); \
@@ -50,11 +52,11 @@ counter_clear_synth: $(CC_DIR)/synth/$(DESIGN).v
 
 # Registers that the patch changes: the released and the patched RTL compared
 # by yosys, each register it leaves unproven settled later by z3
-CC_RELEASED_LAYOUT := $(BUILD)/$(FINAL_STAGE)
-$(CC_DIR)/rtl_diff/inputs: FORCE
-	$(call write_stamp,$(RTL_FILES) $(CC_PATCHES) flow/eco_rtl_diff.tcl flow/config.mk)
+CC_RELEASED_LAYOUT = $(BUILD)/$(FINAL_STAGE)
+$(CC_DIR)/rtl_diff/inputs: FORCE | $(CC_SOURCE)/design.json
+	$(call write_stamp,$(RTL_FILES) $(CC_RTL_FILES) flow/eco_rtl_diff.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk)
 
-$(CC_DIR)/rtl_diff/status.txt: $(CC_SOURCE)/design.json $(CC_DIR)/rtl_diff/inputs
+$(CC_DIR)/rtl_diff/status.txt: $(CC_DIR)/rtl_diff/inputs | $(CC_SOURCE)/design.json
 	@mkdir -p $(@D)
 	@echo "counter_clear rtl_diff"
 	@start=$$(date +%s); \
