@@ -15,3 +15,27 @@ gds = "build/counter_clear/eco_route/angora_pcs.gds"
 [frozen]
 start = "build/eco_swap/angora_pcs.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_075658_", "_075659_", "_075661_", "_075662_", "_075707_", "_075714_", "_122889_", "_122890_"]
+reason = "the patch leaves these gates of the old next-state logic of PERR_COUNT bits 0 and 1, ILLEGAL_COUNT bits 0 and 3 and the ingress packet check without a load, and the edit removes them (run record 'Counter clear ECO')"
+
+# The ECO's own targets, from the proved patch (run record 'Counter clear ECO').
+# 48 cells: 20 copied from the resynthesised netlist and 28 two-input gates
+# that join a count bit's old next state with its clear.
+[[goal]]
+figure = "cells_added"
+max = 48
+
+# Eight gates of the old logic lose every load.
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+# The patch resizes nothing, and every cell of the released layout stays
+# where it was.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
