@@ -18,8 +18,13 @@ CC_RTL_FILES = $(addprefix $(CC_SOURCE)/,$(RTL_FILES))
 .PHONY: counter_clear_source counter_clear_synth
 
 # patched copy
+# Its stamp holds file hashes alone. The own checks of the ECO bring the copy
+# up to date with their own settings on the command line, and a new copy
+# would make the ECO's synthesis and layout stale.
 $(CC_DIR)/source.inputs: FORCE
-	$(call write_stamp,$(CC_COPIED) $(CC_PATCHES) scripts/patched_design.py)
+	@mkdir -p $(@D)
+	@sha256sum $(CC_COPIED) $(CC_PATCHES) scripts/patched_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CC_SOURCE)/design.json: $(CC_DIR)/source.inputs
 	@rm -rf $(CC_SOURCE) && mkdir -p $(CC_SOURCE)
@@ -32,6 +37,12 @@ $(CC_SOURCE)/design.json: $(CC_DIR)/source.inputs
 	@python3 scripts/patched_design.py $(CC_SOURCE)
 
 counter_clear_source: $(CC_SOURCE)/design.json
+
+# The own simulations of the ECO read the patched copy, so they bring it up
+# to date first.
+ifeq ($(abspath $(SOURCE_ROOT)),$(abspath $(CC_SOURCE)))
+four_state check_scan gate_sim: $(CC_SOURCE)/design.json
+endif
 
 # synthesis of the patched RTL with the released settings
 # Stamps of the stages that read the copy hold its RTL's content, so that a

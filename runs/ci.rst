@@ -63,3 +63,48 @@ at 6 threads in about 9 minutes, then the placed timing (func_hi +3.3 ps,
 func_lo +7.8 ps, scan_shift +405.2 ps with an ideal tree), the picture, the
 early sign-off and the floorplan check (starting utilization 53.11%) side by
 side. The 0e1ffc0 run shared the machine with a detailed route.
+
+The counter clear ECO's copy in CI
+----------------------------------
+
+``make ci`` also runs ``make ci_counter_clear`` beside the released function
+checks. It writes the ECO's patched copy of the sources (``make
+counter_clear_source``), which fails when a patch doesn't apply, and runs
+``signoff run signoff/angora_pcs_counter_clear.toml --only design,bench
+--out build/ci/function_cc`` on it. The parts were timed one at a time on
+three cores of the 15-core machine (taskset, other jobs beside them), on
+release 1.0.2's build at the ECO's first RTL patch. The whole ``make ci``
+was not run, since it would synthesize and place again in that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Result
+   * - ``make ci_counter_clear``
+     - 55 s (copy 2 s)
+     - design passes, bench 16 of 17: ``test=config`` fails with 9 errors,
+       since the copy's RTL takes writes to PERR_COUNT and ILLEGAL_COUNT and
+       the copy's bench, still the released one, waits for their error
+       credits (``no credit for configuration packet ID 8a (register 08)``)
+   * - the same with that run in ``signoff/pending``
+     - 50 s
+     - ``SIGNOFF PARTIAL``, bench open, exit 0
+   * - design, bench, mutants and coverage of the copy
+     - 165 s
+     - mutants and coverage stop at once: with no mutant on, ``test=config``
+       does not pass
+   * - ``make ci_function`` (released, for comparison)
+     - 345 s
+     - ``SIGNOFF PARTIAL``, lock, design, bench (17 of 17), coverage and
+       mutants pass
+
+Mutants and coverage of the copy stay out of CI for now. With a run of the
+bench failing they judge nothing, and the copy's bench will pass only once
+the ECO has its bench patch. They would then cost about what the released
+function part costs (345 s on three cores here, about 3 minutes in CI). The
+function parts run beside synthesis and placement, which take 9 to 11
+minutes, and CI took 588 to 895 s, so a second such part should fit in the
+20 minutes if it runs after the released one rather than beside it. That
+has not been measured.

@@ -8,8 +8,14 @@ SPEF ?=
 # the fast corner's parasitics, where they differ from SPEF's
 SPEF_FAST ?= $(SPEF)
 MODE ?= func_hi func_lo
-RTL_PATCH ?=
 CELL_MODELS := $(CHECKS_DIR)/cell_models
+
+# Root of the RTL, benches and models that the simulations read: the
+# released sources, or a patched copy of them such as an ECO's. A copy's
+# design.json names its files with the copy's folder in front.
+SOURCE_ROOT ?= .
+source_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(SOURCE_ROOT)/design.json 2>/dev/null)
 
 .PHONY: checks check_clock check_slvt four_state check_scan
 
@@ -52,16 +58,13 @@ $(CELL_MODELS)/.done: scripts/cell_models.tcl
 	@rm -rf $(@D)
 	@tclsh scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D) && touch $@
 
-# RTL simulation from an unknown state through both resets, on an optional
-# patched copy of the RTL
+# RTL simulation from an unknown state through both resets
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-four_state_rtl = $(if $(RTL_PATCH),$(addprefix $(FOUR_STATE_DIR)/source/,$(RTL_FILES)),$(RTL_FILES))
 four_state: $(CELL_MODELS)/.done
 	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
-	@{ $(if $(RTL_PATCH),mkdir -p $(FOUR_STATE_DIR)/source && cp --parents $(RTL_FILES) $(FOUR_STATE_DIR)/source && \
-	     patch -p1 -d $(FOUR_STATE_DIR)/source < $(RTL_PATCH) && ) \
-	   iverilog -g2012 -o $(FOUR_STATE_DIR)/four_state.vvp -s four_state_tb $(four_state_rtl) models/$(MACRO_NAME).sv \
-	     $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v tb/four_state_tb.sv && \
+	@{ { test -n "$(source_rtl)" || { echo "four_state: no RTL listed in $(SOURCE_ROOT)/design.json"; false; }; } && \
+	   iverilog -g2012 -o $(FOUR_STATE_DIR)/four_state.vvp -s four_state_tb $(source_rtl) \
+	     $(SOURCE_ROOT)/models/$(MACRO_NAME).sv $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v $(SOURCE_ROOT)/tb/four_state_tb.sv && \
 	   vvp -n $(FOUR_STATE_DIR)/four_state.vvp +report=$(FOUR_STATE_DIR)/report.txt; } \
 	  > $(FOUR_STATE_DIR)/four_state.log 2>&1; status=$$?; \
 	$(call verdict,$@)
@@ -74,8 +77,8 @@ check_scan: $(CELL_MODELS)/.done
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@{ $(if $(NETLIST),,ODB=$(ODB) NETLIST_OUT=$(scan_netlist) openroad -no_init -no_splash -exit scripts/scan_netlist.tcl && ) \
 	   tclsh scripts/scan_chains.tcl $(scan_netlist) $(SCAN_DIR) $(SCAN_CHAINS) && \
-	   iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp -s scan_shift_tb rtl/pcs_pkg.sv tb/scan_shift_tb.sv \
-	     $(scan_netlist) models/$(MACRO_NAME).sv $(CELL_MODELS)/*.v && \
+	   iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp -s scan_shift_tb $(SOURCE_ROOT)/rtl/pcs_pkg.sv \
+	     $(SOURCE_ROOT)/tb/scan_shift_tb.sv $(scan_netlist) $(SOURCE_ROOT)/models/$(MACRO_NAME).sv $(CELL_MODELS)/*.v && \
 	   vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_DIR)/chains.txt +report=$(SCAN_DIR)/report.txt; } \
 	  > $(SCAN_DIR)/check_scan.log 2>&1; status=$$?; \
 	$(call verdict,$@)

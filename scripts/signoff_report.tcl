@@ -1,11 +1,32 @@
 # Summary of a make signoff run, from the parts' logs and the pending list
 #
-# Usage: tclsh scripts/signoff_report.tcl LOG_DIR PENDING GATE_DIR PART...
+# Usage: tclsh scripts/signoff_report.tcl LOG_DIR PENDING [OPTION VALUE]... PART...
+#
+# Options hold for the parts after them: -prefix (of the log names and
+# pending keys of a layout's parts), -gate (its gate-level folder), -source
+# (the root of its sources) and -runs (its gate-level runs).
 
-lassign $argv log_dir pending_file gate_dir
-set parts [lrange $argv 3 end]
-set gate_runs {rate_switch reset_sch latency}
-set bench tb/angora_pcs_gate_tb.sv
+lassign $argv log_dir pending_file
+set settings [dict create prefix "" gate "" source . runs {rate_switch reset_sch latency}]
+set parts {}
+set part_settings [dict create]
+set arguments [lrange $argv 2 end]
+for {set i 0} {$i < [llength $arguments]} {incr i} {
+  set argument [lindex $arguments $i]
+  if { [string match -* $argument] } {
+    set option [string range $argument 1 end]
+    if { ![dict exists $settings $option] || $i + 1 == [llength $arguments] } {
+      puts "signoff_report: bad option $argument"
+      exit 2
+    }
+    incr i
+    dict set settings $option [lindex $arguments $i]
+  } else {
+    set part "[dict get $settings prefix]$argument"
+    lappend parts $part
+    dict set part_settings $part [dict merge $settings [dict create base $argument]]
+  }
+}
 
 proc read_lines { path } {
   set channel [open $path r]
@@ -41,24 +62,30 @@ if { [file exists $pending_file] } {
   puts "no pending list $pending_file"
 }
 
-# The bench's own limits, so that the figures are judged against the same
-# numbers as its ERROR lines.
-set phase_limit_ps ""
-set latency_limit ""
-if { [file exists $bench] } {
-  foreach line [read_lines $bench] {
-    if { [regexp {localparam realtime PHASE_MIN_NS = ([0-9.]+);} $line -> limit] } {
-      set phase_limit_ps [format %.0f [expr { $limit * 1000 }]]
-    }
-    regexp {localparam int LATENCY_LIMIT = (\d+);} $line -> latency_limit
-  }
-}
-
 # Gate-level runs of one corner. Every criterion collects its problems, and
-# anything that can't be read goes under runs.
-proc judge_gate { dir part_log } {
-  global gate_runs phase_limit_ps latency_limit
-  set problems [dict create runs {} commands {} resets {} handshake {} latency {} phase {}]
+# anything that can't be read goes under runs. Each run but the latency run
+# is there for one criterion besides the commands and the phase.
+proc judge_gate { dir source gate_runs part_log } {
+  set run_criteria {rate_switch handshake reset_sch resets latency latency counter_clear clear}
+  set problems [dict create runs {} commands {} resets {} handshake {} latency {}]
+  if { "counter_clear" in $gate_runs } {
+    dict set problems clear {}
+  }
+  dict set problems phase {}
+
+  # The bench's own limits, so that the figures are judged against the same
+  # numbers as its ERROR lines.
+  set phase_limit_ps ""
+  set latency_limit ""
+  set bench $source/tb/angora_pcs_gate_tb.sv
+  if { [file exists $bench] } {
+    foreach line [read_lines $bench] {
+      if { [regexp {localparam realtime PHASE_MIN_NS = ([0-9.]+);} $line -> limit] } {
+        set phase_limit_ps [format %.0f [expr { $limit * 1000 }]]
+      }
+      regexp {localparam int LATENCY_LIMIT = (\d+);} $line -> latency_limit
+    }
+  }
   if { $phase_limit_ps eq "" || $latency_limit eq "" } {
     dict lappend problems runs "no phase or latency limit read from the bench"
   }
@@ -68,7 +95,7 @@ proc judge_gate { dir part_log } {
   set phase_at ""
   set switch_ps ""
   foreach run $gate_runs {
-    set own [dict get {rate_switch handshake reset_sch resets latency latency} $run]
+    set own [expr { [dict exists $run_criteria $run] ? [dict get $run_criteria $run] : "runs" }]
 
     # files
     set missing {}
@@ -200,7 +227,10 @@ proc judge_gate { dir part_log } {
     append compared ", matching the reference model"
   }
   dict set figures commands $compared
-  foreach {criterion run} {resets reset_sch handshake rate_switch} {
+  foreach {criterion run} {resets reset_sch handshake rate_switch clear counter_clear} {
+    if { ![dict exists $problems $criterion] } {
+      continue
+    }
     set fine [expr { [llength [dict get $problems $criterion]] == 0 }]
     dict set figures $criterion "$run[expr { $fine ? ", no error besides the phase" : "" }]"
   }
@@ -232,9 +262,10 @@ set open_parts {}
 set failed_parts {}
 set part_states [dict create]
 foreach part $parts {
+  set base [dict get $part_settings $part base]
   set log_file $log_dir/$part.log
   set log [expr { [file exists $log_file] ? [read_lines $log_file] : {} }]
-  set key [expr { [string match gate_sim_* $part] ? "gate_sim" : $part }]
+  set key [dict get $part_settings $part prefix][expr { [string match gate_sim_* $base] ? "gate_sim" : $base }]
   set listed [expr { $key in $pending }]
   set state FAIL
   set figure ""
@@ -243,17 +274,19 @@ foreach part $parts {
   if { ![dict exists $exits $part] } {
     set figure "not run"
     lappend lines [expr { [llength $log] ? [lindex $log end] : "no log $log_file" }]
-  } elseif { [string match gate_sim_* $part] } {
+  } elseif { [string match gate_sim_* $base] } {
     # The make target clears the files of its runs first and prints their
     # result lines and its own last line after them. Run files whose result
     # is not in the part log are left from an older run.
-    set corner [string range $part [string length gate_sim_] end]
+    set corner [string range $base [string length gate_sim_] end]
     set last [lindex [matching $log "^(PASS|FAIL) gate_sim ODB=\\S+ CORNER=$corner\\M"] end]
     if { $last eq "" } {
       set figure "no gate_sim line for the $corner corner"
       lappend lines {*}[lrange $log end-4 end]
     } else {
-      lassign [judge_gate $gate_dir/$corner $log] problems figures short
+      set setting [dict get $part_settings $part]
+      lassign [judge_gate [dict get $setting gate]/$corner [dict get $setting source] [dict get $setting runs] $log] \
+        problems figures short
       set failing {}
       foreach criterion [dict keys $problems] {
         set found [dict get $problems $criterion]
@@ -286,7 +319,7 @@ foreach part $parts {
         set figure "[join $failing {, }] failed"
       }
     }
-  } elseif { $part eq "signoff" } {
+  } elseif { $base eq "signoff" } {
     set last [lindex [matching $log {^SIGNOFF }] end]
     set lines [matching $log {^(FAIL|OPEN)\s}]
     lappend lines [expr { $last eq "" ? "no SIGNOFF line" : $last }]
@@ -301,7 +334,7 @@ foreach part $parts {
     }
   } else {
     # the own check's FAIL lines and verdict, or the flow's last line
-    set verdicts [matching $log "^(PASS|FAIL) $part |^$part: "]
+    set verdicts [matching $log "^(PASS|FAIL) $base |^$base: "]
     set last [lindex $verdicts end]
     if { $last eq "" } {
       set last [expr { [llength $log] ? [lindex $log end] : "no output" }]
@@ -313,9 +346,9 @@ foreach part $parts {
     }
     lappend lines $last
     set status [dict get $exits $part]
-    if { $status == 0 && ($part eq "flow" || [regexp "^PASS $part |^$part: all passed" $last]) } {
+    if { $status == 0 && ($base eq "flow" || [regexp "^PASS $base |^$base: all passed" $last]) } {
       set state PASS
-    } elseif { $listed && [regexp "^FAIL $part |^$part: \\d+ failed" $last] } {
+    } elseif { $listed && [regexp "^FAIL $base |^$base: \\d+ failed" $last] } {
       set state OPEN
       set figure $last
     } else {

@@ -3,6 +3,8 @@
 #   make gate_sim ODB=build/eco/angora_pcs.odb CORNER=slow [SPEF=...] [GATE_SINKS=all]
 #
 # GATE_RUNS and GATE_SDF select runs and an edited SDF (tests/cases/gate).
+# SOURCE_ROOT and GATE_ROOT give a patched copy of the sources and an output
+# folder of its own, for an ECO layout.
 # Each run's trace is replayed through the reference model by a Verilator
 # build of tb/angora_pcs_gate_check.sv. The last line is PASS or FAIL.
 
@@ -12,15 +14,17 @@ SPEF ?=
 GATE_SINKS ?= leaf
 GATE_TIMEOUT_S ?= 5400
 GATE_RUNS ?= rate_switch reset_sch latency
-GATE_CASES := tests/cases/gate
-GATE_DIR := $(BUILD)/gate/$(CORNER)
+SOURCE_ROOT ?= .
+GATE_CASES := $(SOURCE_ROOT)/tests/cases/gate
+GATE_ROOT ?= $(BUILD)/gate
+GATE_DIR := $(GATE_ROOT)/$(CORNER)
 # Set here, not from the environment: make signoff exports the slow corner's
 # path to every part, and the fast runs then read the slow SDF. An edited SDF
 # is given on the command line.
 GATE_SDF := $(GATE_DIR)/$(DESIGN)_$(CORNER)_sim.sdf
-GATE_CELLS := $(BUILD)/gate/cells.v
-GATE_MACRO := $(BUILD)/gate/$(MACRO_NAME).v
-GATE_CHECK := $(BUILD)/gate/check/angora_pcs_gate_check
+GATE_CELLS := $(GATE_ROOT)/cells.v
+GATE_MACRO := $(GATE_ROOT)/$(MACRO_NAME).v
+GATE_CHECK := $(GATE_ROOT)/check/angora_pcs_gate_check
 GATE_STDCELL := $(PLATFORM_DIR)/verilog/stdcell
 
 # cores
@@ -71,7 +75,7 @@ $(GATE_CELLS): $(wildcard $(GATE_STDCELL)/asap7sc7p5t_*_RVT_TT_*.v) tb/gate.mk
 
 # The macro model gets a clock-to-output path, so that the SDF can give its
 # read delay.
-$(GATE_MACRO): models/$(MACRO_NAME).sv tb/gate.mk
+$(GATE_MACRO): $(SOURCE_ROOT)/models/$(MACRO_NAME).sv tb/gate.mk
 	@mkdir -p $(@D)
 	@sed -e 's/output logic \[45:0\] rdata_out/output wire [45:0] rdata_out/' \
 	  -e 's/rdata_out <= /rdata_held <= /' \
@@ -79,13 +83,15 @@ $(GATE_MACRO): models/$(MACRO_NAME).sv tb/gate.mk
 	  -e 's/^endmodule/  specify\n    (rclk *> rdata_out) = 0;\n  endspecify\n\nendmodule/' $< > $@
 	@grep -q 'rdata_held <=' $@ || { echo "gate_sim: the macro model no longer has the expected form"; exit 1; }
 
-$(GATE_DIR)/gate_tb.vvp: $(GATE_CELLS) $(GATE_MACRO) $(GATE_DIR)/$(DESIGN).v rtl/pcs_pkg.sv tb/angora_pcs_gate_tb.sv
+$(GATE_DIR)/gate_tb.vvp: $(GATE_CELLS) $(GATE_MACRO) $(GATE_DIR)/$(DESIGN).v $(SOURCE_ROOT)/rtl/pcs_pkg.sv \
+  $(SOURCE_ROOT)/tb/angora_pcs_gate_tb.sv
 	@echo "gate_sim: compiling the $(CORNER) netlist"
 	@iverilog -g2012 -gspecify -I$(GATE_DIR) -s angora_pcs_gate_tb -o $@ \
-	  $(GATE_CELLS) $(GATE_MACRO) $(GATE_DIR)/$(DESIGN)_sim.v rtl/pcs_pkg.sv tb/angora_pcs_gate_tb.sv \
+	  $(GATE_CELLS) $(GATE_MACRO) $(GATE_DIR)/$(DESIGN)_sim.v $(SOURCE_ROOT)/rtl/pcs_pkg.sv \
+	  $(SOURCE_ROOT)/tb/angora_pcs_gate_tb.sv \
 	  > $(GATE_DIR)/compile.log 2>&1 || { grep -v 'Timing checks' $(GATE_DIR)/compile.log | head -20; exit 1; }
 
-$(GATE_CHECK): rtl/pcs_pkg.sv model/pcs_ref_pkg.sv tb/angora_pcs_gate_check.sv
+$(GATE_CHECK): $(addprefix $(SOURCE_ROOT)/,rtl/pcs_pkg.sv model/pcs_ref_pkg.sv tb/angora_pcs_gate_check.sv)
 	@mkdir -p $(@D)
 	@$(gate_pin) verilator --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module angora_pcs_gate_check -Mdir $(@D) -o $(@F) $^ > $(@D)/build.log 2>&1 \

@@ -99,6 +99,12 @@ Open:
   layout*). The target can only be met with equal edge delays at every
   sink, at both corners. Commands, resets, handshake and latency pass in
   the same runs.
+- The counter clear ECO of release 1.1 has its RTL patch but no bench
+  patch yet. On its patched copy the released bench's `test=config` fails,
+  because writes to PERR_COUNT and ILLEGAL_COUNT no longer return an error
+  credit (row in `signoff/pending`), and the gate-level `counter_clear` run
+  does not exist. The copy's mutants and coverage are not in CI until its
+  bench passes.
 - The sign-off command was run on the first of the two identical builds
   only. The second build's sign-off figures follow from its identical
   database, netlist and GDS, and were not measured.
@@ -171,7 +177,12 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place
 timing image`), failing on an unconstrained endpoint, an SDC pattern that
 matches nothing, an illegal macro or an unconnected supply, then `signoff run
 --early` on the placed database and `scripts/check_floorplan.tcl`, which also
-holds the starting utilization to 52 to 54% of the frozen outline.
+holds the starting utilization to 52 to 54% of the frozen outline. Beside
+the function checks, `make ci_counter_clear` writes the counter clear ECO's
+patched copy of the sources (`make counter_clear_source`, which fails when a
+patch doesn't apply) and runs `signoff run
+signoff/angora_pcs_counter_clear.toml --only design,bench` on it (record
+*CI run*).
 
 `make signoff` builds the layout to GDS (stages synth, floorplan, pdn, place,
 cts, postcts, shift_hold, grt, route, then the ECO stages eco_func, eco_shift,
@@ -208,6 +219,21 @@ stands and first checks that every stage was built from this checkout
 model's port slack with the block's own in sign-off timing: never better,
 at most 3 ps worse (`make handoff_compare`; `make handoff_compare_bad`
 shows it failing on an arc edited either way).
+
+After the released layout, `make signoff` builds the counter clear ECO of
+release 1.1 on it (`make counter_clear`, layout in
+build/counter_clear/eco_route), runs `signoff run
+signoff/angora_pcs_counter_clear.toml` and the same own checks on the ECO
+layout with its own extraction: clock insertion and skew, SLVT share, scan
+shift, four-state simulation and both gate-level corners, with the ECO's
+`counter_clear` run added to the gate-level runs. The simulations read the
+patched copy of the sources that make writes under build/counter_clear/source
+(`SOURCE_ROOT`), and every output goes to build/counter_clear (`CHECKS_DIR`,
+`GATE_ROOT`), so that the released figures stay as they are. The ECO's parts
+are reported under the prefix `counter_clear_`, and a row for one of them in
+`signoff/pending` takes the same prefix (`counter_clear_gate_sim` for the
+rate switch's phase on the ECO layout). The floorplan check is not repeated,
+since the ECO keeps the released placement.
 
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
 for one corner (`GATE_CPUS=2-3` pins it to those cores),
