@@ -39,3 +39,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# 101 nets lost their wires in the edit: the new cells' nets, the nets whose
+# loads moved and the inputs of the removed gates. The detailed router moved
+# the wires of 30 more near the new ones, clock nets among them, and the
+# clock and timing figures of this configuration include that.
+[[goal]]
+figure = "nets_rerouted"
+max = 131

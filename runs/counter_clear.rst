@@ -1,0 +1,180 @@
+Counter clear ECO
+=================
+
+Release 1.1 changes the event counts. A configuration write to
+``PERR_COUNT`` (0x08) or ``ILLEGAL_COUNT`` (0x09) now clears that count and
+keeps only the events of the clearing edge, and such a write is no longer
+an illegal packet. The change is a functional ECO on the routed database of
+release 1.0.2 (the layout of de4f00e), the way a taped-out block is changed,
+and not a new run of the flow. The released RTL, flow scripts and
+constraints stay as they are, and ``make`` still builds release 1.0.2.
+
+The RTL, reference model, specification and benches change by the patches
+in ``eco/counter_clear``, which make applies to a copy of the sources under
+the build folder (``make counter_clear_source``). The ECO's stages then run
+after the released layout (``make counter_clear``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - synth
+     - ``flow/synth.tcl``
+     - The patched RTL, synthesised with the released settings.
+   * - rtl_diff
+     - ``flow/eco_rtl_diff.tcl``
+     - The released and the patched RTL, flattened as synthesis reads them,
+       compared signal by signal under matching names (yosys ``equiv_make``,
+       ``equiv_struct``, ``equiv_simple``), registers kept as cut points.
+   * - patch
+     - ``flow/eco_patch.py``
+     - The logic that differs, and the edit that implements it, proved by z3.
+   * - eco_edit
+     - ``flow/eco_apply.tcl``
+     - The edit of the released routed database.
+   * - eco_route
+     - ``flow/eco.tcl``
+     - Detailed route of the nets that the edit unrouted, filler, GDS.
+
+Each stage has its own checkpoint and content stamp. The sign-off
+configuration of the ECO is ``signoff/angora_pcs_counter_clear.toml``.
+
+The differing logic
+-------------------
+
+``equiv_simple`` takes every matched signal for equal where it reads it, so
+a wire that it leaves unproven hides the difference behind it. Each round
+therefore unmatches the wires that such a wire reaches, up to the
+registers, and compares again. Three rounds reached a fixed point in
+817 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Wires unmatched
+     - Signals unproven
+   * - 1
+     - 0
+     - ``u_config.perr_count``, ``u_config.illegal_count``,
+       ``u_ingress.register_read_only``
+   * - 2
+     - 23 (the ingress packet check up to the FIFO)
+     - the two counts and ``u_ingress_fifo.storage[0..7]``, bit 51
+   * - 3
+     - 23
+     - the same 10, so the comparison stops
+
+Bit 51 of a FIFO word is the upper bit of the packet type, which the
+ingress check sets for an illegal packet. The 40 register bits are the
+differing logic. Every other register's next state is proved equal at the
+RTL.
+
+The patch generator (``flow/eco_patch.py``) reads the released routed
+netlist and the resynthesised one. Registers and ports match by name, gates
+and nets don't, and ABC restructured the resynthesised netlist throughout
+(75,183 cells against 74,842 released). Both netlists are simulated on
+65,536 patterns with the same values on every register output and input
+port, and a net of one is taken for a net of the other where their values
+agree on every pattern. Random patterns tell 32 of the 40 registers apart.
+The eight FIFO bits differ only for a configuration write to 0x08 or 0x09
+at one FIFO slot, which random values never hit, so z3 gives eight
+counterexamples for each of the 40 registers, and these are added to the
+patterns.
+
+The edit replaces one routed net for each differing register by a net of
+the resynthesised netlist, and copies the gates behind that net down to
+nets that the routed netlist already has. Where a count bit's new next
+state is its old one ANDed with a resynthesised net (the clear), one new
+AND2 joins them instead. The choice that fixes the most registers for the
+fewest new gates wins. Then z3 proves every differing register and every
+register, macro pin and port that a replaced net reaches equal to the
+resynthesised netlist. The first round proved all 80 points:
+
+.. code-block:: text
+
+   RTL comparison: 40 signal bits unproven, 40 of them registers
+   random patterns: 65536, held inputs {'scan_en': 0}; registers told apart: 32
+   registers that differ: 40
+   round 1: 48 cells copied, 33 nets replaced, 80 of 80 points proved equal by z3
+   replace _064679_ by counter_clear_net2: 3 gates copied, registers u_ingress_fifo.storage[0][51]_reg, ...
+   replace _012095_ by counter_clear_joined0: 1 gates copied and a AND2x2_ASAP7_75t_L, registers u_config.illegal_count[14]_reg
+   replace _012094_ by counter_clear_net9: 6 gates copied, registers u_config.perr_count[0]_reg
+   replace _012093_ by counter_clear_net15: 8 gates copied, registers u_config.perr_count[1]_reg
+   patch: 48 cells added, 33 routed nets replaced
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Edit
+     - New cells
+   * - ``u_ingress_fifo.storage[0..7][51]``
+     - the inverter of the old read-only decode in the ingress check is
+       replaced by a three-gate decode that leaves 0x08 and 0x09 out
+     - 3
+   * - ``ILLEGAL_COUNT`` bits 1, 2, 4 to 15
+     - old next state AND not(clear)
+     - 14 AND2 and a shared 1-gate clear decode
+   * - ``ILLEGAL_COUNT`` bits 0 and 3
+     - the next state copied (2 gates each, sharing the clear decode)
+     - 3
+   * - ``PERR_COUNT`` bits 2 to 15
+     - old next state AND not(clear)
+     - 14 AND2 and a shared 2-gate clear decode
+   * - ``PERR_COUNT`` bits 0 and 1
+     - the next state copied (the sum of the two parity errors or the old
+       count's increment)
+     - 12
+
+The layout edit
+---------------
+
+``flow/eco_apply.tcl`` reads the released routed database (the eco_swap
+stage) and removes the filler cells. It moves every load of each replaced
+net to its new net, creates the new cells and connects them, and removes
+the gates that no longer drive anything, starting at the drivers of the
+replaced nets (the clock tree's dummy loads drive nothing from the start
+and stay). Each new cell starts at the centre of the placed cells it
+connects to, and legalisation moves only the new cells, every other cell
+being locked, into the space that filler held. Every net whose pins changed
+loses its wires, and only those are routed again.
+
+.. code-block:: text
+
+   Total cells:                      48
+   max displacement            0.9 u
+   eco counter_clear: 48 cells added, 8 removed, 0 resized, 33 loads moved, 101 nets to route
+
+The removed cells are ``_075658_``, ``_075659_``, ``_075661_``,
+``_075662_`` (the old sum of ``PERR_COUNT`` bits 0 and 1), ``_075707_``,
+``_075714_`` (``ILLEGAL_COUNT`` bits 3 and 0), and ``_122889_``,
+``_122890_`` (the old read-only decode). They stand under ``except`` in the
+ECO's ``[frozen]`` table.
+
+The route
+---------
+
+``make counter_clear`` routes the unrouted nets in detail with the ECO
+route of the released flow (``flow/eco.tcl``), which also places the
+filler cells and checks antennas, and then streams the GDS. The router
+ended with no violation after 2,173 s and about 25 GB. In its repair
+passes it also moved the wires of nets that the edit did not touch, near
+the new wires. The DEF of the routed ECO against that of release 1.0.2
+shows 22 such nets with other wire paths, among them six clock nets of the
+clk_fab and clk_sch trees (``clk_fab_tree``, ``clknet_0_clk_fab_tree``,
+``clknet_0_clk_sch``, ``clknet_1_0_0_clk_sch``, ``clknet_1_1_0_clk_sch``,
+``clk_sch_trunk5718``); the sign-off run counts 131 nets rerouted in all,
+101 of them the edit's.
+
+A route that moves no other net was tried and not kept. A scratch session
+turned every routed net with a wire within 10 um of a pin of a rerouted net
+into routing obstructions of its own shapes (17,895 nets, 801,340
+obstructions), to route only the edit's nets around them and splice their
+wires back into the edited layout. The router's first pass stood at 423
+violations at 60% and 30 GB when the machine's memory ran out beside a
+sign-off run, and the attempt was not repeated. So the held wires of the
+released layout stay unproved as a way to keep every other net, and the
+ECO's goal for rerouted nets is the measured 131.
