@@ -610,6 +610,33 @@ the Liberty models (run record *Hand-off views*). The figures equal release
      - hand-off
 
 
+Release 1.1
+===========
+
+Release 1.1 is the counter clear ECO on the routed layout of release 1.0.2.
+Its ports, pins, outline, clock tree cells and every released cell's place
+are unchanged, so the floorplan, power, clock and port budget notes above
+hold for it as they stand. The router moved the wires of a few clock nets
+near the new cells, and the figures of release 1.1 are measured on its own
+layout.
+
+The change is in two registers. A configuration write to ``PERR_COUNT``
+(0x08) or ``ILLEGAL_COUNT`` (0x09) now clears that count, and the write data
+is ignored. Events counted at the clearing edge are kept, so after the write
+``PERR_COUNT`` holds 0, 1 or 2 and ``ILLEGAL_COUNT`` holds 0 or 1. Such a
+write is a legal configuration packet: it returns no error credit and puts
+nothing on the credit channel. In release 1.0.2 it was illegal, with an error
+credit and ``ILLEGAL_COUNT`` plus one. Writes to ``ID`` (0x00) and
+``STATUS`` (0x01) stay illegal. The document *Angora-PCS interface* of
+release 1.1, section *Event counts*, gives the order of a clear and an event
+on one count.
+
+The views of release 1.1 are the ones that ``make handoff_counter_clear``
+writes into ``<build>/handoff_counter_clear`` from the ECO's routed database
+and GDS. The views in ``<build>/handoff`` belong to release 1.0.2. The GDS,
+netlists and SPEF of the two releases differ, so views of one release must
+never be mixed with the other's.
+
 What is signed off
 ==================
 
