@@ -169,22 +169,30 @@ $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
 gds: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 
 # routed picture from the GDS, M2 to M7
+define draw_routed
+@klayout -zz -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image_file=$@ \
+  -rd width=1200 -rd height=600 -r flow/routed_image.py > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+@echo "picture: $@"
+endef
+
 $(BUILD)/$(FINAL_STAGE)/$(DESIGN).png: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds flow/routed_image.py
-	@klayout -zz -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image_file=$@ \
-	  -rd width=1200 -rd height=600 -r flow/routed_image.py > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
-	@echo "picture: $@"
+	$(draw_routed)
 
 image_routed: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).png
 
 # layout picture from the final database: units, macros and keep-outs, power
 # straps, and the clk_sch trunk with its first tree levels
 .PHONY: image_layout
+define draw_layout
+@STAGE_INPUT=$< SHAPES_FILE=$(@D)/layout_shapes.txt TREE_LEVELS=3 openroad -no_init -no_splash -exit flow/layout_shapes.tcl \
+  > $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
+@klayout -zz -rd shapes_file=$(@D)/layout_shapes.txt -rd image_file=$@ -rd width=1200 -rd height=640 \
+  -r flow/layout_image.py >> $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
+@grep '^picture' $(@D)/layout_image.log
+endef
+
 $(BUILD)/$(FINAL_STAGE)/$(DESIGN)_layout.png: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb flow/layout_shapes.tcl flow/layout_image.py
-	@STAGE_INPUT=$< SHAPES_FILE=$(@D)/layout_shapes.txt TREE_LEVELS=3 openroad -no_init -no_splash -exit flow/layout_shapes.tcl \
-	  > $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
-	@klayout -zz -rd shapes_file=$(@D)/layout_shapes.txt -rd image_file=$@ -rd width=1200 -rd height=640 \
-	  -r flow/layout_image.py >> $(@D)/layout_image.log 2>&1 || { tail -20 $(@D)/layout_image.log; exit 1; }
-	@grep '^picture' $(@D)/layout_image.log
+	$(draw_layout)
 
 image_layout: $(BUILD)/$(FINAL_STAGE)/$(DESIGN)_layout.png
 

@@ -15,7 +15,15 @@ CC_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv doc/*.rst models/*.sv
   $(shell find tests/cases -type f 2>/dev/null))
 CC_RTL_FILES = $(addprefix $(CC_SOURCE)/,$(RTL_FILES))
 
-.PHONY: counter_clear_source counter_clear_synth
+.PHONY: counter_clear_source counter_clear_synth check_stamps_counter_clear
+
+# what each stage's stamp holds
+CC_STAGES := synth rtl_diff patch eco_edit eco_route
+cc_files_synth = $(CC_RTL_FILES) flow/synth.tcl flow/config.mk
+cc_files_rtl_diff = $(RTL_FILES) $(CC_RTL_FILES) flow/eco_rtl_diff.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk
+cc_files_patch = flow/eco_patch.py flow/config.mk $(CC_PATCH_DIR)/settings.mk
+cc_files_eco_edit = flow/eco_apply.tcl flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk
+cc_files_eco_route = flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/config.mk flow/eco.mk
 
 # patched copy
 # Its stamp holds file hashes alone. The own checks of the ECO bring the copy
@@ -48,7 +56,7 @@ endif
 # Stamps of the stages that read the copy hold its RTL's content, so that a
 # new copy of unchanged RTL rebuilds nothing.
 $(CC_DIR)/synth/inputs: FORCE | $(CC_SOURCE)/design.json
-	$(call write_stamp,$(CC_RTL_FILES) flow/synth.tcl flow/config.mk)
+	$(call write_stamp,$(cc_files_synth))
 
 $(CC_DIR)/synth/$(DESIGN).v: $(CC_DIR)/synth/inputs | $(CC_SOURCE)/design.json
 	@mkdir -p $(@D)
@@ -65,7 +73,7 @@ counter_clear_synth: $(CC_DIR)/synth/$(DESIGN).v
 # by yosys, each register it leaves unproven settled later by z3
 CC_RELEASED_LAYOUT = $(BUILD)/$(FINAL_STAGE)
 $(CC_DIR)/rtl_diff/inputs: FORCE | $(CC_SOURCE)/design.json
-	$(call write_stamp,$(RTL_FILES) $(CC_RTL_FILES) flow/eco_rtl_diff.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk)
+	$(call write_stamp,$(cc_files_rtl_diff))
 
 $(CC_DIR)/rtl_diff/status.txt: $(CC_DIR)/rtl_diff/inputs | $(CC_SOURCE)/design.json
 	@mkdir -p $(@D)
@@ -80,7 +88,7 @@ $(CC_DIR)/rtl_diff/status.txt: $(CC_DIR)/rtl_diff/inputs | $(CC_SOURCE)/design.j
 # the patch: differing registers settled, the edit chosen and proved by z3
 CC_PATCH := $(CC_DIR)/patch/patch.txt
 $(CC_DIR)/patch/inputs: FORCE
-	$(call write_stamp,flow/eco_patch.py flow/config.mk $(CC_PATCH_DIR)/settings.mk)
+	$(call write_stamp,$(cc_files_patch))
 
 $(CC_PATCH): $(CC_DIR)/rtl_diff/status.txt $(CC_DIR)/synth/$(DESIGN).v $(CC_RELEASED_LAYOUT)/$(DESIGN).odb $(CC_DIR)/patch/inputs
 	@mkdir -p $(@D)
@@ -95,7 +103,7 @@ $(CC_PATCH): $(CC_DIR)/rtl_diff/status.txt $(CC_DIR)/synth/$(DESIGN).v $(CC_RELE
 
 # layout stages: the edit on the released routed database, then the route
 $(CC_DIR)/eco_edit/inputs: FORCE
-	$(call write_stamp,flow/eco_apply.tcl flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk)
+	$(call write_stamp,$(cc_files_eco_edit))
 
 $(CC_DIR)/eco_edit/$(DESIGN).odb: $(CC_PATCH) $(CC_RELEASED_LAYOUT)/$(DESIGN).odb $(CC_DIR)/eco_edit/inputs
 	@mkdir -p $(@D)
@@ -108,7 +116,7 @@ $(CC_DIR)/eco_edit/$(DESIGN).odb: $(CC_PATCH) $(CC_RELEASED_LAYOUT)/$(DESIGN).od
 	@cat $(@D)/eco.summary
 
 $(CC_DIR)/eco_route/inputs: FORCE
-	$(call write_stamp,flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/config.mk flow/eco.mk)
+	$(call write_stamp,$(cc_files_eco_route))
 
 $(CC_DIR)/eco_route/$(DESIGN).odb: $(CC_DIR)/eco_edit/$(DESIGN).odb $(CC_DIR)/eco_route/inputs
 	@mkdir -p $(@D)
@@ -133,7 +141,25 @@ HANDOFF_ECO_GDS ?= $(CC_DIR)/eco_route/$(DESIGN).gds
 HANDOFF_ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)_counter_clear/parasitics
 HANDOFF_ECO_DIR ?= $(BUILD)/handoff_counter_clear
 
+# Like check_stamps, for the ECO's stages, on the patched copy as it stands.
+check_stamps_counter_clear: check_stamps $(CC_SOURCE)/design.json
+	@stale=""; \
+	$(foreach stage,$(CC_STAGES),{ sha256sum $(cc_files_$(stage)); echo "$(flow_overrides)"; } \
+	  | cmp -s - <(sed -E 's/^THREADS=[^ ]* ?//' $(CC_DIR)/$(stage)/inputs 2>/dev/null) || stale="$$stale $(stage)";) \
+	if [ -n "$$stale" ]; then echo "check_stamps_counter_clear: ECO stages not built from this checkout:$$stale"; exit 1; fi; \
+	echo "check_stamps_counter_clear: every ECO stage of $(BUILD) was built from this checkout"
+
 .PHONY: handoff_counter_clear
-handoff_counter_clear:
+handoff_counter_clear: check_stamps_counter_clear
 	$(MAKE) handoff HANDOFF_ODB=$(HANDOFF_ECO_ODB) HANDOFF_GDS=$(HANDOFF_ECO_GDS) \
 	  HANDOFF_SIGNOFF_SPEF_DIR=$(HANDOFF_ECO_SPEF_DIR) HANDOFF_DIR=$(HANDOFF_ECO_DIR)
+
+# pictures of the ECO layout, as those of the released one
+.PHONY: counter_clear_images
+$(CC_DIR)/eco_route/$(DESIGN).png: $(CC_DIR)/eco_route/$(DESIGN).gds flow/routed_image.py
+	$(draw_routed)
+
+$(CC_DIR)/eco_route/$(DESIGN)_layout.png: $(CC_DIR)/eco_route/$(DESIGN).odb flow/layout_shapes.tcl flow/layout_image.py
+	$(draw_layout)
+
+counter_clear_images: $(CC_DIR)/eco_route/$(DESIGN).png $(CC_DIR)/eco_route/$(DESIGN)_layout.png
