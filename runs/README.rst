@@ -414,3 +414,14 @@ pictures show the layout of release 1.0.2.
      - 11,719
      - 76,607
      - ``handoff.rst``
+   * - Counter clear ECO (release 1.1) on release 1.0.2's build A: RTL comparison, patch, edit, route twice, ``signoff run signoff/angora_pcs_counter_clear.toml``, own checks and gate-level runs on the ECO layout
+     - ECO scripts of 09103f3 on de4f00e's layout (``make check_stamps_counter_clear``)
+     - ECO sign-off (record check failed for want of a row), own checks, gate-level runs
+     - +2.0 / +9.6 (extracted)
+     - 0
+     - +5.1 (scan_shift), +4.1 (func_hi)
+     - 0
+     - 0 router, 0 deck
+     - 11,722
+     - 76,647
+     - ``counter_clear.rst``

@@ -178,3 +178,100 @@ violations at 60% and 30 GB when the machine's memory ran out beside a
 sign-off run, and the attempt was not repeated. So the held wires of the
 released layout stay unproved as a way to keep every other net, and the
 ECO's goal for rerouted nets is the measured 131.
+
+The ECO stages were run twice from the released database, once by hand
+into a scratch folder and once by ``make counter_clear``, at 6 threads. The
+two edited databases, their DEFs and reports, and the two routed databases
+and DEFs are equal byte for byte.
+
+Sign-off
+--------
+
+``signoff run signoff/angora_pcs_counter_clear.toml`` on the ECO layout
+(``-j 4``, 2,406 s) passed 29 checks. The configuration includes the locked
+limits and the settings that it shares with release 1.0.2's, with
+``files.synth`` the resynthesised patched netlist, the design and benches of
+the patched copy, and a ``[frozen]`` table that starts at the released
+routed database and keeps ports, pins, pin order, outline, clock tree and
+placement, the 8 removed cells excepted. Its goals are the ECO's own
+targets: at most 48 cells added and 8 removed, none resized or moved, and
+at most 131 nets rerouted.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 264 s
+   PASS  equiv        6 of 6 items passed, 469 s
+           pass registers: 12475 of 12475 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          7 of 7 items passed, 2090 s
+   PASS  gatesim      24 of 24 items passed, 2142 s
+   PASS  mutants      2 of 2 items passed, 2315 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for angora_pcs_counter_clear: run once with --record, and commit it
+   figures: ... cells_added=48 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=131 ...
+
+The record check had no row of the new configuration to compare with, and
+a record run wrote one (below). Slack at each mode and corner, release
+1.0.2's sign-off run against the ECO's (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func_hi, SS
+     - +3.691
+     - +1.991
+     - +29.607
+     - +29.607
+   * - func_hi, TT
+     - +203.396
+     - +203.404
+     - +14.043
+     - +14.043
+   * - func_hi, FF
+     - +278.612
+     - +278.623
+     - +4.113
+     - +4.082
+   * - func_lo, SS
+     - +9.701
+     - +9.645
+     - +29.607
+     - +29.607
+   * - func_lo, TT
+     - +232.652
+     - +232.553
+     - +14.043
+     - +14.043
+   * - func_lo, FF
+     - +308.293
+     - +308.246
+     - +4.113
+     - +4.082
+   * - scan_shift, SS
+     - +292.527
+     - +292.527
+     - +16.029
+     - +15.899
+   * - scan_shift, TT
+     - +465.330
+     - +465.330
+     - +11.660
+     - +11.363
+   * - scan_shift, FF
+     - +559.219
+     - +559.219
+     - +5.143
+     - +5.143
+
+The edited registers had 219 ps of setup slack or more before the change
+(the ingress FIFO's bit 51 in func_hi, the counts more), so the patch needed
+no timing repair, and no endpoint of the edit is among the worst. The
+worst func_hi path is the same in both runs
+(``u_sch_reset_sync.stage[3]_reg`` to ``u_scheduler.u_bus_grant.row_p0[20]_reg``),
+and lost 1.7 ps; none of its cells changed, so the loss comes from the
+wires that the router moved, which was not traced further.

@@ -21,53 +21,77 @@ from the PHY clock pins at the middle of the east edge through the clock
 switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
-**The sign-off command gives SIGNOFF PASS on this layout, but the design is
-not signed off against every target.** Release 1.0.2 is the layout of
-commit de4f00e. `make signoff` built it in one invocation from a clean
-checkout with an empty build folder, in 11,064 s on a 15-core machine with
-47 GiB, and its sign-off command gave `SIGNOFF PASS` (30 checks); `signoff
-run signoff/angora_pcs.toml --release` on the same build gave it again in 976 s.
-A second clean build of de4f00e agrees with it byte for byte at every stage, sign-off extractions included, and in the GDS apart from its date words (`make compare_builds`: 42 files, 0 differ; record *Repeatable builds*). The hand-off views come from commit a1cce14 on the
-same build, and no Liberty model reads better than the block's own port
-slack at any port, in any mode or corner, nor more than 0.012 ps worse. One target of the
-requirements is missed: on the routed netlist, the rate switch's shortest
-clk_sch phase is 598 ps at the slow corner against 625 ps (`make signoff`
-of release 1.0.2, part gate_sim_slow). Every cell on the clk_sch path
-delays the falling edge 2 to 5 ps more than the rising one, so with the
-PLL's 50% clocks the low phase at the flops comes out short. Three
-different attempts missed it, and it stays listed in `signoff/pending`,
-which is why `make signoff` ends OPEN, not PASS.
+**Release 1.1 is the counter clear ECO on the layout of release 1.0.2, and
+the sign-off command gives every check but its record on it; the design is
+not signed off against every target.** A configuration write to
+`PERR_COUNT` (0x08) or `ILLEGAL_COUNT` (0x09) now clears that count. The
+change is a functional ECO on release 1.0.2's routed database, not a new
+run of the flow (record *Counter clear ECO*): the patched RTL is
+synthesised with the released settings, yosys finds the 40 register bits
+whose next state differs, and a patch proved by z3 adds 48 cells and
+removes 8 in the space that filler held, with no released cell moved or
+resized. On that layout `signoff run signoff/angora_pcs_counter_clear.toml`
+passed 29 checks, equiv and rtl among them, and failed only the record
+check, which needs the ECO's row in runs/signoff.csv that a record run then
+wrote (record *Counter clear ECO*). The ECO's detailed route also moved the
+wires of 30 nets that the edit did not touch, and func_hi setup fell from
++3.7 to +2.0 ps. The ECO stages ran in the build folder of release 1.0.2,
+whose released stages are byte for byte those of a clean build; release 1.1
+has not been built from a clean checkout with an empty build folder in one
+invocation, and its `signoff run --release` and hand-off are listed below
+with their state.
+
+Release 1.0.2 is the layout of commit de4f00e. `make signoff` built it in
+one invocation from a clean checkout with an empty build folder, in 11,064 s
+on a 15-core machine with 47 GiB, and its sign-off command gave `SIGNOFF
+PASS` (30 checks); `signoff run signoff/angora_pcs.toml --release` on the
+same build gave it again in 976 s. A second clean build of de4f00e agrees
+with it byte for byte at every stage, sign-off extractions included, and in
+the GDS apart from its date words (`make compare_builds`: 42 files, 0
+differ; record *Repeatable builds*). One target of the requirements is
+missed on both releases: on the routed netlist, the rate switch's shortest
+clk_sch phase is 598 ps at the slow corner against 625 ps (part
+gate_sim_slow). Every cell on the clk_sch path delays the falling edge 2 to
+5 ps more than the rising one, so with the PLL's 50% clocks the low phase
+at the flops comes out short. Three different attempts missed it, and it
+stays listed in `signoff/pending`, which is why `make signoff` ends OPEN,
+not PASS.
 
 ## Targets and results
 
-The figures come from release 1.0.2, the layout of commit de4f00e: "make
+Release 1.0.2's figures come from its layout, commit de4f00e: "make
 signoff" is that run from a clean checkout with an empty build folder (the
 sign-off command and the own checks in it), "release" is `signoff run
---release` on the same build, "hand-off" is `make handoff` on it at commit
-a1cce14, and "CI" is `make ci` from a clean checkout of 733891c.
+--release` on the same build, and "hand-off" is `make handoff` on it at
+commit a1cce14. Release 1.1's figures come from the counter clear ECO built
+on that build: "ECO sign-off" is `signoff run
+signoff/angora_pcs_counter_clear.toml` on it, and "ECO checks" are the own
+checks and gate-level runs on the ECO layout with that run's extraction,
+each run on its own (record *Counter clear ECO*). "CI" is `make ci` from a
+clean checkout.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | make signoff, bench `test=workload_hi` |
-| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | make signoff, bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | make signoff, bench and gate_sim |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | make signoff |
-| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff |
-| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | make signoff |
-| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | make signoff, check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | make signoff, check_clock |
-| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | make signoff |
-| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | make signoff, check_slvt |
-| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | make signoff |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | make signoff, floorplan check |
-| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | make signoff, check_scan |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | make signoff, gate_sim |
-| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | make signoff |
-| Netlist against RTL | matches | rtl and equiv pass | make signoff |
-| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | make signoff |
-| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | make signoff |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | hand-off |
-| CI time | aim 20 minutes | 588 s (733891c, beside a detailed route) | CI |
+| Target | Specification | Release 1.0.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
+| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | bench and gate_sim |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | make signoff; ECO sign-off |
+| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
+| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | make signoff; ECO sign-off |
+| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | CC_CLOCK_SCH | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | CC_CLOCK_FAB | check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | 52.0 ps | make signoff; ECO sign-off |
+| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | 8.4% (6,449 of 76,647) | check_slvt |
+| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | make signoff; ECO sign-off |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | outline, pins and placement of every kept cell unchanged (frozen passes) | floorplan check; ECO sign-off |
+| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | CC_SCAN | check_scan |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | the same figures; the `counter_clear` run's clears and counts match the model at both corners (open on the phase alone) | gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | the same | make signoff; ECO sign-off |
+| Netlist against RTL | matches | rtl and equiv pass | rtl passes against the patched RTL, equiv against its synthesis | make signoff; ECO sign-off |
+| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | make signoff; ECO sign-off |
+| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | CC_HANDOFF | hand-off |
+| CI time | aim 20 minutes | 588 s (733891c) | CC_CI | CI |
 
 ## What is closed and what is open
 
@@ -84,30 +108,54 @@ netlist at both corners), each seen to fail on a bad input (tests/cases/);
 the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst), with each Liberty model compared with the block's
 own port timing (`make handoff_compare`); two clean builds of one commit
-agree byte for byte at every stage and in the GDS apart from its dates. Every check of the sign-off command passes on the layout
-of release 1.0.2, built from an empty build folder in one invocation.
+agree byte for byte at every stage and in the GDS apart from its dates.
+Every check of the sign-off command passes on the layout of release 1.0.2,
+built from an empty build folder in one invocation.
+
+For release 1.1: the counter clear patches of the RTL, reference model,
+specification and benches (eco/counter_clear), applied by make to a copy
+under the build folder, with the released bench's runs, the new directed
+run, the mutant and coverage bars passing on the copy; the ECO stages on
+the released routed database (RTL comparison, patch proved by z3, layout
+edit into filler space, route, GDS), each with its own checkpoint and
+content stamp (`make check_stamps_counter_clear`); the ECO stages run twice
+from the released database gave the same database, DEF and report byte for
+byte; the ECO's sign-off configuration passes every check but the record
+check on the ECO layout, equiv against the resynthesised patched netlist and
+rtl against the patched RTL among them; the own checks and both gate-level
+corners on the ECO layout, the `counter_clear` run passing its replay at
+both; the released design still builds as before (`make check_stamps`
+passes, and no released flow script, constraint or RTL file changed).
 
 Open:
 
-- gate_sim, in `signoff/pending`: every cell on the clk_sch path delays the
-  falling edge 2 to 5 ps more than the rising one, so with the PLL's 50%
-  clocks the shortest low phase is 598 ps at a flop at the slow
-  corner (617 ps at the fast one) against 625 ps, in steady running
-  as well as across the switch. Vt and drive swaps, inverting levels in the
-  routed tree and a tree rebuilt with six inverting levels were studied,
-  and none reaches 625 ps at every sink (*clk_sch duty on the routed
-  layout*). The target can only be met with equal edge delays at every
-  sink, at both corners. Commands, resets, handshake and latency pass in
-  the same runs.
-- The counter clear ECO of release 1.1 has its RTL patch but no bench
-  patch yet. On its patched copy the released bench's `test=config` fails,
-  because writes to PERR_COUNT and ILLEGAL_COUNT no longer return an error
-  credit (row in `signoff/pending`), and the gate-level `counter_clear` run
-  does not exist. The copy's mutants and coverage are not in CI until its
-  bench passes.
-- The sign-off command was run on the first of the two identical builds
-  only. The second build's sign-off figures follow from its identical
-  database, netlist and GDS, and were not measured.
+- gate_sim and counter_clear_gate_sim, in `signoff/pending`: every cell on
+  the clk_sch path delays the falling edge 2 to 5 ps more than the rising
+  one, so with the PLL's 50% clocks the shortest low phase is 598 ps at a
+  flop at the slow corner (617 ps at the fast one) against 625 ps, on both
+  releases, in steady running as well as across the switch. Vt and drive
+  swaps, inverting levels in the routed tree and a tree rebuilt with six
+  inverting levels were studied, and none reaches 625 ps at every sink
+  (*clk_sch duty on the routed layout*). Commands, resets, handshake,
+  latency and the counter clear run pass in the same runs.
+- Release 1.1 was not built from a clean checkout with an empty build
+  folder in one invocation. Its ECO stages ran in release 1.0.2's build
+  folder, stage by stage, and `make signoff` was not run on it as a whole.
+  CC_RELEASE_STATE
+- The ECO's detailed route moved the wires of 30 nets that the edit did not
+  touch, clock nets among them (131 nets rerouted in all), and func_hi setup
+  fell from +3.7 to +2.0 ps on the same path. A route that holds every other
+  net as obstructions ran out of memory at 30 GB and was not kept (record
+  *Counter clear ECO*).
+- An illegal packet and a configuration write both leave dispatch's queue
+  head one packet an edge, so a clear of `ILLEGAL_COUNT` and an illegal
+  packet never meet on one edge; the bench checks the nearest orders, and
+  the patched RTL's handling of that edge stands on the z3 and equiv proofs
+  alone. None of the 50 drawn mutants fell in the clear logic; hand-made
+  faults stood in for them in the bench's development, outside the
+  repository.
+- The sign-off command was run on the first of release 1.0.2's two
+  identical builds only.
 - The incremental global route of the ECO sessions drops the wires of every
   net that the repair changed, Vt swaps included, so those nets are routed
   again and lose some of the slack that the sessions saw. The swap stage
@@ -121,17 +169,22 @@ Open:
   input. With another driver at the reset and strap pins they can read
   better than the block, by up to 24 ps with HB1xp67 at the slow corner,
   and doc/integration.rst says what the integrator must do then.
-- The views of release 1.1 (`make handoff_counter_clear`) have not been
-  made, because the ECO layout is not built yet.
 
 ## Releases
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
+| 1.1 | CC_COMMIT (ECO on the layout of de4f00e) | release 1.0.2's build folder, ECO stages run one by one | not run as a whole | CC_RELEASE_CELL | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
+
+Release 1.1 keeps release 1.0.2's layout and changes it only by the
+counter clear ECO: 48 cells added and 8 removed in the space that filler
+held, 131 nets rerouted (record *Counter clear ECO*). Its RTL, model,
+specification and benches are release 1.0.2's with the patches of
+eco/counter_clear.
 
 Release 1.0.2 keeps release 1.0.1's RTL, constraints and ECO stages. Its
 flow runs the mirroring step of postcts and shift_hold in a session of its
