@@ -275,3 +275,60 @@ worst func_hi path is the same in both runs
 (``u_sch_reset_sync.stage[3]_reg`` to ``u_scheduler.u_bus_grant.row_p0[20]_reg``),
 and lost 1.7 ps; none of its cells changed, so the loss comes from the
 wires that the router moved, which was not traced further.
+
+Own checks and gate-level runs
+------------------------------
+
+The own checks ran on the ECO layout with the ECO sign-off run's
+extraction, each on its own, reading the patched copy of the sources:
+
+.. code-block:: text
+
+   PASS check_clock clk_sch func_hi 332/29 ps, clk_fab func_hi 136/23 ps, clk_sch func_lo 330/29 ps, clk_fab func_lo 136/23 ps
+   PASS check_slvt 8.4% (6449 of 76647 cells)
+   PASS check_scan 48 chains, longest 260 flops, flush and pattern seen after each chain's length
+   PASS four_state 0 unknown samples over 600 clk_sch cycles (38 row commands)
+
+Against release 1.0.2, clk_fab's insertion fell from 136.8 to 136.3 ps and
+clk_sch's skew from 29.2 to 29.1 ps, where the router moved clock wires.
+
+The gate-level runs at both corners took the ECO's ``counter_clear`` case
+beside the released runs. Every replay passes, and every run fails only on
+the rate switch's phase, as on release 1.0.2 (598 ps at a flop at the slow
+corner, 617 ps at the fast one, against 625 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slow corner
+     - Fast corner
+   * - rate_switch
+     - 270 commands compared, replay passes
+     - 274 compared, replay passes
+   * - reset_sch
+     - 181 compared, replay passes
+     - 176 compared, replay passes
+   * - latency
+     - 8 cycles
+     - 8 cycles
+   * - counter_clear
+     - 29 compared, clears and counts as the model, replay passes; its three
+       placed packets hit their edges (0, +1 and 0 after the parity error's)
+     - replay passes; packets at 0, +1 and 0
+
+Hand-off views
+--------------
+
+``make -j3 handoff_counter_clear THREADS=2`` wrote release 1.1's views from
+the ECO layout into ``build/handoff_counter_clear`` (2,056 s in the tool
+sessions). Every Liberty model reads between 0.008 and 0.011 ps worse than
+the block at every port, in every mode and at both corners, and never
+better:
+
+.. code-block:: text
+
+   handoff_compare: model_func_hi_slow.txt against block_func_hi_slow.txt, 339 ports, 513 slacks compared
+   handoff_compare: setup: difference highest -0.009 ps at dfi_row_p1[14], ..., lowest -0.011 ps at dfi_row_p0[18]
+   PASS handoff_compare model_func_hi_slow.txt against block_func_hi_slow.txt: every slack within the limits (model at most 0 ps better and 3 ps worse than the block)
+   spef slow: total capacitance 89310.9 fF, sign-off 89310.9 fF, difference +0.00%

@@ -78,19 +78,19 @@ clean checkout.
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | make signoff; ECO sign-off |
 | Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
 | Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | make signoff; ECO sign-off |
-| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | CC_CLOCK_SCH | check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | CC_CLOCK_FAB | check_clock |
+| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | 136 and 23 ps | check_clock |
 | Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | 52.0 ps | make signoff; ECO sign-off |
 | SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | 8.4% (6,449 of 76,647) | check_slvt |
 | Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | make signoff; ECO sign-off |
 | Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | outline, pins and placement of every kept cell unchanged (frozen passes) | floorplan check; ECO sign-off |
-| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | CC_SCAN | check_scan |
+| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | the same | check_scan |
 | Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | the same figures; the `counter_clear` run's clears and counts match the model at both corners (open on the phase alone) | gate_sim |
 | DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | the same | make signoff; ECO sign-off |
 | Netlist against RTL | matches | rtl and equiv pass | rtl passes against the patched RTL, equiv against its synthesis | make signoff; ECO sign-off |
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | make signoff; ECO sign-off |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | CC_HANDOFF | hand-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
 | CI time | aim 20 minutes | 588 s (733891c) | CC_CI | CI |
 
 ## What is closed and what is open
