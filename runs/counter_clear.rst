@@ -148,6 +148,13 @@ loses its wires, and only those are routed again.
    max displacement            0.9 u
    eco counter_clear: 48 cells added, 8 removed, 0 resized, 33 loads moved, 101 nets to route
 
+The three cells of the ingress check lie by the ingress FIFO near the west
+edge (around x = 8, y = 79 um), and the other 45 in the configuration
+registers' area (x = 13 to 33, y = 42 to 66 um). The pictures
+``counter_clear_layout.png`` and ``counter_clear_routed.png`` show the ECO
+layout as ``layout.png`` and ``routed.png`` show release 1.0.2's; at that
+scale the edit does not show.
+
 The removed cells are ``_075658_``, ``_075659_``, ``_075661_``,
 ``_075662_`` (the old sum of ``PERR_COUNT`` bits 0 and 1), ``_075707_``,
 ``_075714_`` (``ILLEGAL_COUNT`` bits 3 and 0), and ``_122889_``,
@@ -332,3 +339,21 @@ better:
    handoff_compare: setup: difference highest -0.009 ps at dfi_row_p1[14], ..., lowest -0.011 ps at dfi_row_p0[18]
    PASS handoff_compare model_func_hi_slow.txt against block_func_hi_slow.txt: every slack within the limits (model at most 0 ps better and 3 ps worse than the block)
    spef slow: total capacitance 89310.9 fF, sign-off 89310.9 fF, difference +0.00%
+
+Checksums of release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/counter_clear/eco_route/angora_pcs.odb``
+     - ``ed26ee96ebe3a61d88368d89d804c8d80d5cd8539475f4ef128a17f8df01ea34``
+   * - ``build/counter_clear/eco_route/angora_pcs.gds``
+     - ``9fa1e9a6bc79055066a25c901109e7c909d6b1989805279af0917d6308cc71f0``
+   * - the same GDS without its date words (``scripts/compare_builds.py --digest``)
+     - ``ae27e8b4aaee197e8d78a9bda3d4a34f0f6df38a5b1d5127c551e564bc7e7768``
+
+The hand-off manifest (``build/handoff_counter_clear/manifest.txt``) gives
+the SHA-256 of every view.
