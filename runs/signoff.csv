@@ -16,3 +16,20 @@ angora_pcs,setup_slack_ns,0.003691
 angora_pcs,synth_cells,74842
 angora_pcs,timed_endpoints,76701
 angora_pcs,wire_length_um,508705
+angora_pcs_counter_clear,bench_latency_cycles,8
+angora_pcs_counter_clear,bench_throughput_hi_gbytes_per_s,51.2
+angora_pcs_counter_clear,bench_throughput_lo_gbytes_per_s,38.4
+angora_pcs_counter_clear,cell_area_um2,11722.2
+angora_pcs_counter_clear,core_area_um2,22175.6
+angora_pcs_counter_clear,die_area_um2,22863.8
+angora_pcs_counter_clear,die_aspect,2
+angora_pcs_counter_clear,excepted_endpoints,48774
+angora_pcs_counter_clear,exceptions,31
+angora_pcs_counter_clear,hold_slack_ns,0.004082
+angora_pcs_counter_clear,max_delays_ns,1
+angora_pcs_counter_clear,period_ns,1.25
+angora_pcs_counter_clear,power_mw,46.6019
+angora_pcs_counter_clear,setup_slack_ns,0.001991
+angora_pcs_counter_clear,synth_cells,75183
+angora_pcs_counter_clear,timed_endpoints,76701
+angora_pcs_counter_clear,wire_length_um,509003
