@@ -100,11 +100,29 @@ was not run, since it would synthesize and place again in that build.
      - ``SIGNOFF PARTIAL``, lock, design, bench (17 of 17), coverage and
        mutants pass
 
-Mutants and coverage of the copy stay out of CI for now. With a run of the
-bench failing they judge nothing, and the copy's bench will pass only once
-the ECO has its bench patch. They would then cost about what the released
-function part costs (345 s on three cores here, about 3 minutes in CI). The
-function parts run beside synthesis and placement, which take 9 to 11
-minutes, and CI took 588 to 895 s, so a second such part should fit in the
-20 minutes if it runs after the released one rather than beside it. That
-has not been measured.
+Once the bench patch landed, ``make ci_counter_clear`` passed on the
+copy: design and bench, 18 of 18 items, the twelve runs with
+``test=counter_clear`` among them. A clean clone of 118d4aa then passed
+``.ci/run`` with an empty HOME in 853 s, on six cores (taskset) beside a
+sign-off run of the ECO configuration on the other nine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - function_cc (the ECO copy's design and bench)
+     - 91 s
+   * - function
+     - 263 s
+   * - flow (synthesis and placement)
+     - 615 s
+   * - timing, image, early, check
+     - 120, 5, 238 and 24 s
+   * - ci
+     - 853 s
+
+Mutants and coverage of the copy stay out of CI. The ECO's sign-off runs
+judge them (28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches), and
+CI in 853 s leaves room for them only if they run after the released
+function part, which has not been measured.

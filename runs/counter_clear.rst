@@ -217,8 +217,11 @@ at most 131 nets rerouted.
            error run: runs/signoff.csv has no row for angora_pcs_counter_clear: run once with --record, and commit it
    figures: ... cells_added=48 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=131 ...
 
-The record check had no row of the new configuration to compare with, and
-a record run wrote one (below). Slack at each mode and corner, release
+The record check had no row of the new configuration to compare with.
+``signoff run signoff/angora_pcs_counter_clear.toml --record`` (``-j 6``,
+about 40 minutes) then gave ``SIGNOFF PASS`` with the same figures (29
+checks passed; antenna, rebuilt, levels, faults and record not applicable)
+and wrote the configuration's 17 main figures to ``runs/signoff.csv``. Slack at each mode and corner, release
 1.0.2's sign-off run against the ECO's (ps):
 
 .. list-table::

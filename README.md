@@ -22,24 +22,23 @@ switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
 **Release 1.1 is the counter clear ECO on the layout of release 1.0.2, and
-the sign-off command gives every check but its record on it; the design is
-not signed off against every target.** A configuration write to
-`PERR_COUNT` (0x08) or `ILLEGAL_COUNT` (0x09) now clears that count. The
-change is a functional ECO on release 1.0.2's routed database, not a new
-run of the flow (record *Counter clear ECO*): the patched RTL is
-synthesised with the released settings, yosys finds the 40 register bits
-whose next state differs, and a patch proved by z3 adds 48 cells and
-removes 8 in the space that filler held, with no released cell moved or
-resized. On that layout `signoff run signoff/angora_pcs_counter_clear.toml`
-passed 29 checks, equiv and rtl among them, and failed only the record
-check, which needs the ECO's row in runs/signoff.csv that a record run then
-wrote (record *Counter clear ECO*). The ECO's detailed route also moved the
-wires of 30 nets that the edit did not touch, and func_hi setup fell from
-+3.7 to +2.0 ps. The ECO stages ran in the build folder of release 1.0.2,
-whose released stages are byte for byte those of a clean build; release 1.1
-has not been built from a clean checkout with an empty build folder in one
-invocation, and its `signoff run --release` and hand-off are listed below
-with their state.
+the sign-off command gives SIGNOFF PASS on it; the design is not signed off
+against every target.** A configuration write to `PERR_COUNT` (0x08) or
+`ILLEGAL_COUNT` (0x09) now clears that count. The change is a functional
+ECO on release 1.0.2's routed database, not a new run of the flow (record
+*Counter clear ECO*): the patched RTL is synthesised with the released
+settings, yosys finds the 40 register bits whose next state differs, and a
+patch proved by z3 adds 48 cells and removes 8 in the space that filler
+held, with no released cell moved or resized. `signoff run
+signoff/angora_pcs_counter_clear.toml --record` on the ECO layout gave
+`SIGNOFF PASS` (29 checks, equiv against the resynthesised patched netlist
+and rtl against the patched RTL among them) and wrote the ECO's row of
+runs/signoff.csv. CC_RELEASE_SENTENCE The ECO's detailed route also moved
+the wires of 30 nets that the edit did not touch, and func_hi setup fell
+from +3.7 to +2.0 ps. The ECO stages ran in the build folder of release
+1.0.2, whose released stages equal a clean build's byte for byte; release
+1.1 has not been built from a clean checkout with an empty build folder in
+one invocation.
 
 Release 1.0.2 is the layout of commit de4f00e. `make signoff` built it in
 one invocation from a clean checkout with an empty build folder, in 11,064 s
@@ -91,7 +90,7 @@ clean checkout.
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | make signoff; ECO sign-off |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
 | Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
-| CI time | aim 20 minutes | 588 s (733891c) | CC_CI | CI |
+| CI time | aim 20 minutes | 588 s (733891c) | 853 s (118d4aa, with the ECO copy's design and bench, beside a sign-off run) | CI |
 
 ## What is closed and what is open
 
