@@ -360,3 +360,37 @@ Checksums of release 1.1
 
 The hand-off manifest (``build/handoff_counter_clear/manifest.txt``) gives
 the SHA-256 of every view.
+
+Release 1.0.2 still builds
+--------------------------
+
+Every file that the released stages read (the RTL, constraints, flow
+scripts and settings, ``design.json``) is the same as at de4f00e
+(``git diff de4f00e`` on them is empty), and ``make check_stamps`` passes
+on release 1.0.2's build. The GDS recipe now serves both layouts; streamed
+again from release 1.0.2's final DEF with it, the released GDS gives the
+same digest without its dates as release 1.0.2's
+(``35b9be00b11b13ae688ad34b69708ff8196815fa1f124c5b145d05f556704bfe``).
+A clean rebuild compared with ``make compare_builds`` was not run for
+release 1.1.
+
+What failed on the way
+----------------------
+
+- The first RTL comparison let ``equiv_simple`` take unproven wires for
+  equal downstream, and found the counts but not the FIFO's bit 51. The
+  rounds that unmatch the cone of each unproven wire fixed it. A first
+  version of the rounds also unmatched registers, which would have flagged
+  every register that reads a count; registers stay matched now.
+- A formal comparison of the two gate-level netlists, cut at the registers
+  (yosys ``equiv_simple`` over 13,548 points), ran for 50 minutes without
+  ending and was stopped. Random simulation alone missed the FIFO bits
+  (they differ on about one pattern in a million), which is why z3 gives
+  counterexamples for the RTL comparison's registers.
+- The first patch copied whole cones for two ``ILLEGAL_COUNT`` bits (82 and
+  83 gates) and came to 169 cells. Allowing one AND2 between a bit's old
+  next state and the clear brought it to 48.
+- The first sweep of dead logic also removed the clock tree's 24 dummy
+  loads (``clkload*``), which drive nothing from the start; the sweep now
+  starts at the replaced nets' drivers.
+- The held route (above) ran out of memory.
