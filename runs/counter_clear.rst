@@ -221,7 +221,11 @@ The record check had no row of the new configuration to compare with.
 ``signoff run signoff/angora_pcs_counter_clear.toml --record`` (``-j 6``,
 about 40 minutes) then gave ``SIGNOFF PASS`` with the same figures (29
 checks passed; antenna, rebuilt, levels, faults and record not applicable)
-and wrote the configuration's 17 main figures to ``runs/signoff.csv``. Slack at each mode and corner, release
+and wrote the configuration's 17 main figures to ``runs/signoff.csv``.
+With that row, ``signoff run signoff/angora_pcs_counter_clear.toml
+--release`` (``-j 4``, about 32 minutes) gave ``SIGNOFF PASS``: 30 checks
+passed, the record check among them (19 of 19 items), with antenna,
+rebuilt, levels and faults not applicable. Slack at each mode and corner, release
 1.0.2's sign-off run against the ECO's (ps):
 
 .. list-table::

@@ -33,7 +33,8 @@ held, with no released cell moved or resized. `signoff run
 signoff/angora_pcs_counter_clear.toml --record` on the ECO layout gave
 `SIGNOFF PASS` (29 checks, equiv against the resynthesised patched netlist
 and rtl against the patched RTL among them) and wrote the ECO's row of
-runs/signoff.csv. CC_RELEASE_SENTENCE The ECO's detailed route also moved
+runs/signoff.csv, and `signoff run signoff/angora_pcs_counter_clear.toml
+--release` on it gave `SIGNOFF PASS` again (30 checks, about 32 minutes). The ECO's detailed route also moved
 the wires of 30 nets that the edit did not touch, and func_hi setup fell
 from +3.7 to +2.0 ps. The ECO stages ran in the build folder of release
 1.0.2, whose released stages equal a clean build's byte for byte; release
@@ -173,7 +174,7 @@ Open:
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
-| 1.1 | CC_COMMIT (ECO on the layout of de4f00e) | release 1.0.2's build folder, ECO stages run one by one | not run as a whole | CC_RELEASE_CELL | +2.0 / +9.6, +4.1 | 598 ps |
+| 1.1 | CC_COMMIT (ECO on the layout of de4f00e) | release 1.0.2's build folder, ECO stages run one by one | not run as a whole | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
