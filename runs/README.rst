@@ -414,9 +414,9 @@ pictures show the layout of release 1.0.2.
      - 11,719
      - 76,607
      - ``handoff.rst``
-   * - Counter clear ECO (release 1.1) on release 1.0.2's build A: RTL comparison, patch, edit, route twice, ``signoff run signoff/angora_pcs_counter_clear.toml``, own checks and gate-level runs on the ECO layout
-     - ECO scripts of 09103f3 on de4f00e's layout (``make check_stamps_counter_clear``)
-     - ECO sign-off (record check failed for want of a row), own checks, gate-level runs
+   * - Counter clear ECO (release 1.1) on release 1.0.2's build A: RTL comparison, patch, edit, route twice, ``signoff run signoff/angora_pcs_counter_clear.toml`` plain, ``--record`` and ``--release``, own checks and gate-level runs, ``make handoff_counter_clear``, then ``make signoff`` reusing every stage
+     - ECO scripts of 09103f3 on de4f00e's layout, sign-off at 520dfee
+     - ECO sign-off (SIGNOFF PASS, release bars too), own checks, gate-level runs (phase open), hand-off
      - +2.0 / +9.6 (extracted)
      - 0
      - +5.1 (scan_shift), +4.1 (func_hi)
@@ -424,4 +424,4 @@ pictures show the layout of release 1.0.2.
      - 0 router, 0 deck
      - 11,722
      - 76,647
-     - ``counter_clear.rst``
+     - ``counter_clear.rst``, ``release.rst``

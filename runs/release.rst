@@ -1,3 +1,72 @@
+Release 1.1
+===========
+
+Release 1.1 is the counter clear ECO (run record *Counter clear ECO*) on
+the routed layout of release 1.0.2, built with the ECO scripts of commit
+09103f3 in release 1.0.2's build A, and signed off at commit 520dfee. Every
+run below was made on the same machine as release 1.0.2's, in that build
+folder.
+
+1. The ECO stages one by one (``make counter_clear_synth``, the RTL
+   comparison, the patch, ``make counter_clear``), the edit and route also
+   once by hand into a scratch folder, which gave the same databases.
+2. ``signoff run signoff/angora_pcs_counter_clear.toml`` (passed all but the
+   record check, for want of a row), then ``--record`` (SIGNOFF PASS, wrote
+   ``runs/signoff.csv``), then ``--release`` (SIGNOFF PASS, 30 checks,
+   about 32 minutes).
+3. ``make handoff_counter_clear`` (2,056 s in its tool sessions), every model
+   between 0.008 and 0.011 ps worse than the block and never better.
+4. ``make signoff`` in one invocation at 520dfee, with every stage already
+   built, in 4,413 s:
+
+.. code-block:: text
+
+   == signoff: PASS
+   SIGNOFF PASS angora_pcs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == counter_clear_signoff: PASS
+   SIGNOFF PASS angora_pcs_counter_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == counter_clear_gate_sim_slow: OPEN, shortest clk_sch phase 598 ps against 625 ps
+     commands   pass  270 in rate_switch, 181 in reset_sch, 93 in latency, 29 in counter_clear compared, matching the reference model
+     clear      pass  counter_clear, no error besides the phase
+   make signoff: OPEN (gate_sim_slow: shortest clk_sch phase 598 ps against 625 ps, gate_sim_fast: shortest clk_sch phase 617 ps against 625 ps, counter_clear_gate_sim_slow: shortest clk_sch phase 598 ps against 625 ps, counter_clear_gate_sim_fast: shortest clk_sch phase 617 ps against 625 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``make signoff``
+     - Time (s)
+     - Result
+   * - flow (released layout, built)
+     - 1
+     - PASS
+   * - signoff, released configuration
+     - 1,807
+     - SIGNOFF PASS
+   * - own checks on the released layout (clock, SLVT, scan, floorplan, four-state)
+     - 60, 6, 136, 20, 2
+     - PASS
+   * - gate_sim slow, fast
+     - 321, 327
+     - OPEN (phase)
+   * - counter_clear_flow (ECO layout, built)
+     - 3
+     - PASS
+   * - counter_clear_signoff
+     - 985
+     - SIGNOFF PASS
+   * - own checks on the ECO layout (clock, SLVT, scan, four-state)
+     - 60, 6, 142, 2
+     - PASS
+   * - counter_clear gate_sim slow, fast
+     - 267, 268
+     - OPEN (phase)
+
+Release 1.1 was not built from a clean checkout with an empty build folder
+in one invocation. The released stages of build A equal those of a clean
+build of de4f00e byte for byte (below), and no file that they read has
+changed since, but the whole chain from an empty folder through the ECO was
+not run.
+
 Release 1.0.2
 =============
 

@@ -37,9 +37,12 @@ runs/signoff.csv, and `signoff run signoff/angora_pcs_counter_clear.toml
 --release` on it gave `SIGNOFF PASS` again (30 checks, about 32 minutes). The ECO's detailed route also moved
 the wires of 30 nets that the edit did not touch, and func_hi setup fell
 from +3.7 to +2.0 ps. The ECO stages ran in the build folder of release
-1.0.2, whose released stages equal a clean build's byte for byte; release
-1.1 has not been built from a clean checkout with an empty build folder in
-one invocation.
+1.0.2, whose released stages equal a clean build's byte for byte. Then
+`make signoff` in that folder, in one invocation at commit 520dfee with
+every stage already built, ran both sign-off configurations (`SIGNOFF PASS`
+each, 30 checks) and every own check on both layouts in 4,413 s, and ended
+OPEN on the rate switch's phase alone. Release 1.1 has not been built from a
+clean checkout with an empty build folder in one invocation.
 
 Release 1.0.2 is the layout of commit de4f00e. `make signoff` built it in
 one invocation from a clean checkout with an empty build folder, in 11,064 s
@@ -64,11 +67,12 @@ signoff" is that run from a clean checkout with an empty build folder (the
 sign-off command and the own checks in it), "release" is `signoff run
 --release` on the same build, and "hand-off" is `make handoff` on it at
 commit a1cce14. Release 1.1's figures come from the counter clear ECO built
-on that build: "ECO sign-off" is `signoff run
-signoff/angora_pcs_counter_clear.toml` on it, and "ECO checks" are the own
-checks and gate-level runs on the ECO layout with that run's extraction,
-each run on its own (record *Counter clear ECO*). "CI" is `make ci` from a
-clean checkout.
+on that build with the ECO scripts of commit 09103f3, and from `make
+signoff` at commit 520dfee on it, whose ECO sign-off run and own checks on
+the ECO layout gave the same figures as the runs of each made before it
+(record *Counter clear ECO*). "ECO sign-off" is `signoff run
+signoff/angora_pcs_counter_clear.toml`, and the hand-off of release 1.1 is
+`make handoff_counter_clear`. "CI" is `make ci` from a clean checkout.
 
 | Target | Specification | Release 1.0.2 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -139,9 +143,11 @@ Open:
   (*clk_sch duty on the routed layout*). Commands, resets, handshake,
   latency and the counter clear run pass in the same runs.
 - Release 1.1 was not built from a clean checkout with an empty build
-  folder in one invocation. Its ECO stages ran in release 1.0.2's build
-  folder, stage by stage, and `make signoff` was not run on it as a whole.
-  CC_RELEASE_STATE
+  folder in one invocation, which takes about four and a half hours with
+  the release and hand-off runs. Its ECO stages ran in release 1.0.2's
+  build folder, stage by stage, and `make signoff` then ran there in one
+  invocation with every stage already built. A clean rebuild compared with
+  `make compare_builds` was not run either.
 - The ECO's detailed route moved the wires of 30 nets that the edit did not
   touch, clock nets among them (131 nets rerouted in all), and func_hi setup
   fell from +3.7 to +2.0 ps on the same path. A route that holds every other
@@ -174,7 +180,7 @@ Open:
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
-| 1.1 | CC_COMMIT (ECO on the layout of de4f00e) | release 1.0.2's build folder, ECO stages run one by one | not run as a whole | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
+| 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
