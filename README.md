@@ -218,6 +218,7 @@ each run.
 | tests/cases/ | inputs of the project's own checks, the bad inputs among them |
 | constraints/ | `func_hi.sdc`, `func_lo.sdc`, `scan_shift.sdc` and their shared parts |
 | flow/, Makefile | Yosys and OpenROAD scripts, one per stage, settings in flow/config.mk |
+| eco/counter_clear/ | the counter clear ECO of release 1.1: patches of the RTL, reference model, documents and benches, and its settings; its stages are in flow/counter_clear.mk |
 | scripts/ | the floorplan and scan check, the project's own checks (scripts/checks.mk), CI and sign-off runs |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | doc/ | specification, interface, design review and integration notes |
