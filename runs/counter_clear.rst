@@ -182,9 +182,8 @@ into routing obstructions of its own shapes (17,895 nets, 801,340
 obstructions), to route only the edit's nets around them and splice their
 wires back into the edited layout. The router's first pass stood at 423
 violations at 60% and 30 GB when the machine's memory ran out beside a
-sign-off run, and the attempt was not repeated. So the held wires of the
-released layout stay unproved as a way to keep every other net, and the
-ECO's goal for rerouted nets is the measured 131.
+sign-off run, and the attempt was not repeated, so its scripts are not in
+the flow. The ECO's goal for rerouted nets is therefore the measured 131.
 
 The ECO stages were run twice from the released database, once by hand
 into a scratch folder and once by ``make counter_clear``, at 6 threads. The
