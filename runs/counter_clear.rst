@@ -150,7 +150,7 @@ loses its wires, and only those are routed again.
 
 The three cells of the ingress check lie by the ingress FIFO near the west
 edge (around x = 8, y = 79 um), and the other 45 in the configuration
-registers' area (x = 13 to 33, y = 42 to 66 um). The pictures
+registers' area (x = 13 to 33, y = 42 to 66 um). The pictures (``make counter_clear_images``)
 ``counter_clear_layout.png`` and ``counter_clear_routed.png`` show the ECO
 layout as ``layout.png`` and ``routed.png`` show release 1.0.2's; at that
 scale the edit does not show.
