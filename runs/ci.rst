@@ -122,7 +122,11 @@ sign-off run of the ECO configuration on the other nine:
    * - ci
      - 853 s
 
+A second clean clone, of 63d46aa, passed in 644 s with the machine to
+itself (function_cc 63 s, function 162 s, flow 510 s, timing 108 s, early
+134 s).
+
 Mutants and coverage of the copy stay out of CI. The ECO's sign-off runs
 judge them (28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches), and
-CI in 853 s leaves room for them only if they run after the released
-function part, which has not been measured.
+CI in 644 to 853 s leaves room for them only if they run after the
+released function part, which has not been measured.

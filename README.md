@@ -95,7 +95,7 @@ signoff/angora_pcs_counter_clear.toml`, and the hand-off of release 1.1 is
 | ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | make signoff; ECO sign-off |
 | Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
 | Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
-| CI time | aim 20 minutes | 588 s (733891c) | 853 s (118d4aa, with the ECO copy's design and bench, beside a sign-off run) | CI |
+| CI time | aim 20 minutes | 588 s (733891c) | 644 s (63d46aa, with the ECO copy's design and bench; 853 s at 118d4aa beside a sign-off run) | CI |
 
 ## What is closed and what is open
 
