@@ -48,7 +48,7 @@ all: ci
 # checks) don't count, so that those targets never rebuild a stage. Make
 # escapes the spaces in a value (GATE_RUNS=latency\ reset_sch), so they are
 # swapped out while filtering, or the value's later words would count.
-flow_overrides = $(subst $$,\ ,$(filter-out BUILD=% THREADS=% HANDOFF_% GATE_% OTHER=% ODB=% SPEF=% SPEF_FAST=% \
+flow_overrides = $(subst $$,\ ,$(filter-out BUILD=% THREADS=% HANDOFF_% GATE_% CC_IMAGE_% OTHER=% ODB=% SPEF=% SPEF_FAST=% \
   CORNER=% SOURCE_ROOT=% CHECKS_DIR=%,$(subst \ ,$$,$(MAKEOVERRIDES))))
 stamp_settings = THREADS=$(THREADS) $(flow_overrides)
 define write_stamp

@@ -6,6 +6,7 @@
 
 CC_PATCH_DIR := eco/counter_clear
 include $(CC_PATCH_DIR)/settings.mk
+include $(CC_PATCH_DIR)/layout.mk
 CC_PATCHES := $(sort $(wildcard $(CC_PATCH_DIR)/*.patch))
 CC_DIR := $(BUILD)/counter_clear
 CC_SOURCE := $(CC_DIR)/source
@@ -18,12 +19,16 @@ CC_RTL_FILES = $(addprefix $(CC_SOURCE)/,$(RTL_FILES))
 .PHONY: counter_clear_source counter_clear_synth check_stamps_counter_clear
 
 # what each stage's stamp holds
-CC_STAGES := synth rtl_diff patch eco_edit eco_route
+CC_STAGES := synth rtl_diff patch eco_edit eco_route eco_swap
+CC_FINAL := eco_swap
 cc_files_synth = $(CC_RTL_FILES) flow/synth.tcl flow/config.mk
 cc_files_rtl_diff = $(RTL_FILES) $(CC_RTL_FILES) flow/eco_rtl_diff.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk
 cc_files_patch = flow/eco_patch.py flow/config.mk $(CC_PATCH_DIR)/settings.mk
-cc_files_eco_edit = flow/eco_apply.tcl flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk
-cc_files_eco_route = flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/config.mk flow/eco.mk
+cc_files_eco_edit = flow/eco_apply.tcl flow/eco_wires.py flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/settings.mk \
+  $(CC_PATCH_DIR)/layout.mk
+cc_files_eco_route = flow/eco_wires.py flow/eco_held_route.sh flow/eco_held_route.tcl flow/eco_check_drc.tcl \
+  flow/eco_finish.tcl flow/load.tcl flow/config.mk $(CC_PATCH_DIR)/layout.mk
+cc_files_eco_swap = flow/eco_swap.tcl flow/eco_common.tcl flow/load.tcl flow/config.mk flow/eco.mk
 
 # patched copy
 # Its stamp holds file hashes alone. The own checks of the ECO bring the copy
@@ -118,26 +123,60 @@ $(CC_DIR)/eco_edit/$(DESIGN).odb: $(CC_PATCH) $(CC_RELEASED_LAYOUT)/$(DESIGN).od
 $(CC_DIR)/eco_route/inputs: FORCE
 	$(call write_stamp,$(cc_files_eco_route))
 
+# The route runs in a scratch copy whose other nets are held as fixed metal,
+# and only its new wires come back into the edited database
+# (flow/eco_held_route.sh). The stage fails if any wire outside the edit
+# differs from the released layout's.
+CC_EDITED = $(CC_DIR)/eco_edit/$(DESIGN).odb
 $(CC_DIR)/eco_route/$(DESIGN).odb: $(CC_DIR)/eco_edit/$(DESIGN).odb $(CC_DIR)/eco_route/inputs
 	@mkdir -p $(@D)
+	@find $(@D) -mindepth 1 ! -name inputs -delete
 	@echo "counter_clear eco_route"
+	@start=$$(date +%s); D=$(@D); \
+	{ STAGE_DIR=$$D EDITED=$(CC_EDITED) ECO_REPORT=$(CC_DIR)/eco_edit/eco.rpt flow/eco_held_route.sh \
+	  && STAGE_DIR=$$D STAGE_INPUT=$$D/spliced.odb openroad -no_init -no_splash -exit flow/eco_finish.tcl > $$D/finish.log 2>&1 \
+	  && openroad -python -no_splash -exit flow/eco_wires.py compare $(CC_RELEASED_LAYOUT)/$(DESIGN).def $$D/$(DESIGN).def \
+	    $$D/routed_nets.txt $$D/wire_changes.rpt > $$D/compare.log 2>&1; }; rc=$$?; \
+	echo "counter_clear_eco_route $$(( $$(date +%s) - start )) s" > $$D/runtime.txt; \
+	for log in splice finish compare; do grep -hE '^eco wires|ERROR|Error|violations =' $$D/$$log.log 2>/dev/null | tail -3; done; \
+	rm -f $$D/held.odb $$D/spliced.odb; \
+	if [ $$rc -ne 0 ]; then rm -f $@; exit 1; fi
+
+# Vt and drive swaps of the same outline on the routed ECO, as the released
+# swap stage does, timed with the sign-off extraction of the routed ECO
+$(CC_DIR)/eco_swap/parasitics/SS.spef: $(CC_DIR)/eco_route/$(DESIGN).odb
+	@mkdir -p $(@D)
+	@signoff run $(CC_CONFIG) -D layout=eco_route --only parasitics --out $(CC_DIR)/eco_swap/extraction \
+	  > $(CC_DIR)/eco_swap/extraction.log 2>&1 || { tail -20 $(CC_DIR)/eco_swap/extraction.log; exit 1; }
+	@for corner in SS FF; do \
+	  test -s $(CC_DIR)/eco_swap/extraction/parasitics/$$corner.spef || { echo "no $$corner extraction of eco_route"; exit 1; }; \
+	  cp $(CC_DIR)/eco_swap/extraction/parasitics/$$corner.spef $(@D)/; \
+	done
+
+$(CC_DIR)/eco_swap/inputs: FORCE
+	$(call write_stamp,$(cc_files_eco_swap))
+
+$(CC_DIR)/eco_swap/$(DESIGN).odb: $(CC_DIR)/eco_swap/parasitics/SS.spef $(CC_DIR)/eco_route/$(DESIGN).odb $(CC_DIR)/eco_swap/inputs
+	@echo "counter_clear eco_swap"
 	@start=$$(date +%s); \
-	STAGE_DIR=$(@D) STAGE_INPUT=$< openroad -no_init -no_splash -exit flow/eco.tcl > $(@D)/eco_route.log 2>&1; rc=$$?; \
-	echo "counter_clear_eco_route $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
-	if [ $$rc -ne 0 ]; then grep -E 'ERROR|Error' $(@D)/eco_route.log | head; tail -5 $(@D)/eco_route.log; exit $$rc; fi
+	STAGE_DIR=$(@D) STAGE_INPUT=$(CC_DIR)/eco_route/$(DESIGN).odb SWAP_SPEF_DIR=$(@D)/parasitics \
+	  openroad -no_init -no_splash -exit flow/eco_swap.tcl > $(@D)/eco_swap.log 2>&1; rc=$$?; \
+	echo "counter_clear_eco_swap $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$rc -ne 0 ]; then grep -E 'ERROR|Error' $(@D)/eco_swap.log | head; tail -5 $(@D)/eco_swap.log; exit $$rc; fi
+	@cat $(@D)/eco_swap.summary
 
 # GDS of the ECO layout, as the released layout's
-$(CC_DIR)/eco_route/$(DESIGN).gds: $(CC_DIR)/eco_route/$(DESIGN).odb
+$(CC_DIR)/$(CC_FINAL)/$(DESIGN).gds: $(CC_DIR)/$(CC_FINAL)/$(DESIGN).odb
 	$(stream_gds)
 
 .PHONY: counter_clear
-counter_clear: $(CC_DIR)/eco_route/$(DESIGN).gds
+counter_clear: $(CC_DIR)/$(CC_FINAL)/$(DESIGN).gds
 
 # Hand-off views of release 1.1, from the ECO's routed database, GDS and
 # sign-off extraction, into a folder of their own. The hand-off's stamp
 # holds the digest of whichever database and GDS it read.
-HANDOFF_ECO_ODB ?= $(CC_DIR)/eco_route/$(DESIGN).odb
-HANDOFF_ECO_GDS ?= $(CC_DIR)/eco_route/$(DESIGN).gds
+HANDOFF_ECO_ODB ?= $(CC_DIR)/$(CC_FINAL)/$(DESIGN).odb
+HANDOFF_ECO_GDS ?= $(CC_DIR)/$(CC_FINAL)/$(DESIGN).gds
 HANDOFF_ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)_counter_clear/parasitics
 HANDOFF_ECO_DIR ?= $(BUILD)/handoff_counter_clear
 
@@ -156,10 +195,25 @@ handoff_counter_clear: check_stamps_counter_clear
 
 # pictures of the ECO layout, as those of the released one
 .PHONY: counter_clear_images
-$(CC_DIR)/eco_route/$(DESIGN).png: $(CC_DIR)/eco_route/$(DESIGN).gds flow/routed_image.py
+$(CC_DIR)/$(CC_FINAL)/$(DESIGN).png: $(CC_DIR)/$(CC_FINAL)/$(DESIGN).gds flow/routed_image.py
 	$(draw_routed)
 
-$(CC_DIR)/eco_route/$(DESIGN)_layout.png: $(CC_DIR)/eco_route/$(DESIGN).odb flow/layout_shapes.tcl flow/layout_image.py
+$(CC_DIR)/$(CC_FINAL)/$(DESIGN)_layout.png: $(CC_DIR)/$(CC_FINAL)/$(DESIGN).odb flow/layout_shapes.tcl flow/layout_image.py
 	$(draw_layout)
 
-counter_clear_images: $(CC_DIR)/eco_route/$(DESIGN).png $(CC_DIR)/eco_route/$(DESIGN)_layout.png
+counter_clear_images: $(CC_DIR)/$(CC_FINAL)/$(DESIGN).png $(CC_DIR)/$(CC_FINAL)/$(DESIGN)_layout.png counter_clear_edit_image
+
+# Close-up of the edit's area, new cells and the edit's wires apart from the
+# rest. CC_IMAGE_FROM may name the folder of another build of the ECO.
+.PHONY: counter_clear_edit_image
+CC_IMAGE_FROM ?= $(CC_DIR)
+CC_IMAGE_WINDOW ?= 12000 40000 36000 48000
+CC_IMAGE_TITLE ?= Counter clear ECO: the edit's wires among the released ones
+counter_clear_edit_image:
+	@openroad -python -no_splash -exit flow/eco_wires.py shapes $(CC_IMAGE_FROM)/eco_route/$(DESIGN).odb \
+	  $(CC_IMAGE_FROM)/eco_edit/eco.rpt $(CC_IMAGE_WINDOW) $(CC_IMAGE_FROM)/eco_route/edit_shapes.txt \
+	  > $(CC_IMAGE_FROM)/eco_route/edit_image.log 2>&1 || { tail -5 $(CC_IMAGE_FROM)/eco_route/edit_image.log; exit 1; }
+	@klayout -zz -rd shapes_file=$(CC_IMAGE_FROM)/eco_route/edit_shapes.txt -rd image_file=$(CC_IMAGE_FROM)/eco_route/$(DESIGN)_edit.png \
+	  -rd width=1500 -rd height=620 -rd "title=$(CC_IMAGE_TITLE)" -r flow/eco_image.py \
+	  >> $(CC_IMAGE_FROM)/eco_route/edit_image.log 2>&1 || { tail -5 $(CC_IMAGE_FROM)/eco_route/edit_image.log; exit 1; }
+	@grep '^picture' $(CC_IMAGE_FROM)/eco_route/edit_image.log

@@ -221,13 +221,44 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# sites under busy metal
+# Filler space often lies under released M2 and M3 wires. A new cell there
+# has pins with no free track, which the router reaches only by moving those
+# wires, so such sites are blocked while the new cells are legalised.
+set xs {}
+set ys {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set margin $::env(ECO_SITE_MARGIN)
+set region [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
+  [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+set out [open $stage_dir/changed_nets.txt w]
+puts $out [join [lsort [dict keys $changed_nets]] "\n"]
+close $out
+puts [exec openroad -python -no_splash -exit flow/eco_wires.py sites $::env(STAGE_INPUT) \
+  $stage_dir/changed_nets.txt {*}$region $stage_dir/busy_sites.txt 2>@1]
+set busy {}
+set channel [open $stage_dir/busy_sites.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lappend busy [odb::dbBlockage_create $block {*}$line]
+}
+close $channel
+
 detailed_placement
+foreach blockage $busy {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" } {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
+
 elapsed "placement of new cells"
 
 # Every net whose pins changed loses its wires for the router.
@@ -273,3 +304,7 @@ check_supply
 report_area
 puts [format "slvt %.1f%% of cells" [slvt_share]]
 write_checkpoint
+
+# Each new cell must stand on free sites.
+puts [exec openroad -python -no_splash -exit flow/eco_wires.py placed $stage_dir/$design.odb \
+  $stage_dir/eco.rpt $stage_dir/busy_sites.txt 2>@1]

@@ -425,3 +425,36 @@ pictures show the layout of release 1.0.2.
      - 11,722
      - 76,647
      - ``counter_clear.rst``, ``release.rst``
+   * - Counter clear ECO route of release 1.1, stopped after its first two iterations (``flow/eco_route_diagnosis.tcl``), to see which nets they move
+     - ECO scripts of 01e75eb+
+     - ECO route, iterations 0 and 1
+     -
+     -
+     -
+     -
+     - 26 router markers
+     -
+     - 76,647
+     - ``counter_clear_route.rst``
+   * - Counter clear ECO, held route (release 1.1.1): first sign-off run, before the rule check and the swap stage
+     - 01e75eb+
+     - ECO sign-off, FAIL (routing, DRC, setup)
+     - -1.5 / +9.7 (extracted)
+     - -0.002
+     - +4.2 (func_hi)
+     - 0
+     - 0 router, 11 corner-spacing markers
+     - 11,722
+     - 76,647
+     - ``counter_clear_route.rst``
+   * - Counter clear ECO (release 1.1.1): sites with free tracks, held route in four attempts with the router's rule check, swap stage; stages twice; ``signoff run signoff/angora_pcs_counter_clear.toml --record``, own checks, gate-level runs, ``make handoff_counter_clear``
+     - COMMIT_A
+     - ECO sign-off OPEN (nets_rerouted 110 against 109), own checks, gate-level runs (phase open), hand-off
+     - +3.8 / +9.7 (extracted)
+     - 0
+     - +5.1 (scan_shift), +4.1 (func_hi)
+     - 0
+     - 0 router, 0 deck
+     - 11,722
+     - 76,647
+     - ``counter_clear_route.rst``

@@ -35,10 +35,16 @@ after the released layout (``make counter_clear``):
      - ``flow/eco_apply.tcl``
      - The edit of the released routed database.
    * - eco_route
-     - ``flow/eco.tcl``
-     - Detailed route of the nets that the edit unrouted, filler, GDS.
+     - ``flow/eco_held_route.tcl``, ``flow/eco_wires.py``, ``flow/eco_finish.tcl``
+     - Detailed route of the nets that the edit unrouted, every other wire
+       held, filler, GDS.
 
-Each stage has its own checkpoint and content stamp. The sign-off
+Each stage has its own checkpoint and content stamp. This record gives
+release 1.1 as it was built. Release 1.1.1 keeps its patch and routes it
+again: the new cells avoid sites under busy metal, and the route holds
+every released wire (record *Counter clear ECO route*), so the layout
+figures of the sections *The layout edit* and *The route* are release
+1.1's. The sign-off
 configuration of the ECO is ``signoff/angora_pcs_counter_clear.toml``.
 
 The differing logic
@@ -288,6 +294,61 @@ worst func_hi path is the same in both runs
 (``u_sch_reset_sync.stage[3]_reg`` to ``u_scheduler.u_bus_grant.row_p0[20]_reg``),
 and lost 1.7 ps; none of its cells changed, so the loss comes from the
 wires that the router moved, which was not traced further.
+
+Mutants in the clear logic
+--------------------------
+
+The default draw of the ECO configuration put no mutant in the new logic,
+so twelve more draws ran on the patched copy, two at a time at three jobs
+each (``signoff run signoff/angora_pcs_counter_clear.toml --only mutants -j
+3 --seed N``, seeds 1 to 12, 41 minutes in all). A draw lists its 150
+candidates in ``mutants/mutated.v`` about 20 s after it starts, and four
+draws (seeds 1, 7, 9 and 12) were stopped once that list showed no
+candidate in the clear decode, the counts' clear or the ingress read-only
+decode. Of the 408 mutants drawn in the other eight, five fell in that
+logic, and the bench caught all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Place
+     - Change
+     - Caught by
+   * - 3, 14
+     - ``pcs_ingress.sv`` line 43
+     - ``register_address == REG_ID`` stuck at 1 in the read-only decode
+     - ``test=latency``
+   * - 4, 9
+     - ``pcs_ingress.sv`` line 43
+     - ``register_address == REG_STATUS`` stuck at 0 in the read-only decode
+     - ``test=config``
+   * - 6, 16
+     - ``pcs_ingress.sv`` line 43
+     - ``register_read_only`` stuck at 1
+     - ``test=latency``
+   * - 8, 12
+     - ``pcs_ingress.sv`` line 43
+     - ``register_read_only`` stuck at 0
+     - ``test=config``
+   * - 10, 31
+     - ``pcs_config.sv`` line 86
+     - the PERR_COUNT clear's condition (``write_valid && write_address ==
+       REG_PERR_COUNT``) stuck at 1
+     - ``test=order_illegal_parity``, and ``test=counter_clear`` when run
+       alone ("PERR_COUNT read at edge 453 returns 0, expected 2")
+
+No draw reached the ILLEGAL_COUNT clear's decode or either count's clear
+value (the sum of the two parity errors, ``illegal_seen``), so the bench's
+hold on those rests on the ``counter_clear`` run and on the ECO's proofs,
+not on a mutant. Seven caught mutants lie next to the clear logic (the
+increment of ``ILLEGAL_COUNT``, ``illegal_seen``, ``parity_errors`` and the
+register write's ``write_valid``). Four of the eight complete draws miss
+the bar of 26 of 30 over all modules (seeds 4, 5, 6 and 10 catch 20, 23, 23
+and 21), against 28 of 30 for the default draw, and every draw meets the
+control bar. Their survivors are outside the clear logic (the nearest are
+the ``register_known`` compare and bits of the active timing set), and
+they are listed as open in the README.
 
 Own checks and gate-level runs
 ------------------------------

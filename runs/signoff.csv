@@ -25,11 +25,11 @@ angora_pcs_counter_clear,die_area_um2,22863.8
 angora_pcs_counter_clear,die_aspect,2
 angora_pcs_counter_clear,excepted_endpoints,48774
 angora_pcs_counter_clear,exceptions,31
-angora_pcs_counter_clear,hold_slack_ns,0.004082
+angora_pcs_counter_clear,hold_slack_ns,0.004126
 angora_pcs_counter_clear,max_delays_ns,1
 angora_pcs_counter_clear,period_ns,1.25
-angora_pcs_counter_clear,power_mw,46.6019
-angora_pcs_counter_clear,setup_slack_ns,0.001991
+angora_pcs_counter_clear,power_mw,46.6021
+angora_pcs_counter_clear,setup_slack_ns,0.003796
 angora_pcs_counter_clear,synth_cells,75183
 angora_pcs_counter_clear,timed_endpoints,76701
-angora_pcs_counter_clear,wire_length_um,509003
+angora_pcs_counter_clear,wire_length_um,509050

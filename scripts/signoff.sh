@@ -45,7 +45,7 @@ part four_state make "${make_flags[@]}" four_state
 # Its own checks read the patched copy of the sources and write beside the
 # released ones. The gate-level runs add the ECO's directed run.
 cc_dir=$build/counter_clear
-cc_routed=$cc_dir/eco_route/angora_pcs.odb
+cc_routed=$cc_dir/eco_swap/angora_pcs.odb
 cc_spef_dir=$build/signoff/angora_pcs_counter_clear/parasitics
 cc_gate_runs="rate_switch reset_sch latency counter_clear"
 cc_flags=("${make_flags[@]}" "SOURCE_ROOT=$cc_dir/source" "CHECKS_DIR=$cc_dir/checks")

@@ -21,28 +21,36 @@ from the PHY clock pins at the middle of the east edge through the clock
 switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
-**Release 1.1 is the counter clear ECO on the layout of release 1.0.2, and
-the sign-off command gives SIGNOFF PASS on it; the design is not signed off
-against every target.** A configuration write to `PERR_COUNT` (0x08) or
-`ILLEGAL_COUNT` (0x09) now clears that count. The change is a functional
-ECO on release 1.0.2's routed database, not a new run of the flow (record
-*Counter clear ECO*): the patched RTL is synthesised with the released
-settings, yosys finds the 40 register bits whose next state differs, and a
-patch proved by z3 adds 48 cells and removes 8 in the space that filler
-held, with no released cell moved or resized. `signoff run
-signoff/angora_pcs_counter_clear.toml --record` on the ECO layout gave
-`SIGNOFF PASS` (29 checks, equiv against the resynthesised patched netlist
-and rtl against the patched RTL among them) and wrote the ECO's row of
-runs/signoff.csv, and `signoff run signoff/angora_pcs_counter_clear.toml
---release` on it gave `SIGNOFF PASS` again (30 checks, about 32 minutes). The ECO's detailed route also moved
-the wires of 30 nets that the edit did not touch, and func_hi setup fell
-from +3.7 to +2.0 ps. The ECO stages ran in the build folder of release
-1.0.2, whose released stages equal a clean build's byte for byte. Then
-`make signoff` in that folder, in one invocation at commit 520dfee with
-every stage already built, ran both sign-off configurations (`SIGNOFF PASS`
-each, 30 checks) and every own check on both layouts in 4,413 s, and ended
-OPEN on the rate switch's phase alone. Release 1.1 has not been built from a
-clean checkout with an empty build folder in one invocation.
+**Release 1.1.1 is the counter clear ECO of release 1.1, routed again so
+that it keeps release 1.0.2's wires, and the sign-off command gives SIGNOFF
+OPEN on it, open on one goal: 110 nets rerouted against the edit's 109.**
+Release 1.1's route moved the wires of 22 nets that the edit never touched,
+six clock nets among them, and took the time and memory of a full route
+(record *Counter clear ECO route*). In release 1.1.1 the new cells avoid
+sites under busy M2 and M3, the router works on a copy in which every other
+net is fixed metal, its new wires are spliced into the edited database, the
+router's own rule check on the result turns markers into obstructions for
+another attempt, and the released swap stage's script takes back the setup
+that the edit's loads cost. No clock net and no released wire moved but
+those of one neighbour, `_003595_`, whose landing on a released cell's pin
+lies 3 nm from the only access to the edit's pin beside it; it stands in
+`signoff/pending`. func_hi setup is +3.8 ps (release 1.0.2: +3.7, release
+1.1: +2.0). The route takes 1,319 s and 8 GB, against 2,173 s and 25 GB.
+Its figures come from the build of commit COMMIT_A in release 1.0.2's build
+folder (below). Release 1.1.1 has not yet been built from a clean checkout
+with an empty build folder in one invocation, and its `signoff run
+--release` has not been run: the configuration is OPEN, and the release
+bars allow no open item.
+
+Release 1.1 is the counter clear ECO on the layout of release 1.0.2: a
+configuration write to `PERR_COUNT` (0x08) or `ILLEGAL_COUNT` (0x09) now
+clears that count. The change is a functional ECO on release 1.0.2's
+routed database, not a new run of the flow (record *Counter clear ECO*):
+the patched RTL is synthesised with the released settings, yosys finds the
+40 register bits whose next state differs, and a patch proved by z3 adds 48
+cells and removes 8 in the space that filler held. Its sign-off run gave
+`SIGNOFF PASS` with the release bars at commit 520dfee, with a goal of 131
+nets rerouted set to what the router had done.
 
 Release 1.0.2 is the layout of commit de4f00e. `make signoff` built it in
 one invocation from a clean checkout with an empty build folder, in 11,064 s
@@ -72,30 +80,34 @@ signoff` at commit 520dfee on it, whose ECO sign-off run and own checks on
 the ECO layout gave the same figures as the runs of each made before it
 (record *Counter clear ECO*). "ECO sign-off" is `signoff run
 signoff/angora_pcs_counter_clear.toml`, and the hand-off of release 1.1 is
-`make handoff_counter_clear`. "CI" is `make ci` from a clean checkout.
+`make handoff_counter_clear`. Release 1.1.1's figures come from the ECO
+stages of commit COMMIT_A run in release 1.0.2's build folder, from the ECO
+sign-off run with `--record` on that layout, and from the own checks and
+`make handoff_counter_clear` on it at the same commit (record *Counter
+clear ECO route*). "CI" is `make ci` from a clean checkout.
 
-| Target | Specification | Release 1.0.2 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
-| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | bench and gate_sim |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | make signoff; ECO sign-off |
-| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
-| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | make signoff; ECO sign-off |
-| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | 136 and 23 ps | check_clock |
-| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | 52.0 ps | make signoff; ECO sign-off |
-| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | 8.4% (6,449 of 76,647) | check_slvt |
-| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | make signoff; ECO sign-off |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | outline, pins and placement of every kept cell unchanged (frozen passes) | floorplan check; ECO sign-off |
-| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | the same | check_scan |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | the same figures; the `counter_clear` run's clears and counts match the model at both corners (open on the phase alone) | gate_sim |
-| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | the same | make signoff; ECO sign-off |
-| Netlist against RTL | matches | rtl and equiv pass | rtl passes against the patched RTL, equiv against its synthesis | make signoff; ECO sign-off |
-| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | make signoff; ECO sign-off |
-| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
-| CI time | aim 20 minutes | 588 s (733891c) | 644 s (63d46aa, with the ECO copy's design and bench; 853 s at 118d4aa beside a sign-off run) | CI |
+| Target | Specification | Release 1.0.2 | Release 1.1 | Release 1.1.1 | Run |
+|---|---|---|---|---|---|
+| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
+| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | the same | bench and gate_sim |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | the same as 1.1; other mutant draws below | make signoff; ECO sign-off |
+| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
+| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | make signoff; ECO sign-off |
+| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | 136 and 23 ps | 137 and 23 ps | check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | 52.0 ps | 52.0 ps | make signoff; ECO sign-off |
+| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | 8.4% (6,449 of 76,647) | 8.4% (6,450 of 76,647) | check_slvt |
+| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | make signoff; ECO sign-off |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | outline, pins and placement of every kept cell unchanged (frozen passes) | frozen passes | floorplan check; ECO sign-off |
+| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | the same | the same | check_scan |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | the same figures; the `counter_clear` run's clears and counts match the model at both corners (open on the phase alone) | GATE111 | gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | the same | all pass; the ECO route's own rule check clean | make signoff; ECO sign-off |
+| Netlist against RTL | matches | rtl and equiv pass | rtl passes against the patched RTL, equiv against its synthesis | the same as 1.1 | make signoff; ECO sign-off |
+| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | frozen passes: 48 cells added, 8 removed, 1 resized (a Vt swap), none moved, 110 nets rerouted against the goal of 109 (open: one neighbour forced), no clock net | make signoff; ECO sign-off |
+| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | HANDOFF111 | hand-off |
+| CI time | aim 20 minutes | 588 s (733891c) | 644 s (63d46aa, with the ECO copy's design and bench; 853 s at 118d4aa beside a sign-off run) | CI111 | CI |
 
 ## What is closed and what is open
 
@@ -124,12 +136,23 @@ the released routed database (RTL comparison, patch proved by z3, layout
 edit into filler space, route, GDS), each with its own checkpoint and
 content stamp (`make check_stamps_counter_clear`); the ECO stages run twice
 from the released database gave the same database, DEF and report byte for
-byte; the ECO's sign-off configuration passes every check but the record
-check on the ECO layout, equiv against the resynthesised patched netlist and
+byte; the ECO's sign-off configuration passes every check on the ECO layout
+but one goal (below), equiv against the resynthesised patched netlist and
 rtl against the patched RTL among them; the own checks and both gate-level
 corners on the ECO layout, the `counter_clear` run passing its replay at
 both; the released design still builds as before (`make check_stamps`
 passes, and no released flow script, constraint or RTL file changed).
+
+For release 1.1.1: the cause of release 1.1's moved wires, found in the
+router's log and in a run of its first two iterations (new cells on sites
+whose M2 tracks were taken, and the clock roots' tapered pin segments read
+without their taper); new cells only on sites with free tracks; a route of
+the edit's nets with every other wire held as fixed metal, the router's own
+rule check on the spliced result with markers turned into obstructions,
+and a stage that fails on any other changed wire or on a clock net; the
+released swap stage's script after the route; the ECO stages run twice
+with the same databases; no clock net rerouted; more mutant draws on the
+clear logic, whose five mutants there were all caught.
 
 Open:
 
@@ -142,24 +165,33 @@ Open:
   inverting levels were studied, and none reaches 625 ps at every sink
   (*clk_sch duty on the routed layout*). Commands, resets, handshake,
   latency and the counter clear run pass in the same runs.
-- Release 1.1 was not built from a clean checkout with an empty build
-  folder in one invocation, which takes about four and a half hours with
-  the release and hand-off runs. Its ECO stages ran in release 1.0.2's
-  build folder, stage by stage, and `make signoff` then ran there in one
-  invocation with every stage already built. A clean rebuild compared with
-  `make compare_builds` was not run either.
-- The ECO's detailed route moved the wires of 30 nets that the edit did not
-  touch, clock nets among them (131 nets rerouted in all), and func_hi setup
-  fell from +3.7 to +2.0 ps on the same path. A route that holds every other
-  net as obstructions ran out of memory at 30 GB and was not kept (record
-  *Counter clear ECO*).
+- Release 1.1.1 has not been built from a clean checkout with an empty
+  build folder in one invocation (`make signoff`, then the release run,
+  `make handoff_counter_clear` and `make compare_builds` against a build of
+  release 1.0.2), which takes about five hours on this machine. Its ECO
+  stages ran in release 1.0.2's build folder.
+- `angora_pcs_counter_clear:goals:nets_rerouted` in `signoff/pending`: 110
+  nets rerouted against the edit's 109. The held route could reach pin A of
+  the released AND3x1 `_133849_` only by moving `_003595_`'s landing on pin
+  B, so that one neighbour was routed again (record *Counter clear ECO
+  route*). The ECO configuration is therefore OPEN, and `signoff run
+  --release` was not run on it.
+- In the held route the router does not judge corner spacing against the
+  fixed metal, so the stage's own rule check and attempts stand in for it,
+  and the kept clock roots' non-default spacing is kept by widening their
+  fixed shapes. The router's own check on the whole region also reports 12
+  corner-spacing markers between released nets that the sign-off deck
+  passes; they are left as released.
+- Other mutant draws (seeds 2 to 11) of the ECO configuration miss the bar
+  of 26 of 30 in four of eight complete draws (20, 23, 23 and 21), against
+  28 of 30 for the default draw; their survivors lie outside the clear
+  logic. No draw put a mutant in the ILLEGAL_COUNT clear decode or in either
+  count's clear value.
 - An illegal packet and a configuration write both leave dispatch's queue
   head one packet an edge, so a clear of `ILLEGAL_COUNT` and an illegal
   packet never meet on one edge; the bench checks the nearest orders, and
   the patched RTL's handling of that edge stands on the z3 and equiv proofs
-  alone. None of the 50 drawn mutants fell in the clear logic; hand-made
-  faults stood in for them in the bench's development, outside the
-  repository.
+  alone.
 - The sign-off command was run on the first of release 1.0.2's two
   identical builds only.
 - The incremental global route of the ECO sessions drops the wires of every
@@ -180,11 +212,17 @@ Open:
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
+| 1.1.1 | COMMIT_A (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
 | 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
+
+Release 1.1.1 keeps release 1.1's patch and edit, with the new cells on
+sites with free tracks, and routes it with every other wire held, then
+swaps one cell's Vt: 48 cells added, 8 removed, 1 resized, 110 nets
+rerouted, no clock net (record *Counter clear ECO route*).
 
 Release 1.1 keeps release 1.0.2's layout and changes it only by the
 counter clear ECO: 48 cells added and 8 removed in the space that filler
@@ -218,7 +256,7 @@ each run.
 | tests/cases/ | inputs of the project's own checks, the bad inputs among them |
 | constraints/ | `func_hi.sdc`, `func_lo.sdc`, `scan_shift.sdc` and their shared parts |
 | flow/, Makefile | Yosys and OpenROAD scripts, one per stage, settings in flow/config.mk |
-| eco/counter_clear/ | the counter clear ECO of release 1.1: patches of the RTL, reference model, documents and benches, and its settings; its stages are in flow/counter_clear.mk |
+| eco/counter_clear/ | the counter clear ECO of releases 1.1 and 1.1.1: patches of the RTL, reference model, documents and benches, and its settings (layout.mk for the edit and route); its stages are in flow/counter_clear.mk, the held route in flow/eco_held_route.sh and flow/eco_wires.py |
 | scripts/ | the floorplan and scan check, the project's own checks (scripts/checks.mk), CI and sign-off runs |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | doc/ | specification, interface, design review and integration notes |
@@ -281,8 +319,8 @@ at most 3 ps worse (`make handoff_compare`; `make handoff_compare_bad`
 shows it failing on an arc edited either way).
 
 After the released layout, `make signoff` builds the counter clear ECO of
-release 1.1 on it (`make counter_clear`, layout in
-build/counter_clear/eco_route), runs `signoff run
+release 1.1.1 on it (`make counter_clear`, layout in
+build/counter_clear/eco_swap), runs `signoff run
 signoff/angora_pcs_counter_clear.toml` and the same own checks on the ECO
 layout with its own extraction: clock insertion and skew, SLVT share, scan
 shift, four-state simulation and both gate-level corners, with the ECO's
@@ -300,7 +338,7 @@ for one corner (`GATE_CPUS=2-3` pins it to those cores),
 `scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
 build/handoff, doc/integration.rst), `make handoff_counter_clear` (the same
-for release 1.1, into build/handoff_counter_clear), `make handoff_drivers`
+for release 1.1.1, into build/handoff_counter_clear), `make handoff_drivers`
 (the models with other drivers at the reset and strap pins), `make gds`, `make image_routed`, `make
 image_layout`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
