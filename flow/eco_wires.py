@@ -82,6 +82,15 @@ TRACK_OFFSET = 9
 SPACING_REACH = 27
 
 
+def add_span(spans, low, high, span):
+    """The span on every track whose wire would be too near [low, high]."""
+    first = (low - SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH
+    for index in range(first, (high + SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH + 2):
+        track = TRACK_OFFSET + index * TRACK_PITCH
+        if low < track + SPACING_REACH and high > track - SPACING_REACH:
+            spans.setdefault(track, []).append(span)
+
+
 def busy_intervals(block, keep_out):
     """Per M2 track (y) and M3 track (x), the merged spans that held wires take."""
     m2 = {}
@@ -98,17 +107,9 @@ def busy_intervals(block, keep_out):
                 layers = (shape[1],)
                 x1, y1, x2, y2 = shape[2:]
             if "M2" in layers:
-                first = (y1 - SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH
-                for index in range(first, (y2 + SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH + 2):
-                    track = TRACK_OFFSET + index * TRACK_PITCH
-                    if y1 < track + SPACING_REACH and y2 > track - SPACING_REACH:
-                        m2.setdefault(track, []).append((x1, x2))
+                add_span(m2, y1, y2, (x1, x2))
             if "M3" in layers:
-                first = (x1 - SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH
-                for index in range(first, (x2 + SPACING_REACH - TRACK_OFFSET) // TRACK_PITCH + 2):
-                    track = TRACK_OFFSET + index * TRACK_PITCH
-                    if x1 < track + SPACING_REACH and x2 > track - SPACING_REACH:
-                        m3.setdefault(track, []).append((y1, y2))
+                add_span(m3, x1, x2, (y1, y2))
     for spans in (m2, m3):
         for track, intervals in spans.items():
             intervals.sort()
@@ -401,8 +402,9 @@ def compare(released_def, eco_def, nets_file, report_path):
     with open(report_path, "w") as report:
         report.write(f"nets in the released DEF {len(released)}, in the ECO DEF {len(eco)}\n")
         report.write(f"clock nets {len(clocks)}, changed {sum(name in clocks for name in changed)}\n")
-        report.write(f"nets changed {len(changed)}, of them planned by the edit {len(changed) - len(unplanned)}\n")
-        report.write(f"nets changed outside the edit {len(unplanned)}, forced by a marker {len(forced)}\n")
+        report.write(f"nets changed {len(changed)}, of them the edit's {sum(name in planned for name in changed)}\n")
+        report.write(f"nets forced by a marker {sum(name in forced for name in changed)}\n")
+        report.write(f"nets changed outside the edit and the forced ones {len(unplanned)}\n")
         report.write(f"nets removed with the edit's cells {len(removed)}\n")
         for name in changed:
             kind = "planned" if name in planned else ("forced" if name in forced else "unplanned")

@@ -448,7 +448,7 @@ pictures show the layout of release 1.0.2.
      - 76,647
      - ``counter_clear_route.rst``
    * - Counter clear ECO (release 1.1.1): sites with free tracks, held route in four attempts with the router's rule check, swap stage; stages twice; ``signoff run signoff/angora_pcs_counter_clear.toml --record``, own checks, gate-level runs, ``make handoff_counter_clear``
-     - COMMIT_A
+     - c2f45c4
      - ECO sign-off OPEN (nets_rerouted 110 against 109), own checks, gate-level runs (phase open), hand-off
      - +3.8 / +9.7 (extracted)
      - 0

@@ -12,7 +12,8 @@ because the edit's net on the pin beside its landing can be reached no
 other way, and it stands as an open goal in the ECO configuration.
 
 Every run below was made on this machine (15 cores, 47 GiB, no swap) at 6
-threads, in release 1.0.2's build A, whose released stages are unchanged.
+threads, in release 1.0.2's build A, whose released stages are unchanged,
+with the scripts of commit c2f45c4.
 
 Why release 1.1's route moved released wires
 --------------------------------------------
@@ -204,8 +205,17 @@ Against release 1.0.2's DEF:
    nets changed outside the edit 0, forced by a marker 1
    nets removed with the edit's cells 8
 
-The third line counts the forced net with the edit's, a wording fault of
-the report that the build of this record still had.
+The third line counted the forced net with the edit's. The report now
+words it as below (commit after c2f45c4, the same script run again on the
+same DEFs), and that wording change is the only difference between the
+scripts that built this layout and the current ones, besides a helper
+function shared by the M2 and M3 track counts, whose output is the same:
+
+.. code-block:: text
+
+   nets changed 102, of them the edit's 101
+   nets forced by a marker 1
+   nets changed outside the edit and the forced ones 0
 
 Timing. The same sign-off run missed setup in func_hi at the slow corner by
 1.5 ps, on release 1.0.2's worst path (``u_sch_reset_sync.stage[3]_reg`` to

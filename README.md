@@ -36,8 +36,9 @@ those of one neighbour, `_003595_`, whose landing on a released cell's pin
 lies 3 nm from the only access to the edit's pin beside it; it stands in
 `signoff/pending`. func_hi setup is +3.8 ps (release 1.0.2: +3.7, release
 1.1: +2.0). The route takes 1,319 s and 8 GB, against 2,173 s and 25 GB.
-Its figures come from the build of commit COMMIT_A in release 1.0.2's build
-folder (below). Release 1.1.1 has not yet been built from a clean checkout
+Its figures come from the build of commit c2f45c4 in release 1.0.2's build
+folder (below); the later commits change the wording of one report line of
+the route stage, the records and the pictures. Release 1.1.1 has not yet been built from a clean checkout
 with an empty build folder in one invocation, and its `signoff run
 --release` has not been run: the configuration is OPEN, and the release
 bars allow no open item.
@@ -81,7 +82,7 @@ the ECO layout gave the same figures as the runs of each made before it
 (record *Counter clear ECO*). "ECO sign-off" is `signoff run
 signoff/angora_pcs_counter_clear.toml`, and the hand-off of release 1.1 is
 `make handoff_counter_clear`. Release 1.1.1's figures come from the ECO
-stages of commit COMMIT_A run in release 1.0.2's build folder, from the ECO
+stages of commit c2f45c4 run in release 1.0.2's build folder, from the ECO
 sign-off run with `--record` on that layout, and from the own checks and
 `make handoff_counter_clear` on it at the same commit (record *Counter
 clear ECO route*). "CI" is `make ci` from a clean checkout.
@@ -212,7 +213,7 @@ Open:
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
-| 1.1.1 | COMMIT_A (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
+| 1.1.1 | c2f45c4 (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
 | 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
 | 1.0.1 | 5e8c995 | clean checkout, empty build folder, two invocations | 14,366 s, OPEN (gate_sim) | 1,225 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
