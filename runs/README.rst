@@ -458,3 +458,14 @@ pictures show the layout of release 1.0.2.
      - 11,722
      - 76,647
      - ``counter_clear_route.rst``
+   * - Mutant draws of seeds 1 to 12 on the counter clear ECO's configuration, then better tests for their survivors, drawn again; gatesim, bench and coverage on both layouts with the new bench
+     - 1485851+
+     - mutants, gatesim (both configurations)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutant_draws.rst``, ``counter_clear.rst``

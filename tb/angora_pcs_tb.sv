@@ -70,6 +70,7 @@ module angora_pcs_tb;
   logic clk_hbm_b;
   logic clk_scan;
   realtime fab_stretch;
+  bit clock_b_held;
   realtime edge_a;
   realtime edge_b;
   realtime edge_fab;
@@ -230,6 +231,23 @@ module angora_pcs_tb;
   bit watch_valid;
   logic [ID_W-1:0] watch_id;
   longint watch_half0;
+  int last_row_bank [NUM_PC];
+  longint row_first [NUM_BANKS];
+  longint activate_first [NUM_BANKS];
+  int activate_bank;
+  int activate_late;
+  bit held_watch;
+  bit held_id [4096];
+  logic [ROW_W-1:0] held_row_first;
+  logic [ROW_W-1:0] held_row_last;
+  bit scan_check;
+  realtime scan_edge;
+  bit chain_active;
+  int chain_pc;
+  logic [ID_W-1:0] chain_id [BANKS_PER_PC];
+  bit chain_write [BANKS_PER_PC];
+  longint chain_done [BANKS_PER_PC];
+  int chain_checked;
 
   // +fault=NAME turns one expectation or input of the bench wrong, so that
   // the check of that case can be seen to fail
@@ -304,6 +322,7 @@ module angora_pcs_tb;
     clk_hbm_b = 0;
     clk_scan = 0;
     fab_stretch = 0;
+    clock_b_held = 0;
     if (!$value$plusargs("period_ns=%f", period_a)) begin
       period_a = 1.25;
     end
@@ -331,6 +350,11 @@ module angora_pcs_tb;
         #(0.411);
         first_b = $realtime;
         for (longint n = 1; ; n++) begin
+          // a held PLL restarts with a whole period
+          if (clock_b_held) begin
+            wait (!clock_b_held);
+            first_b = $realtime - (n - 1) * period_b;
+          end
           clk_hbm_b = 1;
           #(first_b + (n - 0.5) * period_b - $realtime);
           clk_hbm_b = 0;
@@ -416,6 +440,25 @@ module angora_pcs_tb;
     if (word.op == ROW_ACT || word.op == ROW_PRE) begin
       note($sformatf("%s %s row %0h", row_op_name(word.op), bank_name({word.pc, word.bg, word.ba}), word.row));
     end
+
+    // first row commands of a case, and the last row grant of each pseudo-channel
+    if (word.op == ROW_ACT || word.op == ROW_PRE || word.op == ROW_REFPB) begin
+      last_row_bank[word.pc] = int'({word.pc, word.bg, word.ba});
+    end
+    if ((word.op == ROW_ACT || word.op == ROW_PRE) && row_first[{word.pc, word.bg, word.ba}] < 0) begin
+      row_first[{word.pc, word.bg, word.ba}] = cycle;
+    end
+    if (word.op == ROW_ACT && activate_first[{word.pc, word.bg, word.ba}] < 0) begin
+      activate_first[{word.pc, word.bg, word.ba}] = cycle;
+    end
+    if (word.op == ROW_ACT && int'({word.pc, word.bg, word.ba}) == activate_bank) begin
+      activate_bank = -1;
+      activate_late = int'(cycle - activate_ready({word.pc, word.bg, word.ba}));
+    end
+    if (held_watch && word.op == ROW_ACT && word.row >= held_row_first && word.row <= held_row_last) begin
+      error($sformatf("ACT %s row %0h for a request behind the rate select write, before the switch ended",
+                      bank_name({word.pc, word.bg, word.ba}), word.row));
+    end
     if (word.op == ROW_PRE && int'({word.pc, word.bg, word.ba}) == closing_bank && closing_cycle < 0) begin
       closing_cycle = cycle;
     end
@@ -457,6 +500,13 @@ module angora_pcs_tb;
     if (!tag.half) begin
       half0_cycle[tag.id] = cycle;
     end
+    if (chain_active && pc == chain_pc) begin
+      chain_column(tag, word);
+    end
+    if (held_watch && held_id[tag.id] && !tag.half) begin
+      error($sformatf("first half of ID %0h, a request behind the rate select write, before the switch ended",
+                      tag.id));
+    end
     if (watch_valid && tag.id == watch_id && !tag.half && word.op == COL_WR && watch_half0 < 0) begin
       watch_half0 = cycle;
     end
@@ -480,6 +530,24 @@ module angora_pcs_tb;
     end
     if (from_read > ready) begin
       ready = from_read;
+    end
+    return ready;
+  endfunction
+
+  // earliest cycle at which an activate of the bank may reach the port, from
+  // tRC, tRP and tRFCpb in that bank
+  function automatic longint activate_ready(int b);
+    longint ready;
+    longint from_precharge;
+    longint from_refresh;
+    ready = channel.act_at[b] / 2 + channel.timing[T_RC] / 2 + 1;
+    from_precharge = channel.pre_at[b] / 2 + channel.timing[T_RP] / 2 + 1;
+    from_refresh = channel.refresh_at[b] / 2 + channel.timing[T_RFCPB] / 2 + 1;
+    if (from_precharge > ready) begin
+      ready = from_precharge;
+    end
+    if (from_refresh > ready) begin
+      ready = from_refresh;
     end
     return ready;
   endfunction
@@ -733,6 +801,9 @@ module angora_pcs_tb;
       end else if (now - sch_release_time < 15.0) begin
         if (dfi_frequency != strap_rate_lo) begin
           error("dfi_frequency does not return to strap_rate_lo after rst_sch_n");
+        end
+        if (dfi_init_start || dfi_phyupd_ack) begin
+          error("dfi_init_start or dfi_phyupd_ack high at the first clk_sch edge after rst_sch_n");
         end
       end else if (dfi_init_start && init_start_rise < now) begin
         error("dfi_frequency changes while dfi_init_start is high");
@@ -1416,6 +1487,7 @@ module angora_pcs_tb;
     ready_early_seen = 0;
     switching = 0;
     frequency_pending = 0;
+    ack_fall_deadline = 0;
     shadow_reset();
     // The PHY re-initializes the stack, so the model forgets it when the rate
     // or self-refresh left it in a state that the reset cannot account for.
@@ -1666,6 +1738,54 @@ module angora_pcs_tb;
     write_percent = 40;
     wait_cycles(600);
     drain(4000);
+
+    // An idle bank with an open row closes at once for an owed refresh, so
+    // with every row open the debt never builds up.
+    config_write(REG_REF_LIMIT, 16'd8);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      push_request(make_addr(b, 19'h00E40 + b, 4'h0), b % 2, 4'h1);
+    end
+    drain(4000);
+    channel.refresh_owed_max[0] = 0;
+    channel.refresh_owed_max[1] = 0;
+    wait_cycles(18 * (timing_hi[T_REFIPB] / 2));
+    $display("idle with every row open: largest debt %0d and %0d over 18 intervals", channel.refresh_owed_max[0],
+             channel.refresh_owed_max[1]);
+    if (channel.refresh_owed_max[0] > 2 || channel.refresh_owed_max[1] > 2) begin
+      error("refresh postponed in an idle pseudo-channel with every row open");
+    end
+
+    // every bank as the refresh target with row hits queued
+    for (int pc = 0; pc < NUM_PC; pc++) begin
+      bit covered [BANKS_PER_PC];
+      int count;
+      count = 0;
+      for (int tries = 0; tries < 3 * BANKS_PER_PC && count < BANKS_PER_PC; tries++) begin
+        int target;
+        longint start;
+
+        // each case leaves a debt, which an idle pseudo-channel pays first
+        start = cycle;
+        while (channel.refresh_owed[pc] > 0) begin
+          @(posedge clk_fab);
+          give_up(start + 4000, "the refresh debt to be paid");
+        end
+        wait_cycles(40);
+        target = (channel.refresh_pointer[pc] + 2) % BANKS_PER_PC;
+        if (covered[target]) begin
+          // one idle interval moves the pointer by one bank
+          wait_cycles(timing_hi[T_REFIPB] / 2 + 40);
+          continue;
+        end
+        case_refresh_target_hits(pc);
+        covered[target] = 1;
+        count++;
+      end
+      $display("refresh target with row hits, PC%0d: %0d of %0d banks", pc, count, BANKS_PER_PC);
+      if (count < BANKS_PER_PC) begin
+        error($sformatf("refresh target with row hits: only %0d banks of PC%0d tried", count, pc));
+      end
+    end
   endtask
 
   task automatic wait_switching(int limit);
@@ -1763,6 +1883,11 @@ module angora_pcs_tb;
       error("scheduler did not return to 800 MHz");
     end
     case_prea_after_activate();
+    case_fab_reset_clock_held();
+    case_switch_holds_new_work(0, 24);
+    case_switch_holds_new_work(1, 0);
+    case_switch_holds_new_work(0, 9);
+    case_switch_holds_new_work(1, 17);
   endtask
 
   // A rate switch one to three packets behind a request to a closed bank, so
@@ -1799,6 +1924,115 @@ module angora_pcs_tb;
     $display("PREA behind an activate: %0d of 8 banks activated just before the rate switch", activated);
     if (activated < 6) begin
       error("too few activates just before a rate switch");
+    end
+  endtask
+
+  // From the rate select write at D the sequencer holds new work until the
+  // switch has ended, while later packets are still dispatched. A request
+  // whose first half has just issued keeps a second half pending for a long
+  // tCCD_L, so DRAIN lasts. Behind the write come row hits to the banks of
+  // one parity, opened before, and misses to the others, in both
+  // pseudo-channels. None of them may issue an activate or a first half
+  // before the switch. The pending bank's group is left out of the hits,
+  // because its tCCD_L holds them anyway, so four cases cover every bank.
+  task automatic case_switch_holds_new_work(int parity, int pending_bank);
+    logic [7:0] address;
+    logic [15:0] saved;
+    logic [ID_W-1:0] pending_id;
+    longint start;
+    int switches;
+    int hits;
+    int misses;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    address = 8'((port_clock == 1 ? REG_TIMING_LO : REG_TIMING_HI) + T_CCD_L);
+    saved = shadow[address];
+    config_write(address, 16'd200);
+    wait_cycles(120);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b % 2 == parity && b / NUM_BA != pending_bank / NUM_BA) begin
+        push_request(make_addr(b, 19'h02000 + b, 4'h0), 0, 4'h1);
+      end
+    end
+    drain(6000);
+    wait_cycles(120);
+
+    push_request(make_addr(pending_bank, 19'h02040, 4'h0), 1, 4'h1);
+    pending_id = send_queue[send_queue.size() - 1].packet.id;
+    half0_cycle[pending_id] = -1;
+    start = cycle;
+    while (half0_cycle[pending_id] < 0) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the first half ahead of the rate select write");
+    end
+    switches = switch_count + 1;
+    push_write_reg(REG_RATE_SEL, 16'(1 - port_clock));
+    foreach (held_id[i]) begin
+      held_id[i] = 0;
+    end
+    hits = 0;
+    misses = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b % 2 == parity && b / NUM_BA != pending_bank / NUM_BA) begin
+        push_request(make_addr(b, 19'h02000 + b, 4'h1), b % 3 == 0, 4'(b % 4 == 0 ? 4'hF : 4'h1));
+        hits++;
+      end else if (b % 2 != parity && b != pending_bank) begin
+        push_request(make_addr(b, 19'h02080 + b, 4'h1), b % 3 == 0, 4'h1);
+        misses++;
+      end else begin
+        continue;
+      end
+      held_id[send_queue[send_queue.size() - 1].packet.id] = 1;
+    end
+    held_row_first = 19'h02080;
+    held_row_last = 19'h0209F;
+    held_watch = 1;
+    wait_switches(switches, 20000);
+    held_watch = 0;
+    drain(6000);
+    config_write(address, saved);
+    $display("rate switch with %0d row hits and %0d misses behind the write, none issued before the switch", hits,
+             misses);
+  endtask
+
+  // A rate switch to clk_hbm_b while that PLL is held, so that clk_sch stays
+  // stopped in the switch, with a clk_fab reset in traffic meanwhile. The
+  // clk_fab side must stay in reset until clk_sch has answered, so
+  // fab_req_ready stays low while the clock is held.
+  task automatic case_fab_reset_clock_held();
+    realtime held_from;
+    int switches;
+    longint start;
+    pattern = PATTERN_RANDOM;
+    write_percent = 30;
+    stream_row = 19'h01300;
+    wait_cycles(300);
+    switches = switch_count + 1;
+    clock_b_held = 1;
+    push_write_reg(REG_RATE_SEL, 16'd1);
+    wait_switching(20000);
+    start = cycle;
+    while (dfi_init_complete) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the PHY to lower dfi_init_complete");
+    end
+    #(20.3);
+    reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+    held_from = $realtime;
+    while ($realtime - held_from < 300.0) begin
+      @(posedge clk_fab);
+      if (fab_req_ready) begin
+        error("fab_req_ready high after rst_fab_n while clk_sch is stopped in a rate switch");
+        break;
+      end
+    end
+    clock_b_held = 0;
+    wait_switches(switches, 20000);
+    wait_open(20000);
+    wait_cycles(300);
+    drain(8000);
+    if (port_clock != 1) begin
+      error("rate switch with the PLL held did not reach 600 MHz");
     end
   endtask
 
@@ -2132,6 +2366,94 @@ module angora_pcs_tb;
              fab ? " together with clk_fab" : "");
   endtask
 
+  // rst_sch_n while dfi_phyupd_ack is high, at the rate that the strap does
+  // not select. The PHY is reset with the block and drops its request. The
+  // first clk_sch edge after the reset returns dfi_frequency to the strap,
+  // and the acknowledge must be low from that edge.
+  task automatic case_reset_in_update();
+    pattern = PATTERN_NONE;
+    drain(4000);
+    push_write_reg(REG_RATE_SEL, 16'(!strap_rate_lo));
+    wait_switches(switch_count + 1, 20000);
+    wait_cycles(100);
+    phy_update_begin();
+    wait_cycles(3);
+    dfi_phyupd_req = 0;
+    reset_pulse(0, 1, 0, RESET_SCH_MIN_NS);
+    wait_open(20000);
+    pattern = PATTERN_RANDOM;
+    wait_cycles(100);
+    drain(4000);
+  endtask
+
+  // Capture in test mode. With test_mode high every flop runs on clk_scan, so
+  // with the PLL clocks and clk_fab still running, both sides must leave
+  // reset on clk_scan alone and every output must change on a clk_scan edge.
+  // The port checks stand aside meanwhile, and a normal reset follows.
+  task automatic case_scan_capture();
+    bit credit_seen;
+    realtime deadline;
+    pattern = PATTERN_NONE;
+    drain(8000);
+    wait_cycles(20);
+    powered = 0;
+    channel.stack_reset();
+    test_mode = 1;
+    #(0.3);
+    rst_fab_n = 0;
+    rst_sch_n = 0;
+    #(4 * period_scan);
+    rst_fab_n = 1;
+    rst_sch_n = 1;
+    scan_check = 1;
+    credit_seen = 0;
+    deadline = $realtime + 4000 * period_scan;
+    while (!fab_req_ready) begin
+      @(posedge clk_scan);
+      #0.001;
+      if (fab_crd_valid) begin
+        crd_word_t word;
+        word = fab_crd_data;
+        if (word.ctype != CTYPE_RESET || credit_seen) begin
+          error($sformatf("test mode: credit type %0d after the resets, one reset credit expected", word.ctype));
+        end
+        credit_seen = 1;
+      end
+      if ($realtime > deadline) begin
+        error("test mode: fab_req_ready did not rise on clk_scan after the resets");
+        break;
+      end
+    end
+    scan_check = 0;
+    if (!credit_seen) begin
+      error("test mode: no reset credit before fab_req_ready");
+    end
+    if (dfi_frequency != strap_rate_lo || dfi_init_start || dfi_phyupd_ack) begin
+      error("test mode: dfi_frequency, dfi_init_start or dfi_phyupd_ack not at its reset value");
+    end
+    $display("test mode: reset credit and fab_req_ready on clk_scan %0.1f ns after the resets",
+             $realtime - (deadline - 4000 * period_scan));
+    test_mode = 0;
+    wait_cycles(4);
+    powered = 1;
+    reset_pulse(1, 1, RESET_FAB_MIN_NS, RESET_SCH_MIN_NS);
+    wait_open(20000);
+  endtask
+
+  always @(posedge clk_scan) begin
+    scan_edge = $realtime;
+  end
+
+  always @(fab_req_ready or fab_crd_valid or fab_crd_data or dfi_row_p0 or dfi_row_p1 or dfi_col_p0 or dfi_col_p1 or
+           dp_tag_p0 or dp_tag_p1 or dfi_init_start or dfi_phyupd_ack or dfi_frequency) begin
+    realtime now;
+    now = $realtime;
+    #0.001;
+    if (scan_check && now - scan_edge > 0.0005) begin
+      error($sformatf("test mode: an output changes %0.3f ns after the last clk_scan edge", now - scan_edge));
+    end
+  end
+
   task automatic test_reset(bit fab, bit sch);
     // a clk_sch reset at 600 MHz restarts at the strap rate
     if (sch) begin
@@ -2168,6 +2490,9 @@ module angora_pcs_tb;
     if (sch) begin
       case_sch_stream(fab);
     end
+    if (sch && !fab) begin
+      case_reset_in_update();
+    end
 
     // clk_fab held in reset until long after the post-reset sequence, so
     // that the reset credit waits for the credit FIFO
@@ -2181,6 +2506,12 @@ module angora_pcs_tb;
     stream_row = 19'h00777;
     wait_cycles(300);
     drain(4000);
+    if (fab && sch) begin
+      case_scan_capture();
+      pattern = PATTERN_RANDOM;
+      wait_cycles(200);
+      drain(4000);
+    end
   endtask
 
   task automatic test_config();
@@ -2291,6 +2622,114 @@ module angora_pcs_tb;
     pattern = PATTERN_RANDOM;
     wait_cycles(300);
     drain(6000);
+
+    // both timing sets from their reset values
+    for (int k = 0; k < 2; k++) begin
+      case_timing_values(k == 0);
+      case_activate_after_trc();
+      push_write_reg(REG_RATE_SEL, 16'(1 - port_clock));
+      wait_switches(switch_count + 1, 20000);
+    end
+  endtask
+
+  // Timing values above 255 nCK, and the refresh interval, in the active set.
+  // A miss behind a hit must wait tRAS for its precharge, and with a short
+  // tREFIpb the refreshes must not run ahead of the debt. The model applies
+  // a new value at once, so no interval may span a change.
+  task automatic case_timing_values(bit channel_timers);
+    logic [7:0] base;
+    int channel_index [6] = '{T_FAW, T_RRD_S, T_RRD_L, T_CCD_L, T_WTR, T_RTW};
+    base = port_clock == 1 ? REG_TIMING_LO : REG_TIMING_HI;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    wait_cycles(200);
+
+    // Pseudo-channel spacings of 400 nCK (200 cycles). Five activates in
+    // each pseudo-channel, two of them in one bank group, with reads and
+    // writes alternating, meet tFAW, tRRD, tCCD_L, tWTR and tRTW.
+    if (channel_timers) begin
+      foreach (channel_index[i]) begin
+        config_write(base + channel_index[i], 16'd400);
+      end
+      for (int k = 0; k < 5; k++) begin
+        for (int pc = 0; pc < NUM_PC; pc++) begin
+          push_request(make_addr(BANKS_PER_PC * pc + (k % 4) * NUM_BA + k / 4, 19'h01140 + k, 4'h0), k % 2, 4'h1);
+        end
+      end
+      drain(8000);
+      wait_cycles(220);
+      foreach (channel_index[i]) begin
+        config_write(base + channel_index[i], timing_reset_value(port_clock == 1, channel_index[i]));
+      end
+      wait_cycles(220);
+    end
+    config_write(base + T_RAS, 16'd300);
+    for (int b = 2; b < NUM_BANKS; b += 9) begin
+      push_request(make_addr(b, 19'h01100 + b, 4'h0), 0, 4'h1);
+      push_request(make_addr(b, 19'h01180 + b, 4'h1), 1, 4'h1);
+    end
+    drain(6000);
+    wait_cycles(200);
+    config_write(base + T_RAS, timing_reset_value(port_clock == 1, T_RAS));
+
+    // The model starts its interval count again once every bank has had a
+    // refresh at the new interval.
+    config_write(base + T_REFIPB, 16'd72);
+    channel.refresh_restart();
+    wait_cycles(2000);
+    config_write(base + T_REFIPB, timing_reset_value(port_clock == 1, T_REFIPB));
+    channel.refresh_restart();
+    wait_cycles(200);
+  endtask
+
+  // In an idle pseudo-channel a row miss must activate as soon as tRC, tRP
+  // and tRFCpb allow. tRC is set above tRAS plus tRP so that it binds.
+  // Samples with a refresh nearby are left out.
+  task automatic case_activate_after_trc();
+    logic [7:0] base;
+    int worst;
+    int samples;
+    base = port_clock == 1 ? REG_TIMING_LO : REG_TIMING_HI;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    wait_cycles(100);
+    config_write(base + T_REFIPB, 16'd8000);
+    config_write(base + T_RC, 16'd100);
+    worst = 0;
+    samples = 0;
+    for (int b = 1; b < NUM_BANKS; b += 2) begin
+      longint start;
+      activate_first[b] = -1;
+      push_request(make_addr(b, 19'h01200 + b, 4'h0), b % 3 == 0, 4'h1);
+      push_request(make_addr(b, 19'h01280 + b, 4'h1), 0, 4'h1);
+      start = cycle;
+      while (activate_first[b] < 0) begin
+        @(posedge clk_fab);
+        give_up(start + 2000, "the first activate of the tRC case");
+      end
+      activate_bank = b;
+      activate_late = -1;
+      drain(4000);
+      if (activate_late < 0) begin
+        error($sformatf("no second activate of %s in the tRC case", bank_name(b)));
+      end else if (refresh_seen_cycle[b / BANKS_PER_PC] < activate_first[b] - 10) begin
+        samples++;
+        if (activate_late > worst) begin
+          worst = activate_late;
+        end
+        if (activate_late > 3) begin
+          error($sformatf("%s activated %0d cycles after tRC, tRP and tRFCpb allowed it, in an idle pseudo-channel",
+                          bank_name(b), activate_late));
+        end
+      end
+    end
+    activate_bank = -1;
+    config_write(base + T_RC, timing_reset_value(port_clock == 1, T_RC));
+    config_write(base + T_REFIPB, timing_reset_value(port_clock == 1, T_REFIPB));
+    $display("activate after tRC: at most %0d cycles after it was allowed, %0d of 16 banks", worst, samples);
+    if (samples < 8) begin
+      error("too few tRC samples without a refresh nearby");
+    end
   endtask
 
   // A precharge waits for tRAS, tWTP and tRTP, each from its own command.
@@ -2468,6 +2907,8 @@ module angora_pcs_tb;
       drain(6000);
     end
     $display("hits in the last queue entry past a miss, 32 banks, most hits past one miss: %0d", scoreboard.bypass_max);
+    case_bypass_count();
+    case_wait_closes_row(1, 2);
 
     // mixed traffic with row misses behind hits
     config_write(REG_BYPASS_LIMIT, 16'd1);
@@ -2476,6 +2917,94 @@ module angora_pcs_tb;
     stream_row = 19'h00200;
     wait_cycles(1500);
     drain(6000);
+  endtask
+
+  // Hits that pass an older miss, counted per bank. Each case opens a row,
+  // then one to four hits, the miss and a stream of hits follow, so that the
+  // miss sits in entries 1 to 4 and hits never run out.
+  function automatic int hits_past(logic [ID_W-1:0] miss, logic [ID_W-1:0] hits [$]);
+    int count;
+    count = 0;
+    foreach (hits[k]) begin
+      if (half0_cycle[hits[k]] >= 0 && half0_cycle[hits[k]] < half0_cycle[miss]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic bypass_case(int bank, int early, int stream, output int passed);
+    logic [ID_W-1:0] miss;
+    logic [ID_W-1:0] hits [$];
+    pattern = PATTERN_NONE;
+    push_request(make_addr(bank, 19'h00C40 + bank, 4'h0), 0, 4'h1);
+    for (int k = 0; k < early; k++) begin
+      push_request(make_addr(bank, 19'h00C40 + bank, 4'(k + 1)), k % 2, 4'h1);
+    end
+    push_request(make_addr(bank, 19'h00C80 + bank, 4'h0), 1, 4'h1);
+    miss = send_queue[send_queue.size() - 1].packet.id;
+    half0_cycle[miss] = -1;
+    for (int k = 0; k < stream; k++) begin
+      push_request(make_addr(bank, 19'h00C40 + bank, 4'(k % 10 + 6)), k % 2, 4'h1);
+      hits.push_back(send_queue[send_queue.size() - 1].packet.id);
+      half0_cycle[hits[k]] = -1;
+    end
+    drain(6000);
+    passed = hits_past(miss, hits);
+  endtask
+
+  // The row must stay open for exactly BYPASS_LIMIT hits past the miss.
+  task automatic case_bypass_count();
+    int fewest;
+    fewest = 100;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int limit;
+      int early;
+      int passed;
+      limit = 1 + b % 8;
+      early = 1 + b % 4;
+      config_write(REG_BYPASS_LIMIT, 16'(limit));
+      bypass_case(b, early, limit + 3, passed);
+      if (passed < fewest) begin
+        fewest = passed;
+      end
+      if (passed != limit) begin
+        error($sformatf("%s: %0d hits passed the miss in entry %0d, BYPASS_LIMIT %0d", bank_name(b), passed, early,
+                        limit));
+      end
+    end
+    $display("hits past a miss, 32 banks, BYPASS_LIMIT 1 to 8: fewest %0d", fewest);
+  endtask
+
+  // With a short WAIT_LIMIT and a large BYPASS_LIMIT the wait counter must
+  // close the row once the miss is the oldest entry, well before the bypass
+  // limit, with the miss in each of the given entries of every bank.
+  task automatic case_wait_closes_row(int first_entry, int last_entry);
+    logic [15:0] saved_wait;
+    logic [15:0] saved_bypass;
+    int most;
+    saved_wait = shadow[REG_WAIT_LIMIT];
+    saved_bypass = shadow[REG_BYPASS_LIMIT];
+    config_write(REG_BYPASS_LIMIT, 16'd10);
+    config_write(REG_WAIT_LIMIT, 16'd16);
+    most = 0;
+    for (int early = first_entry; early <= last_entry; early++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        int passed;
+        bypass_case(b, early, 11, passed);
+        if (passed > most) begin
+          most = passed;
+        end
+        if (passed >= 10) begin
+          error($sformatf("%s: %0d hits passed the miss in entry %0d, so the WAIT_LIMIT of 16 did not close the row",
+                          bank_name(b), passed, early));
+        end
+      end
+    end
+    config_write(REG_WAIT_LIMIT, saved_wait);
+    config_write(REG_BYPASS_LIMIT, saved_bypass);
+    $display("WAIT_LIMIT 16 with a miss in entries %0d to %0d of 32 banks: at most %0d hits passed it", first_entry,
+             last_entry, most);
   endtask
 
   // Upper bound of the wait of a bank's oldest entry, counted from when it
@@ -2664,6 +3193,261 @@ module angora_pcs_tb;
     end
   endtask
 
+  // A bank whose requests are all below QOS_URGENT must not rank as urgent,
+  // even with two entries queued. It sits right above the pseudo-channel's
+  // last row grant, so round robin alone would serve it first, and an urgent
+  // request to a later bank must still get the first row command. Each
+  // round is set up under a PHY update, so both banks are ready together.
+  task automatic case_urgent_rank(int pc);
+    bit covered [BANKS_PER_PC];
+    int count;
+    int rounds;
+    count = 0;
+    rounds = 0;
+    for (int round = 0; round < 3 * BANKS_PER_PC && count < BANKS_PER_PC; round++) begin
+      int next;
+      int last;
+      int plain;
+      int urgent;
+      longint start;
+      pattern = PATTERN_NONE;
+      drain(4000);
+
+      // steer round robin to the next bank not yet tried
+      next = 0;
+      while (covered[next]) begin
+        next++;
+      end
+      push_request(make_addr(BANKS_PER_PC * pc + (next + BANKS_PER_PC - 1) % BANKS_PER_PC, 19'h00800 + round, 4'h0),
+                   0, 4'h1);
+      drain(4000);
+      wait_cycles(4);
+
+      phy_update_begin();
+      start = cycle;
+      last = last_row_bank[pc] % BANKS_PER_PC;
+      plain = BANKS_PER_PC * pc + (last + 1) % BANKS_PER_PC;
+      urgent = BANKS_PER_PC * pc + (last + 2 + round % (BANKS_PER_PC - 2)) % BANKS_PER_PC;
+      push_request(make_addr(plain, 19'h00880 + round, 4'h0), 0, 4'h1);
+      push_request(make_addr(plain, 19'h00880 + round, 4'h1), 1, 4'h2);
+      push_request(make_addr(urgent, 19'h00880 + round, 4'h2), round % 2, 4'hF);
+      wait_sent(2000);
+      wait_cycles(8);
+      row_first[plain] = -1;
+      row_first[urgent] = -1;
+      phy_update_end();
+      drain(4000);
+
+      // an owed refresh makes its target urgent, so such a round proves nothing
+      if (channel.refresh_owed[pc] > 0 || refresh_seen_cycle[pc] >= start) begin
+        continue;
+      end
+      rounds++;
+      if (!covered[plain % BANKS_PER_PC]) begin
+        covered[plain % BANKS_PER_PC] = 1;
+        count++;
+      end
+      if (row_first[urgent] < 0 || (row_first[plain] >= 0 && row_first[plain] <= row_first[urgent])) begin
+        error($sformatf("urgent rank: %s with QoS below QOS_URGENT got its row command at cycle %0d, before urgent %s at %0d",
+                        bank_name(plain), row_first[plain], bank_name(urgent), row_first[urgent]));
+      end
+    end
+    $display("urgent rank, PC%0d: %0d rounds, %0d of %0d banks tried next to round robin", pc, rounds, count,
+             BANKS_PER_PC);
+    if (count < BANKS_PER_PC) begin
+      error($sformatf("urgent rank: only %0d banks of PC%0d tried", count, pc));
+    end
+  endtask
+
+  // Row slot conflicts between the pseudo-channels. Each round opens one
+  // bank in each on the same row, then under a PHY update queues a miss to
+  // both, so that both precharges and then both activates are ready in the
+  // same cycle. Two precharges go out in one cycle. Of two activates the
+  // higher class wins, and equal classes alternate, the winner of one
+  // conflict losing the next tie.
+  task automatic case_row_conflicts();
+    int winner;
+    int ties;
+    int classes;
+    winner = -1;
+    ties = 0;
+    classes = 0;
+    for (int round = 0; round < 16; round++) begin
+      int banks [2];
+      bit urgent [2];
+      int first;
+      int expected;
+      longint start;
+      banks[0] = round;
+      banks[1] = BANKS_PER_PC + (round + 5) % BANKS_PER_PC;
+      urgent[0] = round % 4 == 2;
+      urgent[1] = round % 4 == 3;
+      pattern = PATTERN_NONE;
+      drain(4000);
+      push_request(make_addr(banks[0], 19'h00900, 4'h0), 0, 4'h1);
+      push_request(make_addr(banks[1], 19'h00900, 4'h0), 0, 4'h1);
+      drain(4000);
+      wait_cycles(80);
+
+      phy_update_begin();
+      start = cycle;
+      for (int pc = 0; pc < NUM_PC; pc++) begin
+        push_request(make_addr(banks[pc], 19'h00910 + round, 4'h1), round % 2, urgent[pc] ? 4'hF : 4'h1);
+        row_first[banks[pc]] = -1;
+        activate_first[banks[pc]] = -1;
+      end
+      wait_sent(2000);
+      wait_cycles(8);
+      phy_update_end();
+      drain(4000);
+
+      // a REFPB in between is a conflict of its own, so the tie order restarts
+      if (refresh_seen_cycle[0] >= start || refresh_seen_cycle[1] >= start) begin
+        winner = -1;
+        continue;
+      end
+      if (row_first[banks[0]] != row_first[banks[1]] || row_first[banks[0]] < 0) begin
+        error($sformatf("precharges of %s and %s not granted together (cycles %0d and %0d)", bank_name(banks[0]),
+                        bank_name(banks[1]), row_first[banks[0]], row_first[banks[1]]));
+      end
+      if (activate_first[banks[0]] < 0 || activate_first[banks[1]] < 0) begin
+        error($sformatf("row conflict round %0d: an activate is missing", round));
+        continue;
+      end
+      first = activate_first[banks[0]] < activate_first[banks[1]] ? 0 : 1;
+      expected = urgent[0] ? 0 : urgent[1] ? 1 : winner < 0 ? -1 : 1 - winner;
+      if (urgent[0] || urgent[1]) begin
+        classes++;
+      end else if (winner >= 0) begin
+        ties++;
+      end
+      if (expected >= 0 && first != expected) begin
+        error($sformatf("row conflict round %0d: PC%0d's activate went first, PC%0d's was due (%s)", round, first,
+                        expected, urgent[0] || urgent[1] ? "higher class" : "alternating ties"));
+      end
+      winner = first;
+    end
+    $display("row conflicts: %0d ties after a known winner and %0d of unequal class", ties, classes);
+    if (ties < 6 || classes < 4) begin
+      error("too few row conflicts checked");
+    end
+  endtask
+
+  // The longest waiter of a chain at a port cycle: the first in passing order
+  // whose last half had not reached the port by then
+  function automatic int chain_owner(longint at);
+    for (int k = 0; k < BANKS_PER_PC; k++) begin
+      if (chain_done[k] < 0 || chain_done[k] >= at) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A first half of the chain must go in the direction of the longest
+  // waiter's entry. The hold is registered and the wait counter reloads one
+  // edge after the last half, so the owner of the four cycles before also
+  // counts.
+  function automatic void chain_column(dp_tag_t tag, dfi_col_t word);
+    int m;
+    bit allowed;
+    m = -1;
+    for (int k = 0; k < BANKS_PER_PC; k++) begin
+      if (chain_id[k] == tag.id) begin
+        m = k;
+      end
+    end
+    if (m < 0) begin
+      return;
+    end
+    if (tag.half) begin
+      chain_done[m] = cycle;
+      return;
+    end
+    allowed = 0;
+    for (longint at = cycle - 4; at <= cycle; at++) begin
+      int owner;
+      owner = chain_owner(at);
+      if (owner >= 0 && chain_write[owner] == (word.op == COL_WR)) begin
+        allowed = 1;
+      end
+    end
+    chain_checked++;
+    if (!allowed) begin
+      error($sformatf("direction hold: %s first half to PC%0d bank %0d (passed WAIT_LIMIT %0d of 16) against the longest waiter, bank %0d",
+                      word.op == COL_WR ? "write" : "read", chain_pc, int'({word.bg, word.ba}), m + 1,
+                      int'(addr_bank(scoreboard_addr(chain_id[chain_owner(cycle)]))) % BANKS_PER_PC));
+    end
+  endfunction
+
+  function automatic logic [27:0] scoreboard_addr(logic [ID_W-1:0] id);
+    foreach (scoreboard.requests[s]) begin
+      if (scoreboard.requests[s].id == id) begin
+        return scoreboard.requests[s].addr;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Sixteen banks of one pseudo-channel pass WAIT_LIMIT one after another,
+  // under a PHY update, with a row hit each whose direction alternates in
+  // passing order. After the update every first half must follow the
+  // direction of the longest waiter still queued. The passing orders are
+  // the zigzag paths 0, 1, 15, 2, 14, ... shifted by each of 0 to 7, forward
+  // and backward, so that every ordered pair of banks passes the limit one
+  // right after the other in one chain.
+  task automatic case_wait_chain(int pc, int shift, bit backward);
+    int order [BANKS_PER_PC];
+    int limit;
+    limit = shadow[REG_WAIT_LIMIT];
+    for (int k = 0; k < BANKS_PER_PC; k++) begin
+      int zigzag;
+      zigzag = k == 0 ? 0 : k % 2 == 1 ? (k + 1) / 2 : BANKS_PER_PC - k / 2;
+      order[backward ? BANKS_PER_PC - 1 - k : k] = (zigzag + shift) % BANKS_PER_PC;
+    end
+    pattern = PATTERN_NONE;
+    drain(4000);
+    for (int k = 0; k < BANKS_PER_PC; k++) begin
+      push_request(make_addr(BANKS_PER_PC * pc + k, 19'h00A40 + k, 4'h0), 0, 4'h1);
+    end
+    drain(4000);
+
+    phy_update_begin();
+    for (int k = 0; k < BANKS_PER_PC; k++) begin
+      push_request(make_addr(BANKS_PER_PC * pc + order[k], 19'h00A40 + order[k], 4'(k + 1)), k % 2, 4'h1);
+      chain_id[k] = send_queue[send_queue.size() - 1].packet.id;
+      chain_write[k] = k % 2;
+      chain_done[k] = -1;
+      wait_sent(200);
+      wait_cycles(3);
+    end
+    wait_cycles(limit + 16);
+    chain_pc = pc;
+    chain_active = 1;
+    phy_update_end();
+    drain(4000);
+    chain_active = 0;
+  endtask
+
+  // Every row bit in both states. All 32 banks first open a row of ones, then
+  // each in turn takes a row of zeros while the others still hold ones, and
+  // the same again in the other bank order. The tags and the command checker
+  // hold every activate to its request's row.
+  task automatic case_row_bits();
+    for (int pass = 0; pass < 2; pass++) begin
+      pattern = PATTERN_NONE;
+      drain(4000);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        push_request(make_addr(b, 19'h7FFFF, 4'h0), b % 2, 4'h1);
+      end
+      drain(4000);
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        push_request(make_addr(pass == 0 ? k : NUM_BANKS - 1 - k, 19'h00000, 4'h1), k % 2, 4'h1);
+        drain(4000);
+      end
+    end
+  endtask
+
   task automatic test_direction_hold();
     config_write(REG_WAIT_LIMIT, 16'd64);
     // Two read banks whose queues never empty: each read is served at once,
@@ -2682,6 +3466,29 @@ module angora_pcs_tb;
     $display("case DR-18: six pairs of banks past WAIT_LIMIT served in the order they passed it");
     case_refresh_target_hits(0);
     case_refresh_target_hits(1);
+
+    // picks and bus grant, with refresh far apart and no wait expiring
+    config_write(REG_WAIT_LIMIT, 16'd256);
+    config_write(REG_TIMING_HI + T_REFIPB, 16'd8000);
+    drain(4000);
+    wait_cycles(400);
+    case_urgent_rank(0);
+    case_urgent_rank(1);
+    case_row_conflicts();
+    case_row_bits();
+
+    case_wait_closes_row(3, 4);
+
+    // the order matrix of each pseudo-channel, every ordered pair of banks
+    config_write(REG_WAIT_LIMIT, 16'd40);
+    for (int pc = 0; pc < NUM_PC; pc++) begin
+      for (int shift = 0; shift < BANKS_PER_PC / 2; shift++) begin
+        case_wait_chain(pc, shift, 0);
+        case_wait_chain(pc, shift, 1);
+      end
+    end
+    $display("direction hold: %0d first halves of 32 wait chains checked against the longest waiter", chain_checked);
+    config_write(REG_TIMING_HI + T_REFIPB, timing_reset_value(1'b0, T_REFIPB));
   endtask
 
   // main
@@ -2739,6 +3546,19 @@ module angora_pcs_tb;
     precharge_late = -1;
     closing_bank = -1;
     closing_cycle = -1;
+    last_row_bank[0] = 0;
+    last_row_bank[1] = BANKS_PER_PC;
+    foreach (row_first[b]) begin
+      row_first[b] = -1;
+      activate_first[b] = -1;
+    end
+    activate_bank = -1;
+    activate_late = -1;
+    held_watch = 0;
+    chain_active = 0;
+    chain_checked = 0;
+    scan_check = 0;
+    scan_edge = 0;
     foreach (bank_last_done[b]) begin
       bank_last_done[b] = -1;
     end

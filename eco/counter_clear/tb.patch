@@ -490,7 +490,7 @@ gate-level bench with its replay.
    // one data beat of a column command, due at the data path
    typedef struct {
      realtime due;
-@@ -141,6 +151,18 @@ module angora_pcs_tb;
+@@ -142,6 +152,18 @@ module angora_pcs_tb;
    logic [15:0] timing_lo [NUM_TIMING];
    int injected;
  
@@ -509,7 +509,7 @@ gate-level bench with its replay.
    int error_count;
    int error_limit;
    bit finished;
-@@ -180,6 +202,8 @@ module angora_pcs_tb;
+@@ -181,6 +203,8 @@ module angora_pcs_tb;
    logic [27:0] same_addresses [4];
    bit inject_next;
    int illegal_sent;
@@ -518,7 +518,7 @@ gate-level bench with its replay.
    bit reset_credit_due;
    bit fab_epoch_old;
    bit port_reopened;
-@@ -221,6 +245,7 @@ module angora_pcs_tb;
+@@ -222,6 +246,7 @@ module angora_pcs_tb;
    int group_back_to_back [NUM_PC * NUM_BG];
    longint last_read [NUM_PC];
    longint half0_cycle [4096];
@@ -526,7 +526,7 @@ gate-level bench with its replay.
    int pattern_pc;
    int two_banks [2];
    int precharge_bank;
-@@ -456,6 +481,14 @@ module angora_pcs_tb;
+@@ -499,6 +524,14 @@ module angora_pcs_tb;
      end
      if (!tag.half) begin
        half0_cycle[tag.id] = cycle;
@@ -539,9 +539,9 @@ gate-level bench with its replay.
 +      perr_seen++;
 +      perr_count.count(cycle + 1, 1);
      end
-     if (watch_valid && tag.id == watch_id && !tag.half && word.op == COL_WR && watch_half0 < 0) begin
-       watch_half0 = cycle;
-@@ -865,16 +898,6 @@ module angora_pcs_tb;
+     if (chain_active && pc == chain_pc) begin
+       chain_column(tag, word);
+@@ -936,16 +969,6 @@ module angora_pcs_tb;
      inject_next = 0;
    endfunction
  
@@ -558,7 +558,7 @@ gate-level bench with its replay.
    // front end: IDs and packets
    function automatic bit id_free(int id);
      return id_holds[id] == 0 && id_beats[id] == 0;
-@@ -967,6 +990,13 @@ module angora_pcs_tb;
+@@ -1038,6 +1061,13 @@ module angora_pcs_tb;
      int bank;
      logic [ROW_W-1:0] row;
      logic [PAIR_W-1:0] pair;
@@ -572,7 +572,7 @@ gate-level bench with its replay.
      case (pattern)
        PATTERN_STREAM: begin
          bank = int'(stream_index % 32);
-@@ -995,6 +1025,14 @@ module angora_pcs_tb;
+@@ -1066,6 +1096,14 @@ module angora_pcs_tb;
        PATTERN_SAME: begin
          push_request(same_addresses[$urandom_range(3)], $urandom_range(1), $urandom_range(15));
        end
@@ -587,7 +587,7 @@ gate-level bench with its replay.
        default: begin
        end
      endcase
-@@ -1037,10 +1075,35 @@ module angora_pcs_tb;
+@@ -1108,10 +1146,35 @@ module angora_pcs_tb;
      end
    endfunction
  
@@ -623,7 +623,7 @@ gate-level bench with its replay.
      ref_config_t wanted;
      address = item.packet.addr[23:16];
      dropped = !rst_sch_n || !rst_fab_n;
-@@ -1063,6 +1126,7 @@ module angora_pcs_tb;
+@@ -1134,6 +1197,7 @@ module angora_pcs_tb;
      wanted.mask = 16'hFFFF;
      wanted.state_allowed = '0;
      accepted_total++;
@@ -631,7 +631,7 @@ gate-level bench with its replay.
      case (item.kind)
        KIND_REQUEST: begin
          scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
-@@ -1075,6 +1139,11 @@ module angora_pcs_tb;
+@@ -1146,6 +1210,11 @@ module angora_pcs_tb;
        end
        KIND_WRITE_REG: begin
          release_id(item.packet.id);
@@ -643,7 +643,7 @@ gate-level bench with its replay.
          write_register(address, item.packet.addr[15:0]);
        end
        KIND_READ_REG: begin
-@@ -1083,6 +1152,15 @@ module angora_pcs_tb;
+@@ -1154,6 +1223,15 @@ module angora_pcs_tb;
          if (address == REG_STATUS) begin
            expect_status(item, wanted);
          end
@@ -659,7 +659,7 @@ gate-level bench with its replay.
          scoreboard.accept_config(wanted);
        end
        default: begin
-@@ -1092,7 +1170,7 @@ module angora_pcs_tb;
+@@ -1163,7 +1241,7 @@ module angora_pcs_tb;
          end
          scoreboard.accept_config(wanted);
          illegal_sent++;
@@ -668,7 +668,7 @@ gate-level bench with its replay.
        end
      endcase
    endfunction
-@@ -1121,6 +1199,10 @@ module angora_pcs_tb;
+@@ -1192,6 +1270,10 @@ module angora_pcs_tb;
          value = value & 16'h000F;
          value = value == 0 ? 16'd1 : value > 8 ? 16'd8 : value;
        end
@@ -679,7 +679,7 @@ gate-level bench with its replay.
        default: begin
        end
      endcase
-@@ -1151,6 +1233,24 @@ module angora_pcs_tb;
+@@ -1222,6 +1304,24 @@ module angora_pcs_tb;
      end
    endfunction
  
@@ -704,7 +704,7 @@ gate-level bench with its replay.
    // credit port
    function automatic void take_credit(crd_word_t word);
      note($sformatf("credit type %0d ID %0h value %04h register %02h", word.ctype, word.id, word.value,
-@@ -1173,6 +1273,10 @@ module angora_pcs_tb;
+@@ -1244,6 +1344,10 @@ module angora_pcs_tb;
        error("credit after a clk_sch reset ahead of the reset credit");
      end
      scoreboard.last_readback.reg_addr = 8'hFF;
@@ -715,7 +715,7 @@ gate-level bench with its replay.
      scoreboard.credit(word);
      if (word.ctype == CTYPE_READBACK && scoreboard.last_readback.reg_addr == REG_STATUS && !epoch_known) begin
        epoch_known = 1;
-@@ -1372,6 +1476,15 @@ module angora_pcs_tb;
+@@ -1443,6 +1547,15 @@ module angora_pcs_tb;
      note("rst_fab_n falls");
      fab_reset_edges = 0;
  
@@ -731,9 +731,9 @@ gate-level bench with its replay.
      // The epoch changes only when no old-epoch entry is left, which the bench
      // knows once the link has reopened since the previous clk_fab reset.
      if (!rst_sch_n) begin
-@@ -1417,6 +1530,10 @@ module angora_pcs_tb;
-     switching = 0;
+@@ -1489,6 +1602,10 @@ module angora_pcs_tb;
      frequency_pending = 0;
+     ack_fall_deadline = 0;
      shadow_reset();
 +    perr_count.reset();
 +    count_reads.delete();
@@ -742,7 +742,7 @@ gate-level bench with its replay.
      // The PHY re-initializes the stack, so the model forgets it when the rate
      // or self-refresh left it in a state that the reset cannot account for.
      if (port_clock != strap_rate_lo || channel.self_refresh[0] || channel.self_refresh[1]) begin
-@@ -2226,8 +2343,6 @@ module angora_pcs_tb;
+@@ -2557,8 +2674,6 @@ module angora_pcs_tb;
      push_write_reg(8'hFF, 16'h0001);
      push_write_reg(REG_ID, 16'h0000);
      push_write_reg(REG_STATUS, 16'h0001);
@@ -751,7 +751,7 @@ gate-level bench with its replay.
      push_config(KIND_ILLEGAL, PTYPE_CFG_READ, {4'h1, REG_ID, 16'h0});
      push_config(KIND_ILLEGAL, PTYPE_CFG_WRITE, {4'h8, REG_QOS_URGENT, 16'h3});
      push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0000000);
-@@ -2236,6 +2351,13 @@ module angora_pcs_tb;
+@@ -2567,6 +2682,13 @@ module angora_pcs_tb;
      push_read_reg(REG_QOS_URGENT);
      drain(4000);
  
@@ -765,8 +765,8 @@ gate-level bench with its replay.
      // traffic on the changed 800 MHz set, then on the changed 600 MHz set
      pattern = PATTERN_RANDOM;
      write_percent = 50;
-@@ -2684,6 +2806,370 @@ module angora_pcs_tb;
-     case_refresh_target_hits(1);
+@@ -3491,6 +3613,370 @@ module angora_pcs_tb;
+     config_write(REG_TIMING_HI + T_REFIPB, timing_reset_value(1'b0, T_REFIPB));
    endtask
  
 +  // counter clear: writes to PERR_COUNT and ILLEGAL_COUNT
@@ -1136,7 +1136,7 @@ gate-level bench with its replay.
    // main
    initial begin
      channel = new();
-@@ -2759,6 +3245,16 @@ module angora_pcs_tb;
+@@ -3579,6 +4065,16 @@ module angora_pcs_tb;
      credit_before_data = 0;
      fab_epoch_count = 0;
      ready_since_fab_reset = 0;
@@ -1153,7 +1153,7 @@ gate-level bench with its replay.
      ready_early_seen = 0;
      epoch_known = 0;
      epoch_value = 0;
-@@ -2805,6 +3301,7 @@ module angora_pcs_tb;
+@@ -3625,6 +4121,7 @@ module angora_pcs_tb;
        "config": test_config();
        "order_illegal_parity": test_order_illegal_parity();
        "direction_hold": test_direction_hold();
@@ -1161,7 +1161,7 @@ gate-level bench with its replay.
        default: error({"unknown test ", test_name});
      endcase
      drain(8000);
-@@ -2813,7 +3310,13 @@ module angora_pcs_tb;
+@@ -3633,7 +4130,13 @@ module angora_pcs_tb;
  
    // watchdog and error limit
    initial begin

@@ -92,7 +92,7 @@ clear ECO route*). "CI" is `make ci` from a clean checkout.
 | Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
 | Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
 | Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | the same | bench and gate_sim |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | the same as 1.1; other mutant draws below | make signoff; ECO sign-off |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12 (new cases in seven runs); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | make signoff; ECO sign-off |
 | Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
 | Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | make signoff; ECO sign-off |
 | clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
@@ -183,11 +183,15 @@ Open:
   fixed shapes. The router's own check on the whole region also reports 12
   corner-spacing markers between released nets that the sign-off deck
   passes; they are left as released.
-- Other mutant draws (seeds 2 to 11) of the ECO configuration miss the bar
-  of 26 of 30 in four of eight complete draws (20, 23, 23 and 21), against
-  28 of 30 for the default draw; their survivors lie outside the clear
-  logic. No draw put a mutant in the ILLEGAL_COUNT clear decode or in either
-  count's clear value.
+- Other mutant draws (seeds 2 to 11) of the ECO configuration missed the
+  bar of 26 of 30 in four of eight complete draws. New bench cases in seven
+  runs brought three of them over it; seed 4 stays at 21 of 30, and 44
+  survivors of those draws stay, listed with the case that would catch
+  each or the reason it needs none; for 18 of them no case was written
+  (record *Mutant survivors of other draws*). No draw put a mutant in the ILLEGAL_COUNT
+  clear decode or in either count's clear value. The full sign-off runs
+  were not repeated with the new bench; its mutants, coverage, bench and
+  gatesim checks were, on both layouts.
 - An illegal packet and a configuration write both leave dispatch's queue
   head one packet an edge, so a clear of `ILLEGAL_COUNT` and an illegal
   packet never meet on one edge; the bench checks the nearest orders, and
