@@ -186,9 +186,9 @@ Open:
 - Other mutant draws (seeds 2 to 11) of the ECO configuration missed the
   bar of 26 of 30 in four of eight complete draws. New bench cases in seven
   runs brought three of them over it; seed 4 stays at 21 of 30, and 44
-  survivors of those draws stay, listed with the case that would catch
-  each or the reason it needs none; for 18 of them no case was written
-  (record *Mutant survivors of other draws*). No draw put a mutant in the ILLEGAL_COUNT
+  survivors of those draws stay, listed with the reason each is harmless
+  or with the case that would catch it, which for most of them was not
+  written in the time (record *Mutant survivors of other draws*). No draw put a mutant in the ILLEGAL_COUNT
   clear decode or in either count's clear value. The full sign-off runs
   were not repeated with the new bench; its mutants, coverage, bench and
   gatesim checks were, on both layouts.
