@@ -275,9 +275,10 @@ more than 3 ps worse (Timing with the models). On two cores, ``make -j2
 handoff THREADS=2`` took 19 minutes on release 1.0.2's build, most of it
 in the timing sessions that load the whole block.
 
-Release 1.1, the counter clear ECO, gets its views from the ECO's routed
-database and GDS (``<build>/counter_clear/eco_route/angora_pcs.odb`` and
-``.gds``) and its own sign-off extraction
+Releases 1.1 and 1.1.1, the counter clear ECO, get their views from the
+ECO's final database and GDS (``<build>/counter_clear/eco_swap/angora_pcs.odb``
+and ``.gds`` in release 1.1.1, ``eco_route`` in release 1.1) and their own
+sign-off extraction
 (``<build>/signoff/angora_pcs_counter_clear/parasitics``), into
 ``<build>/handoff_counter_clear``::
 
@@ -610,15 +611,19 @@ the Liberty models (run record *Hand-off views*). The figures equal release
      - hand-off
 
 
-Release 1.1
-===========
+Releases 1.1 and 1.1.1
+======================
 
 Release 1.1 is the counter clear ECO on the routed layout of release 1.0.2.
 Its ports, pins, outline, clock tree cells and every released cell's place
 are unchanged, so the floorplan, power, clock and port budget notes above
 hold for it as they stand. The router moved the wires of a few clock nets
 near the new cells, and the figures of release 1.1 are measured on its own
-layout.
+layout. Release 1.1.1 is the same change routed again: every clock net and
+every released wire is as in release 1.0.2 but one signal net beside a new
+pin, and one buffer on the worst func_hi path has its SLVT flavour. Its
+clock arrivals lie within -0.02 and +0.11 ps of release 1.0.2's at every
+clock pin. Use release 1.1.1's views in place of release 1.1's.
 
 The change is in two registers. A configuration write to ``PERR_COUNT``
 (0x08) or ``ILLEGAL_COUNT`` (0x09) now clears that count, and the write data
@@ -631,8 +636,8 @@ credit and ``ILLEGAL_COUNT`` plus one. Writes to ``ID`` (0x00) and
 release 1.1, section *Event counts*, gives the order of a clear and an event
 on one count.
 
-The views of release 1.1 are the ones that ``make handoff_counter_clear``
-writes into ``<build>/handoff_counter_clear`` from the ECO's routed database
+The views of release 1.1.1 are the ones that ``make handoff_counter_clear``
+writes into ``<build>/handoff_counter_clear`` from the ECO's final database
 and GDS. The views in ``<build>/handoff`` belong to release 1.0.2. The GDS,
 netlists and SPEF of the two releases differ, so views of one release must
 never be mixed with the other's.
@@ -649,10 +654,16 @@ corner), because every cell of the clk_sch path delays the falling edge
 more than the rising one. The figures of the descriptor store paths rest on
 its typical-only view and are estimates.
 
+On the layout of release 1.1.1 the sign-off command's ECO configuration
+gives SIGNOFF OPEN, every check passing but one goal: 110 nets rerouted
+against the edit's 109, the one signal net beside a new pin (run record
+*Counter clear ECO route*). Release 1.1.1 has not yet been built from a
+clean checkout in one invocation.
+
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and
 timed against the block (Timing with the models). On release 1.0.2's
 build no model reads better than the block at any port, and none reads
-more than 0.012 ps worse.
+more than 0.012 ps worse, and the same holds for release 1.1.1's views.
 They have not been read into a chip-level run, and flat timing of the block in
 the channel has not been run.
