@@ -1,3 +1,29 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1's counter clear patch routed again with every
+other wire held (run record *Counter clear ECO route*), built with the
+scripts of commit c2f45c4 in release 1.0.2's build A on this machine. Every
+run so far was made in that build folder:
+
+1. ``make counter_clear`` (edit 53 s, route 1,319 s in four attempts, swap
+   104 s, the comparison and rule check in the route stage), and the same
+   stages once more by hand into other folders, with the same databases.
+2. ``signoff run signoff/angora_pcs_counter_clear.toml --record`` (``-j
+   8``): SIGNOFF OPEN, 28 checks passed, open on ``nets_rerouted`` (110
+   against 109), 17 figures written to ``runs/signoff.csv``.
+3. The own checks (clock, SLVT, scan, four-state) and the gate-level runs at
+   both corners on the ECO layout, and ``make -j3 handoff_counter_clear
+   THREADS=2`` (1,820 s in its tool sessions), every model 0.008 to 0.012
+   ps worse than the block and never better.
+
+Not run yet: the build from a clean checkout with an empty build folder in
+one invocation (``make signoff``, then ``signoff run --release``, ``make
+handoff_counter_clear`` and ``make compare_builds`` against build B of
+release 1.0.2), about five hours here with nothing else running. The
+release run itself can't pass while ``nets_rerouted`` is open, since the
+release bars allow no open item.
+
 Release 1.1
 ===========
 
