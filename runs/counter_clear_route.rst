@@ -439,7 +439,11 @@ The ECO's layout stages ran twice from release 1.0.2's routed database at
 6 threads, once by ``make counter_clear`` and once by hand into other
 folders with the same commands, the swap with its own extraction. The
 edited, routed and swapped databases, DEFs and netlists, the edit's and the
-swap's reports and the wire comparison are equal byte for byte.
+swap's reports and the wire comparison are equal byte for byte. A third
+run, by ``make counter_clear`` with the scripts of commit 3ea3899 (the
+report wording and the shared helper), gave the same databases, DEFs and
+netlists again (route stage 1,384 s), and its wire comparison reads
+"nets changed 102, of them the edit's 101", "nets forced by a marker 1".
 
 .. list-table::
    :header-rows: 1

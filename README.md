@@ -37,8 +37,8 @@ lies 3 nm from the only access to the edit's pin beside it; it stands in
 `signoff/pending`. func_hi setup is +3.8 ps (release 1.0.2: +3.7, release
 1.1: +2.0). The route takes 1,319 s and 8 GB, against 2,173 s and 25 GB.
 Its figures come from the build of commit c2f45c4 in release 1.0.2's build
-folder (below); the later commits change the wording of one report line of
-the route stage, the records and the pictures. Release 1.1.1 has not yet been built from a clean checkout
+folder (below). The scripts of commit 3ea3899 built the same databases,
+DEFs and netlists again; later commits change records only. Release 1.1.1 has not yet been built from a clean checkout
 with an empty build folder in one invocation, and its `signoff run
 --release` has not been run: the configuration is OPEN, and the release
 bars allow no open item.
