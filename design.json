@@ -80,7 +80,8 @@
       "+test=reset_both",
       "+test=config",
       "+test=order_illegal_parity",
-      "+test=direction_hold"
+      "+test=direction_hold",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/specification.rst",

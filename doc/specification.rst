@@ -865,6 +865,12 @@ given in *Angora-PCS interface* (Registers).
      - TIMING_LO
      - Lo column of the timing set table
 
+``PERR_COUNT`` and ``ILLEGAL_COUNT`` count events until firmware clears them
+with a configuration write. A clear keeps the events of its own clk_sch edge,
+so an event that meets the write is counted after it rather than lost. The
+edge at which each event counts, and what each order of a write and an event
+gives, are in *Angora-PCS interface* (Event counts).
+
 
 Refresh
 =======
@@ -1800,7 +1806,8 @@ measures throughput and the latency bound.
        P5. *test=reset_both* also holds ``rst_fab_n`` for 2 us after
        ``rst_sch_n``, so that the reset credit waits.
    * - *test=config*
-     - Every register, reset values, illegal packets, timing writes with
+     - Every register, reset values, illegal packets, a clear of each event
+       count, timing writes with
        requests queued, tRTP set above tWTP with a precharge after a write in
        each bank (it must come once tRAS and tWTP allow), tRFCpb below tRAS
        and tWTP, tCCD_L at 2 nCK with row hits over the four banks of each
@@ -1818,6 +1825,17 @@ measures throughput and the latency bound.
        the bank after the next refresh target, held back by a write's
        direction hold, which must not be precharged away when the refresh
        moves on to that bank below ``REF_LIMIT``.
+   * - *test=counter_clear*
+     - A clear of each event count with its data ignored, reads and clears in
+       back-to-back packets, an illegal packet just before and just after a
+       clear, and writes to ``ID``, ``STATUS`` and a count with reserved
+       address bits, which stay illegal. A read and a clear placed from two
+       edges before to two edges after the edge that counts one parity error,
+       and two errors of one edge (one in each pseudo-channel, released
+       together by a PHY update). Clears in random traffic with illegal
+       packets and injected errors, a clk_fab reset before one clear and a
+       clk_sch reset after another. Both counts taken past 0xFFFF (65,570
+       events each) and then cleared.
 
 The checks added for these cases have each been seen to fail on a faulty
 design. The first seven faults below are mutants from the sign-off mutant
@@ -1857,6 +1875,31 @@ and run outside the repository.
        16 needed
    * - Column candidates that ignore an urgent refresh
      - *test=refresh_limit*, a first half to a bank whose refresh is urgent
+
+*test=counter_clear* fails on the released RTL, where writes to the two event
+counts are illegal, and on five faults in a scratch copy of the released RTL
+with a hand-written clear, built and run outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing check of *test=counter_clear*
+   * - Released RTL, writes to ``PERR_COUNT`` and ``ILLEGAL_COUNT`` illegal
+     - An error credit for each clearing write (also in *test=config*), and
+       the counts not cleared
+   * - A clear that drops the parity errors of its own edge
+     - The read after a clear at the edge of one error returns 0, expected 1,
+       and at the edge of two errors 0, expected 2
+   * - A clear that is ignored when parity errors come at its edge
+     - The same reads return 3 and 5, expected 1 and 2
+   * - Two parity errors at the clearing edge counted as one
+     - The read returns 1, expected 2
+   * - A saturated count that a write does not clear
+     - 65535 read after the clear of each count
+   * - A clear of ``ILLEGAL_COUNT`` that also clears ``PERR_COUNT``
+     - ``PERR_COUNT`` reads 0 after the ``ILLEGAL_COUNT`` clear, expected 2
 
 Two mutants of the draw survive, and no port-level test can reach them.
 

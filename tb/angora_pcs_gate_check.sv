@@ -20,6 +20,14 @@ module angora_pcs_gate_check;
   int columns;
   int rows;
   int credits;
+  int count_reads;
+
+  // event counts, error injection, and PERR_COUNT reads with their dispatch edges
+  pcs_ref_count perr_count;
+  logic [15:0] illegal_count;
+  bit inject_armed;
+  logic [ID_W-1:0] perr_read_ids [$];
+  longint perr_read_edges [$];
 
   function automatic void error(string text);
     error_count++;
@@ -45,9 +53,15 @@ module angora_pcs_gate_check;
 
   // A timing write takes effect some cycles after acceptance, so the active
   // set keeps the looser value until the next rate switch.
-  function automatic void write_register(logic [7:0] address, logic [15:0] value);
+  function automatic void write_register(logic [7:0] address, logic [15:0] value, longint at);
     int i;
-    if (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) begin
+    if (address == REG_ERR_INJECT) begin
+      inject_armed = value[0];
+    end else if (address == REG_PERR_COUNT) begin
+      perr_count.clear(at);
+    end else if (address == REG_ILLEGAL_COUNT) begin
+      illegal_count = count_next(illegal_count, 1, 0);
+    end else if (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) begin
       i = address - REG_TIMING_HI;
       timing_hi[i] = value;
       if (port_clock == 0 && (i == T_REFIPB ? value > channel.timing[i] : value < channel.timing[i])) begin
@@ -62,6 +76,56 @@ module angora_pcs_gate_check;
     end else if (address != REG_RATE_SEL) begin
       error($sformatf("register %02h written, which the replay does not model", address));
     end
+  endfunction
+
+  // A configuration or illegal packet in packet order, with its dispatch
+  // edge. Reads are checked against the registers that the replay models.
+  function automatic void config_packet(logic [1:0] ptype, logic [27:0] addr, logic [ID_W-1:0] id, bit write,
+                                        logic [WBUF_W-1:0] wbuf, longint at);
+    ref_config_t wanted;
+    logic [7:0] address;
+    int i;
+    address = addr[23:16];
+    wanted.id = id;
+    wanted.reg_addr = address;
+    wanted.write = write;
+    wanted.wbuf = wbuf;
+    wanted.is_error = ptype == PTYPE_ILLEGAL || addr[27:24] != 4'd0 || !register_exists(address) ||
+                      (ptype == PTYPE_CFG_WRITE && !register_writable(address));
+    wanted.check_value = 0;
+    wanted.value = '0;
+    wanted.mask = 16'hFFFF;
+    wanted.state_allowed = '0;
+    if (wanted.is_error) begin
+      illegal_count = count_next(illegal_count, 0, 1);
+      scoreboard.accept_config(wanted);
+      return;
+    end
+    if (ptype == PTYPE_CFG_WRITE) begin
+      write_register(address, addr[15:0], at);
+      return;
+    end
+    wanted.check_value = 1;
+    if (address == REG_ID) begin
+      wanted.value = ID_VALUE;
+    end else if (address == REG_ILLEGAL_COUNT) begin
+      wanted.value = illegal_count;
+    end else if (address == REG_ERR_INJECT) begin
+      wanted.value = {15'd0, inject_armed};
+    end else if (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) begin
+      i = address - REG_TIMING_HI;
+      wanted.value = timing_hi[i];
+    end else if (address >= REG_TIMING_LO && address < REG_TIMING_LO + NUM_TIMING) begin
+      i = address - REG_TIMING_LO;
+      wanted.value = timing_lo[i];
+    end else begin
+      wanted.check_value = 0;
+    end
+    if (address == REG_PERR_COUNT) begin
+      perr_read_ids.push_back(id);
+      perr_read_edges.push_back(at);
+    end
+    scoreboard.accept_config(wanted);
   endfunction
 
   function automatic void row_slot(longint position, dfi_row_t word);
@@ -87,6 +151,12 @@ module angora_pcs_gate_check;
     row = channel.column_command(2 * cycle + pc, pc, word);
     scoreboard.column(pc, word, tag, row, cycle, 0.0, 0);
     columns++;
+
+    // The last half left the flops at the edge of the previous pin edge, so
+    // its parity error counts at the flop edge of this one.
+    if (tag.half && tag.perr) begin
+      perr_count.count(cycle, 1);
+    end
   endfunction
 
   // one busy cycle at the east port, as the RTL bench checks it
@@ -135,6 +205,16 @@ module angora_pcs_gate_check;
     if (reset_credit_due && !scoreboard.grace) begin
       error("credit after a clk_sch reset ahead of the reset credit");
     end
+    if (word.ctype == CTYPE_READBACK && word.reg_addr == REG_PERR_COUNT && perr_read_ids.size() > 0 &&
+        perr_read_ids[0] == word.id) begin
+      logic [15:0] expected;
+      void'(perr_read_ids.pop_front());
+      expected = perr_count.value_before(perr_read_edges.pop_front());
+      count_reads++;
+      if (word.value != expected) begin
+        error($sformatf("PERR_COUNT read returns %0d, expected %0d", word.value, expected));
+      end
+    end
     scoreboard.credit(word);
   endfunction
 
@@ -152,6 +232,11 @@ module angora_pcs_gate_check;
       channel.refresh_restart();
     end
     port_clock = strap;
+    perr_count.reset();
+    illegal_count = '0;
+    inject_armed = 0;
+    perr_read_ids.delete();
+    perr_read_edges.delete();
     for (int i = 0; i < NUM_TIMING; i++) begin
       timing_hi[i] = timing_reset_value(1'b0, i);
       timing_lo[i] = timing_reset_value(1'b1, i);
@@ -169,6 +254,8 @@ module angora_pcs_gate_check;
     int wbuf;
     int value;
     int address;
+    int ptype;
+    longint at;
     logic [DFI_ROW_W-1:0] r0;
     logic [DFI_ROW_W-1:0] r1;
     logic [DFI_COL_W-1:0] c0;
@@ -179,6 +266,9 @@ module angora_pcs_gate_check;
     bit ended;
     channel = new();
     scoreboard = new();
+    perr_count = new();
+    illegal_count = '0;
+    inject_armed = 0;
     error_count = 0;
     model_cycle = 0;
     port_clock = 0;
@@ -187,6 +277,7 @@ module angora_pcs_gate_check;
     columns = 0;
     rows = 0;
     credits = 0;
+    count_reads = 0;
     ended = 0;
     reset_credit_due = 0;
     for (int i = 0; i < NUM_TIMING; i++) begin
@@ -225,7 +316,8 @@ module angora_pcs_gate_check;
           if ($sscanf(line, "%d %s %h %d %h %h %h", cycle, kind, addr, write, id, qos, wbuf) != 7) begin
             error({"malformed accept: ", line});
           end
-          scoreboard.accept(addr, write[0], id[ID_W-1:0], qos[QOS_W-1:0], wbuf[WBUF_W-1:0], 0, cycle, 0);
+          scoreboard.accept(addr, write[0], id[ID_W-1:0], qos[QOS_W-1:0], wbuf[WBUF_W-1:0], inject_armed, cycle, 0);
+          inject_armed = 0;
         end
         "credit": begin
           if ($sscanf(line, "%d %s %h", cycle, kind, word) != 3) begin
@@ -234,10 +326,10 @@ module angora_pcs_gate_check;
           credit(word);
         end
         "config": begin
-          if ($sscanf(line, "%d %s %h %h", cycle, kind, address, value) != 4) begin
+          if ($sscanf(line, "%d %s %d %h %h %d %h %d", cycle, kind, ptype, addr, id, write, wbuf, at) != 8) begin
             error({"malformed config: ", line});
           end
-          write_register(address[7:0], value[15:0]);
+          config_packet(ptype[1:0], addr, id[ID_W-1:0], write[0], wbuf[WBUF_W-1:0], at);
         end
         "rate": begin
           if ($sscanf(line, "%d %s %d", cycle, kind, value) != 3) begin
@@ -271,6 +363,9 @@ module angora_pcs_gate_check;
     scoreboard.final_check();
     collect();
     $display("FIGURE commands_compared %0d", commands);
+    if (count_reads > 0) begin
+      $display("%0d PERR_COUNT reads compared with the count at their dispatch edges", count_reads);
+    end
     $display("%0d east cycles with commands (%0d row and %0d column commands), %0d requests accepted, %0d completed, %0d credits",
              commands, rows, columns, scoreboard.accepted, scoreboard.completed, credits);
     if (commands == 0) begin

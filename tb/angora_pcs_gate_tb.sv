@@ -33,6 +33,7 @@ module angora_pcs_gate_tb;
   logic clk_scan;
   realtime fab_stretch;
   realtime edge_a;
+  realtime edge_fab;
 
   // ports
   logic fab_req_valid;
@@ -146,6 +147,23 @@ module angora_pcs_gate_tb;
   longint sync_edges;
   realtime sync_edge_time;
 
+  // Dispatch edges, counted as cycle counts the pin edges: the S1 edge that
+  // follows pin edge k is edge k of the flops, and a command launched there
+  // is captured at pin edge k + 1.
+  longint sync_cycle;
+  realtime sync_delay;
+  realtime fab_delay;
+  longint dispatch_last;
+  longint slot_free;
+
+  // a packet placed at the edge that counts a parity error
+  int ccd_cycles;
+  int watch_id;
+  longint watch_half0;
+  longint watch_half1;
+  bit place_pending;
+  longint place_at;
+
   // phases: index SINK_COUNT is the switch output
   realtime edge_time [SINK_COUNT + 1];
   bit edge_known [SINK_COUNT + 1];
@@ -208,6 +226,7 @@ module angora_pcs_gate_tb;
       begin
         #(0.293);
         forever begin
+          edge_fab = $realtime;
           clk_fab = 1;
           #(period_fab / 2);
           clk_fab = 0;
@@ -313,6 +332,8 @@ module angora_pcs_gate_tb;
   always @(posedge pointer_sync_clock) begin
     sync_edges++;
     sync_edge_time = $realtime;
+    sync_cycle = cycle;
+    sync_delay = $realtime - edge_a;
   end
 
   // trace for the reference model
@@ -331,6 +352,17 @@ module angora_pcs_gate_tb;
   function automatic bit east_controls_idle();
     return dfi_row_p0[26:24] == 3'd0 && dfi_row_p1[26:24] == 3'd0 && dfi_col_p0[10:9] == 2'd0 &&
            dfi_col_p1[10:9] == 2'd0 && !dp_tag_p0[24] && !dp_tag_p1[24];
+  endfunction
+
+  function automatic void watch_halves(dp_tag_t tag);
+    if (tag.valid && tag.id == watch_id[ID_W-1:0]) begin
+      if (!tag.half && watch_half0 < 0) begin
+        watch_half0 = cycle;
+      end
+      if (tag.half && watch_half1 < 0) begin
+        watch_half1 = cycle;
+      end
+    end
   endfunction
 
   // PHY capture at the PLL edge on the east pins
@@ -363,6 +395,8 @@ module angora_pcs_gate_tb;
       return;
     end
     commands_seen++;
+    watch_halves(dp_tag_p0);
+    watch_halves(dp_tag_p1);
 
     // Latency probe. The pin edge that captures a command comes before the
     // S1 clock edge of the same cycle, so the count stops at the edge that
@@ -507,6 +541,7 @@ module angora_pcs_gate_tb;
     bit ready;
     bit valid;
     crd_word_t word;
+    fab_delay = $realtime - edge_fab;
     ready = fab_req_ready;
     valid = fab_req_valid;
     word = fab_crd_data;
@@ -557,6 +592,7 @@ module angora_pcs_gate_tb;
     end
     if (packet.ptype == PTYPE_REQUEST) begin
       accepted++;
+      void'(dispatch_edge(packet.ptype));
       trace_line($sformatf("accept %07h %0d %03h %0h %02h", packet.addr, packet.write, packet.id, packet.qos,
                            packet.wbuf));
       if (probe_bank >= 0 && int'({packet.addr[0], packet.addr[2:1], packet.addr[4:3]}) == probe_bank) begin
@@ -566,9 +602,104 @@ module angora_pcs_gate_tb;
         probe_phase = $realtime - sync_edge_time;
       end
     end else begin
-      trace_line($sformatf("config %02h %04h", packet.addr[23:16], packet.addr[15:0]));
+      trace_line($sformatf("config %0d %07h %03h %0d %02h %0d", packet.ptype, packet.addr, packet.id, packet.write,
+                           packet.wbuf, dispatch_edge(packet.ptype)));
     end
   endfunction
+
+  // Dispatch edge of an accepted packet in an idle FIFO: S1, S2 and D take
+  // the three flop edges after the accepting edge, a packet waits one edge
+  // behind the one ahead, and a read-back or error credit waits for the
+  // slot, which takes one on every second edge at most. The bench does not
+  // know which writes are illegal, so it leaves out their error credits.
+  function automatic longint dispatch_edge(logic [1:0] ptype);
+    longint at;
+    bit slot;
+    slot = ptype == PTYPE_CFG_READ || ptype == PTYPE_ILLEGAL;
+    at = sync_cycle + 3;
+    if (at <= dispatch_last) begin
+      at = dispatch_last + 1;
+    end
+    if (slot && at < slot_free) begin
+      at = slot_free;
+    end
+    dispatch_last = at;
+    if (slot) begin
+      slot_free = at + 2;
+    end
+    return at;
+  endfunction
+
+  // Waits for the first half of the last request and sets the dispatch edge
+  // of the next packet: offset edges after the one that counts the parity
+  // error of that request's last half.
+  task automatic parity_edge(int offset);
+    longint start;
+    start = cycle;
+    while (watch_half0 < 0) begin
+      @(posedge clk_fab);
+      give_up(cycle > start + 2000, "the first half of the request with a parity error");
+    end
+    place_at = watch_half0 + ccd_cycles + offset;
+    place_pending = 1;
+  endtask
+
+  // Sends one packet into the idle FIFO so that it is taken half a clk_sch
+  // cycle after the S1 edge three before its dispatch edge.
+  task automatic send_placed(logic [1:0] ptype, logic [27:0] addr);
+    realtime desired;
+    realtime next_edge;
+    longint start;
+    start = cycle;
+    place_pending = 0;
+    while (send_head != send_tail) begin
+      @(posedge clk_fab);
+      give_up(cycle > start + 2000, "the port to take the packets ahead of a placed one");
+    end
+    forever begin
+      @(posedge clk_fab);
+      desired = edge_a + (place_at - 3 - cycle + 0.5) * period_a + sync_delay - fab_delay;
+      next_edge = $realtime + period_fab;
+      if (desired < next_edge) begin
+        error($sformatf("dispatch edge %0d is too close to place a packet for it", place_at));
+        return;
+      end
+      if (desired - next_edge < period_fab) begin
+        fab_stretch = desired - next_edge;
+        push_packet(ptype, addr, 1'b0, 4'h0);
+        break;
+      end
+    end
+    while (send_head != send_tail) begin
+      @(posedge clk_fab);
+      give_up(cycle > start + 2000, "the port to take a placed packet");
+    end
+    if (dispatch_last != place_at) begin
+      error($sformatf("packet placed for dispatch edge %0d is expected at %0d", place_at, dispatch_last));
+    end
+    while (watch_half1 < 0) begin
+      @(posedge clk_fab);
+      give_up(cycle > start + 2000, "the last half of the request with a parity error");
+    end
+    $display("packet placed at edge %0d, %0d after the edge that counts the parity error", place_at,
+             place_at - watch_half1);
+    if (watch_half1 != watch_half0 + ccd_cycles) begin
+      error($sformatf("last half at cycle %0d, %0d cycles after the first, %0d planned", watch_half1,
+                      watch_half1 - watch_half0, ccd_cycles));
+    end
+  endtask
+
+  // a configuration or illegal packet, placed when a parity_edge step asked for it
+  task automatic push_config(logic [1:0] ptype, logic [27:0] addr);
+    if (ptype == PTYPE_CFG_WRITE && addr[23:16] == REG_TIMING_HI + T_CCD_L) begin
+      ccd_cycles = (addr[15:0] + 1) / 2;
+    end
+    if (place_pending) begin
+      send_placed(ptype, addr);
+    end else begin
+      push_packet(ptype, addr, 1'b0, 4'h0);
+    end
+  endtask
 
   function automatic void push_packet(logic [1:0] ptype, logic [27:0] addr, logic write, logic [3:0] qos);
     req_pkt_t packet;
@@ -713,13 +844,24 @@ module angora_pcs_gate_tb;
           error($sformatf("%s: malformed req", name));
           finish_run();
         end
+        watch_id = next_id;
+        watch_half0 = -1;
+        watch_half1 = -1;
         push_packet(PTYPE_REQUEST, make_addr(bank, row[ROW_W-1:0], pair[PAIR_W-1:0]), write[0], qos[3:0]);
       end else if (step == "rate") begin
         void'($fscanf(file, "%d", value));
-        push_packet(PTYPE_CFG_WRITE, {4'h0, REG_RATE_SEL, 16'(value)}, 1'b0, 4'h0);
-      end else if (step == "timing") begin
+        push_config(PTYPE_CFG_WRITE, {4'h0, REG_RATE_SEL, 16'(value)});
+      end else if (step == "timing" || step == "write") begin
         void'($fscanf(file, "%h %h", address, value));
-        push_packet(PTYPE_CFG_WRITE, {4'h0, address[7:0], value[15:0]}, 1'b0, 4'h0);
+        push_config(PTYPE_CFG_WRITE, {4'h0, address[7:0], value[15:0]});
+      end else if (step == "read") begin
+        void'($fscanf(file, "%h", address));
+        push_config(PTYPE_CFG_READ, {4'h0, address[7:0], 16'h0000});
+      end else if (step == "illegal") begin
+        push_config(PTYPE_ILLEGAL, 28'h0000000);
+      end else if (step == "parity_edge") begin
+        void'($fscanf(file, "%d", value));
+        parity_edge(value);
       end else if (step == "wait_switch") begin
         void'($fscanf(file, "%d", value));
         wait_switches(value);
@@ -921,6 +1063,18 @@ module angora_pcs_gate_tb;
     probe_latency = -1;
     sync_edges = 0;
     sync_edge_time = 0;
+    sync_cycle = 0;
+    sync_delay = 0;
+    fab_delay = 0;
+    edge_fab = 0;
+    dispatch_last = 0;
+    slot_free = 0;
+    ccd_cycles = (timing_reset_value(1'b0, T_CCD_L) + 1) / 2;
+    watch_id = -1;
+    watch_half0 = -1;
+    watch_half1 = -1;
+    place_pending = 0;
+    place_at = 0;
     phases_counted = 0;
     switch_phase_shortest = 1.0e9;
     steady_phase_shortest = 1.0e9;
@@ -987,6 +1141,8 @@ module angora_pcs_gate_tb;
       run_case("rate_switch.txt");
     end else if (test_name == "reset_sch") begin
       run_case("reset_sch.txt");
+    end else if (test_name == "counter_clear") begin
+      run_case("counter_clear.txt");
     end else if (test_name == "latency") begin
       test_latency();
     end else begin

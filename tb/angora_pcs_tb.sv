@@ -16,6 +16,7 @@ module angora_pcs_tb;
   localparam int PATTERN_READ15 = 3;
   localparam int PATTERN_SAME = 4;
   localparam int PATTERN_TWO_BANKS = 5;
+  localparam int PATTERN_COUNTS = 6;
 
   // minimum reset lengths of the specification
   localparam realtime RESET_FAB_MIN_NS = 20.0;
@@ -45,6 +46,15 @@ module angora_pcs_tb;
     logic [31:0] state_allowed;
     int open_expected;
   } send_item_t;
+
+  // a PERR_COUNT read, checked when its credit arrives: against the count
+  // model at its dispatch edge, or within low and high when at is negative
+  typedef struct {
+    logic [ID_W-1:0] id;
+    longint at;
+    int low;
+    int high;
+  } count_read_t;
 
   // one data beat of a column command, due at the data path
   typedef struct {
@@ -142,6 +152,18 @@ module angora_pcs_tb;
   logic [15:0] timing_lo [NUM_TIMING];
   int injected;
 
+  // PERR_COUNT by clk_sch edge, and the dispatch edges that the bench
+  // expects in an idle FIFO
+  pcs_ref_count perr_count;
+  bit perr_by_edge;
+  count_read_t count_reads [$];
+  longint perr_seen;
+  longint perr_seen_at_clear;
+  int injected_at_clear;
+  bit perr_range;
+  longint dispatch_last;
+  longint slot_free;
+
   int error_count;
   int error_limit;
   bit finished;
@@ -181,6 +203,8 @@ module angora_pcs_tb;
   logic [27:0] same_addresses [4];
   bit inject_next;
   int illegal_sent;
+  int counter_percent;
+  bit counter_inject;
   bit reset_credit_due;
   bit fab_epoch_old;
   bit port_reopened;
@@ -222,6 +246,7 @@ module angora_pcs_tb;
   int group_back_to_back [NUM_PC * NUM_BG];
   longint last_read [NUM_PC];
   longint half0_cycle [4096];
+  longint half1_cycle [4096];
   int pattern_pc;
   int two_banks [2];
   int precharge_bank;
@@ -499,6 +524,14 @@ module angora_pcs_tb;
     end
     if (!tag.half) begin
       half0_cycle[tag.id] = cycle;
+    end else begin
+      half1_cycle[tag.id] = cycle;
+    end
+
+    // PERR_COUNT takes a parity error at the edge after the last half
+    if (tag.half && tag.perr) begin
+      perr_seen++;
+      perr_count.count(cycle + 1, 1);
     end
     if (chain_active && pc == chain_pc) begin
       chain_column(tag, word);
@@ -936,16 +969,6 @@ module angora_pcs_tb;
     inject_next = 0;
   endfunction
 
-  function automatic bit register_exists(logic [7:0] address);
-    return address <= REG_DATA_DRAIN || (address >= REG_TIMING_HI && address < REG_TIMING_HI + NUM_TIMING) ||
-           (address >= REG_TIMING_LO && address < REG_TIMING_LO + NUM_TIMING);
-  endfunction
-
-  function automatic bit register_writable(logic [7:0] address);
-    return register_exists(address) && address != REG_ID && address != REG_STATUS && address != REG_PERR_COUNT &&
-           address != REG_ILLEGAL_COUNT;
-  endfunction
-
   // front end: IDs and packets
   function automatic bit id_free(int id);
     return id_holds[id] == 0 && id_beats[id] == 0;
@@ -1038,6 +1061,13 @@ module angora_pcs_tb;
     int bank;
     logic [ROW_W-1:0] row;
     logic [PAIR_W-1:0] pair;
+    if (counter_percent > 0 && $urandom_range(99) < counter_percent) begin
+      if (counter_inject && $urandom_range(1) == 0) begin
+        push_write_reg(REG_ERR_INJECT, 16'd1);
+      end else begin
+        push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+      end
+    end
     case (pattern)
       PATTERN_STREAM: begin
         bank = int'(stream_index % 32);
@@ -1065,6 +1095,14 @@ module angora_pcs_tb;
       end
       PATTERN_SAME: begin
         push_request(same_addresses[$urandom_range(3)], $urandom_range(1), $urandom_range(15));
+      end
+      PATTERN_COUNTS: begin
+        bank = int'(stream_index % 32);
+        pair = (stream_index / 32) % 16;
+        push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+        push_write_reg(REG_ERR_INJECT, 16'd1);
+        push_request(make_addr(bank, stream_row, pair), 0, 4'h2);
+        stream_index++;
       end
       default: begin
       end
@@ -1108,10 +1146,35 @@ module angora_pcs_tb;
     end
   endfunction
 
+  // Dispatch edge of an accepted packet, in the count of cycle. S1 and S2
+  // take the two clk_sch edges after the accepting clk_fab edge and D the
+  // third, a packet waits one edge behind the one ahead of it, and a
+  // read-back or error credit waits for the slot, which takes one on every
+  // second edge at most. Full banks and rate sequences are not modelled, so
+  // the edge is exact only where neither holds the FIFO head.
+  function automatic longint dispatch_edge(int kind);
+    longint at;
+    bit slot;
+    slot = kind == KIND_READ_REG || kind == KIND_ILLEGAL;
+    at = cycle + 3;
+    if (at <= dispatch_last) begin
+      at = dispatch_last + 1;
+    end
+    if (slot && at < slot_free) begin
+      at = slot_free;
+    end
+    dispatch_last = at;
+    if (slot) begin
+      slot_free = at + 2;
+    end
+    return at;
+  endfunction
+
   // a packet taken by the port
   function automatic void accepted(send_item_t item);
     logic [7:0] address;
     bit dropped;
+    longint at;
     ref_config_t wanted;
     address = item.packet.addr[23:16];
     dropped = !rst_sch_n || !rst_fab_n;
@@ -1134,6 +1197,7 @@ module angora_pcs_tb;
     wanted.mask = 16'hFFFF;
     wanted.state_allowed = '0;
     accepted_total++;
+    at = dispatch_edge(item.kind);
     case (item.kind)
       KIND_REQUEST: begin
         scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
@@ -1146,6 +1210,11 @@ module angora_pcs_tb;
       end
       KIND_WRITE_REG: begin
         release_id(item.packet.id);
+        if (address == REG_PERR_COUNT) begin
+          perr_count.clear(at);
+          perr_seen_at_clear = perr_seen;
+          injected_at_clear = injected;
+        end
         write_register(address, item.packet.addr[15:0]);
       end
       KIND_READ_REG: begin
@@ -1153,6 +1222,15 @@ module angora_pcs_tb;
         wanted.value = shadow[address];
         if (address == REG_STATUS) begin
           expect_status(item, wanted);
+        end
+        if (address == REG_PERR_COUNT && perr_by_edge) begin
+          count_read_t read;
+          wanted.check_value = 0;
+          read.id = item.packet.id;
+          read.at = perr_range ? -1 : at;
+          read.low = injected - injected_at_clear;
+          read.high = int'(perr_seen - perr_seen_at_clear);
+          count_reads.push_back(read);
         end
         scoreboard.accept_config(wanted);
       end
@@ -1163,7 +1241,7 @@ module angora_pcs_tb;
         end
         scoreboard.accept_config(wanted);
         illegal_sent++;
-        shadow[REG_ILLEGAL_COUNT] = illegal_sent > 65535 ? 16'hFFFF : 16'(illegal_sent);
+        shadow[REG_ILLEGAL_COUNT] = count_next(shadow[REG_ILLEGAL_COUNT], 0, 1);
       end
     endcase
   endfunction
@@ -1191,6 +1269,10 @@ module angora_pcs_tb;
       REG_REF_LIMIT: begin
         value = value & 16'h000F;
         value = value == 0 ? 16'd1 : value > 8 ? 16'd8 : value;
+      end
+      REG_PERR_COUNT, REG_ILLEGAL_COUNT: begin
+        value = count_next(shadow[address], 1, 0);
+        shadow_known[address] = 1;
       end
       default: begin
       end
@@ -1222,6 +1304,24 @@ module angora_pcs_tb;
     end
   endfunction
 
+  function automatic void check_count_read(count_read_t read, logic [15:0] value);
+    logic [15:0] expected;
+    if (read.at >= 0) begin
+      expected = perr_count.value_before(read.at);
+      note($sformatf("PERR_COUNT read at edge %0d: %0d, expected %0d", read.at, value, expected));
+      if (value != expected) begin
+        error($sformatf("PERR_COUNT read at edge %0d returns %0d, expected %0d", read.at, value, expected));
+      end
+    end else begin
+      $display("PERR_COUNT after a clear in traffic: %0d, %0d to %0d parity errors since the clear", value,
+               read.low, read.high);
+      if (int'(value) < read.low || int'(value) > read.high) begin
+        error($sformatf("PERR_COUNT read returns %0d, expected %0d to %0d parity errors since the clear", value,
+                        read.low, read.high));
+      end
+    end
+  endfunction
+
   // credit port
   function automatic void take_credit(crd_word_t word);
     note($sformatf("credit type %0d ID %0h value %04h register %02h", word.ctype, word.id, word.value,
@@ -1244,6 +1344,10 @@ module angora_pcs_tb;
       error("credit after a clk_sch reset ahead of the reset credit");
     end
     scoreboard.last_readback.reg_addr = 8'hFF;
+    if (word.ctype == CTYPE_READBACK && word.reg_addr == REG_PERR_COUNT && count_reads.size() > 0 &&
+        count_reads[0].id == word.id) begin
+      check_count_read(count_reads.pop_front(), word.value);
+    end
     scoreboard.credit(word);
     if (word.ctype == CTYPE_READBACK && scoreboard.last_readback.reg_addr == REG_STATUS && !epoch_known) begin
       epoch_known = 1;
@@ -1443,6 +1547,15 @@ module angora_pcs_tb;
     note("rst_fab_n falls");
     fab_reset_edges = 0;
 
+    // An illegal packet may have been dropped in the FIFO, so the count is
+    // known again only after a clear.
+    foreach (scoreboard.configs[i]) begin
+      if (scoreboard.configs[i].is_error) begin
+        shadow_known[REG_ILLEGAL_COUNT] = 0;
+      end
+    end
+    count_reads.delete();
+
     // The epoch changes only when no old-epoch entry is left, which the bench
     // knows once the link has reopened since the previous clk_fab reset.
     if (!rst_sch_n) begin
@@ -1489,6 +1602,10 @@ module angora_pcs_tb;
     frequency_pending = 0;
     ack_fall_deadline = 0;
     shadow_reset();
+    perr_count.reset();
+    count_reads.delete();
+    perr_seen_at_clear = perr_seen;
+    injected_at_clear = 0;
     // The PHY re-initializes the stack, so the model forgets it when the rate
     // or self-refresh left it in a state that the reset cannot account for.
     if (port_clock != strap_rate_lo || channel.self_refresh[0] || channel.self_refresh[1]) begin
@@ -2557,14 +2674,19 @@ module angora_pcs_tb;
     push_write_reg(8'hFF, 16'h0001);
     push_write_reg(REG_ID, 16'h0000);
     push_write_reg(REG_STATUS, 16'h0001);
-    push_write_reg(REG_PERR_COUNT, 16'h0000);
-    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
     push_config(KIND_ILLEGAL, PTYPE_CFG_READ, {4'h1, REG_ID, 16'h0});
     push_config(KIND_ILLEGAL, PTYPE_CFG_WRITE, {4'h8, REG_QOS_URGENT, 16'h3});
     push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0000000);
     push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, {4'h0, REG_ID, 16'h0});
     push_read_reg(REG_ILLEGAL_COUNT);
     push_read_reg(REG_QOS_URGENT);
+    drain(4000);
+
+    // a write to an event count clears it, whatever the data
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h1234);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_PERR_COUNT, 16'hFFFF);
+    push_read_reg(REG_PERR_COUNT);
     drain(4000);
 
     // traffic on the changed 800 MHz set, then on the changed 600 MHz set
@@ -3491,6 +3613,370 @@ module angora_pcs_tb;
     config_write(REG_TIMING_HI + T_REFIPB, timing_reset_value(1'b0, T_REFIPB));
   endtask
 
+  // counter clear: writes to PERR_COUNT and ILLEGAL_COUNT
+
+  function automatic void push_injected(int bank, logic [ROW_W-1:0] row, logic [PAIR_W-1:0] pair, logic write);
+    push_write_reg(REG_ERR_INJECT, 16'd1);
+    push_request(make_addr(bank, row, pair), write, 4'h2);
+  endfunction
+
+  // Sends one packet into an idle FIFO so that dispatch executes it at the
+  // given edge. Its accepting clk_fab edge is moved to the middle of the
+  // clk_sch cycle three edges before, away from both clock edges.
+  task automatic send_for_dispatch(send_item_t item, longint at);
+    realtime target;
+    realtime next_edge;
+    if (send_queue.size() != 0) begin
+      error("bench: a placed packet needs an empty send queue");
+      return;
+    end
+    forever begin
+      @(posedge clk_fab);
+      target = edge_a + (at - 3 - cycle + 0.5) * period_a;
+      next_edge = $realtime + period_fab;
+      if (target < next_edge) begin
+        error($sformatf("bench: dispatch edge %0d is too close to place a packet for it", at));
+        return;
+      end
+      if (target - next_edge < period_fab) begin
+        fab_stretch = target - next_edge;
+        send_queue.push_back(item);
+        break;
+      end
+    end
+    wait_sent(100);
+    if (dispatch_last != at) begin
+      error($sformatf("bench: packet placed for dispatch edge %0d is expected at %0d", at, dispatch_last));
+    end
+  endtask
+
+  // A clearing write or a read of PERR_COUNT placed offset edges after the
+  // edge that counts the parity errors of one request, or of two requests in
+  // different pseudo-channels whose last halves leave together after a PHY
+  // update. An older parity error is counted first, so that a clear always
+  // has something to remove. The offset reached is measured from the edge
+  // that the last halves seen at the port give.
+  task automatic parity_edge_trial(int errors, bit clear, int offset, int trial, output int reached,
+                                   output bit together);
+    int banks [2] = '{5, 26};
+    logic [ID_W-1:0] ids [2];
+    logic [ROW_W-1:0] row;
+    longint half0;
+    longint counted;
+    longint placed;
+    longint start;
+    int ccd;
+    send_item_t item;
+    row = 19'h00500 + 19'(trial);
+    ccd = (timing_hi[T_CCD_L] + 1) / 2;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    push_injected(banks[0], row, 4'h0, 0);
+    if (errors == 2) begin
+      push_request(make_addr(banks[1], row, 4'h0), 0, 4'h2);
+    end
+    drain(4000);
+
+    if (errors == 2) begin
+      phy_update_begin();
+    end
+    for (int k = 0; k < errors; k++) begin
+      push_injected(banks[k], row, 4'h1, k);
+      ids[k] = send_queue[send_queue.size() - 1].packet.id;
+      half0_cycle[ids[k]] = -1;
+      half1_cycle[ids[k]] = -1;
+    end
+    if (errors == 2) begin
+      wait_sent(2000);
+      wait_cycles(8);
+      dfi_phyupd_req = 0;
+    end
+    start = cycle;
+    while (half0_cycle[ids[0]] < 0) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the first half of a request with a parity error");
+    end
+    half0 = half0_cycle[ids[0]];
+    together = errors == 1 || half0_cycle[ids[1]] == half0;
+    if (!together) begin
+      note($sformatf("the two requests with parity errors issue their first halves at cycles %0d and %0d",
+                     half0, half0_cycle[ids[1]]));
+    end
+
+    if (clear) begin
+      push_write_reg(REG_PERR_COUNT, 16'($urandom_range(65535)));
+    end else begin
+      push_read_reg(REG_PERR_COUNT);
+    end
+    item = send_queue.pop_back();
+    placed = half0 + ccd + 1 + offset;
+    send_for_dispatch(item, placed);
+    push_read_reg(REG_PERR_COUNT);
+    drain(4000);
+
+    counted = half1_cycle[ids[0]] + 1;
+    if (errors == 2 && half1_cycle[ids[1]] != half1_cycle[ids[0]]) begin
+      together = 0;
+    end
+    reached = int'(placed - counted);
+    wait_cycles(8);
+    push_read_reg(REG_PERR_COUNT);
+    drain(4000);
+  endtask
+
+  // Each set of trials must reach the edge before, the same edge and the
+  // edge after the parity errors. A trial whose two requests do not leave
+  // together, which a refresh of one bank can cause, is run again.
+  task automatic parity_edge_trials(int errors, bit clear, int first, int last);
+    bit seen [int];
+    string reached_list;
+    string what;
+    string plural;
+    int reached;
+    bit together;
+    reached_list = "";
+    what = clear ? "clear" : "read";
+    plural = errors == 2 ? "s" : "";
+    for (int offset = first; offset <= last; offset++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        parity_edge_trial(errors, clear, offset, 16 * errors + 8 * clear + 4 * attempt + offset - first, reached,
+                          together);
+        if (together) begin
+          break;
+        end
+      end
+      if (!together) begin
+        error($sformatf("the two parity errors of the %s at offset %0d were never counted at one edge", what, offset));
+        continue;
+      end
+      seen[reached] = 1;
+      reached_list = {reached_list, $sformatf(" %0d", reached)};
+    end
+    $display("%s at the edge of %0d parity error%s: offsets%s reached", what, errors, plural, reached_list);
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (!seen.exists(offset)) begin
+        error($sformatf("no %s at offset %0d from %0d parity error%s", what, offset, errors, plural));
+      end
+    end
+  endtask
+
+  // Stops injection and waits until no injected request is queued or in
+  // flight. A request that a clk_fab reset drops would leave the injection
+  // armed in the block, which the bench could not follow.
+  task automatic wait_injections_done();
+    longint start;
+    bit pending;
+    counter_inject = 0;
+    start = cycle;
+    do begin
+      @(posedge clk_fab);
+      give_up(start + 4000, "injected requests to finish");
+      pending = 0;
+      foreach (send_queue[i]) begin
+        if (send_queue[i].kind == KIND_WRITE_REG && send_queue[i].packet.addr[23:16] == REG_ERR_INJECT) begin
+          pending = 1;
+        end
+      end
+      foreach (scoreboard.requests[r]) begin
+        if (scoreboard.requests[r].perr && !scoreboard.requests[r].voided && scoreboard.requests[r].halves < 2) begin
+          pending = 1;
+        end
+      end
+    end while (pending || inject_next);
+  endtask
+
+  // until the packet at the given place in the send queue has been taken
+  task automatic wait_taken(int place);
+    longint target;
+    longint start;
+    target = accepted_total + place + 1;
+    start = cycle;
+    while (accepted_total < target) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the port to take a clear");
+    end
+  endtask
+
+  // The last packet pushed goes to the head of the queue, ahead of the
+  // request that waits through the release.
+  function automatic void move_last_to_head();
+    send_item_t item;
+    item = send_queue.pop_back();
+    send_queue.push_front(item);
+  endfunction
+
+  // both counts after a drain, PERR_COUNT against the parity errors that
+  // may have been counted since the clear
+  task automatic read_counts_in_range();
+    perr_range = 1;
+    drain(6000);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_PERR_COUNT);
+    drain(4000);
+    perr_range = 0;
+  endtask
+
+  // Illegal packets and injected parity errors in random traffic, with
+  // clears, a clk_fab reset before one clear and a clk_sch reset after
+  // another
+  task automatic case_clear_in_traffic();
+    pattern = PATTERN_RANDOM;
+    write_percent = 40;
+    stream_row = 19'h00600;
+    counter_percent = 10;
+    counter_inject = 1;
+    wait_cycles(300);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0001);
+    push_write_reg(REG_PERR_COUNT, 16'h0001);
+    wait_cycles(300);
+    read_counts_in_range();
+
+    // clk_fab reset in traffic, then clears as the first packets after it
+    pattern = PATTERN_RANDOM;
+    wait_cycles(200);
+    wait_injections_done();
+    wait_cycles($urandom_range(40));
+    reset_pulse(1, 0, RESET_FAB_MIN_NS, 0);
+    push_write_reg(REG_PERR_COUNT, 16'h0000);
+    move_last_to_head();
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    move_last_to_head();
+    counter_inject = 1;
+    wait_open(20000);
+    wait_cycles(400);
+    read_counts_in_range();
+
+    // a clear in traffic and a clk_sch reset a few cycles after it is taken
+    pattern = PATTERN_RANDOM;
+    wait_cycles(200);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    push_write_reg(REG_PERR_COUNT, 16'h0000);
+    wait_taken(send_queue.size() - 1);
+    wait_cycles($urandom_range(8));
+    #($urandom_range(999) * 0.001);
+    reset_pulse(0, 1, 0, RESET_SCH_MIN_NS);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    move_last_to_head();
+    push_read_reg(REG_PERR_COUNT);
+    move_last_to_head();
+    wait_open(20000);
+    wait_cycles(400);
+    read_counts_in_range();
+    counter_percent = 0;
+    counter_inject = 0;
+  endtask
+
+  // Both counts past 0xFFFF with an illegal packet and an injected parity
+  // error in every three packets, then a clear of each.
+  task automatic case_saturated();
+    longint start;
+    longint events;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    push_write_reg(REG_PERR_COUNT, 16'h0000);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    drain(4000);
+    start = stream_index;
+    stream_row = 19'h00700;
+    pattern = PATTERN_COUNTS;
+    while (stream_index - start < 65540) begin
+      wait_cycles(100);
+    end
+    pattern = PATTERN_NONE;
+    drain(8000);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    push_injected(3, 19'h00701, 4'h0, 0);
+    drain(4000);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_PERR_COUNT, 16'h0000);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'hFFFF);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    push_injected(3, 19'h00701, 4'h1, 1);
+    drain(4000);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    drain(4000);
+    events = stream_index - start + 1;
+    $display("saturated counts: %0d illegal packets and %0d injected parity errors, then a clear of each", events,
+             events);
+  endtask
+
+  task automatic test_counter_clear();
+    perr_by_edge = 1;
+
+    // a clear of each count, with write data that is ignored
+    for (int k = 0; k < 3; k++) begin
+      push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    end
+    push_injected(2, 19'h00310, 4'h0, 0);
+    push_injected(19, 19'h00310, 4'h1, 1);
+    drain(4000);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h5A5A);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_PERR_COUNT);
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    push_write_reg(REG_PERR_COUNT, 16'hFFFF);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    drain(4000);
+
+    // reads and clears in back-to-back packets, and an illegal packet just
+    // before and just after a clear (an illegal packet and a configuration
+    // write never execute at one edge)
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    push_injected(7, 19'h00320, 4'h0, 0);
+    drain(4000);
+    push_read_reg(REG_PERR_COUNT);
+    push_write_reg(REG_PERR_COUNT, 16'h0001);
+    push_read_reg(REG_PERR_COUNT);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0001);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_config(KIND_ILLEGAL, PTYPE_ILLEGAL, 28'h0);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_ILLEGAL_COUNT, 16'h0000);
+    push_config(KIND_ILLEGAL, PTYPE_CFG_READ, {4'h0, 8'h0B, 16'h0});
+    push_read_reg(REG_ILLEGAL_COUNT);
+    drain(4000);
+
+    // writes to ID and STATUS stay illegal, and so does a count write with
+    // reserved address bits set
+    push_write_reg(REG_ID, 16'h1234);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_write_reg(REG_STATUS, 16'hFFFF);
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_ID);
+    push_read_reg(REG_STATUS);
+    push_config(KIND_ILLEGAL, PTYPE_CFG_WRITE, {4'h4, REG_ILLEGAL_COUNT, 16'h0});
+    push_config(KIND_ILLEGAL, PTYPE_CFG_WRITE, {4'h1, REG_PERR_COUNT, 16'h0});
+    push_read_reg(REG_ILLEGAL_COUNT);
+    push_read_reg(REG_PERR_COUNT);
+    drain(4000);
+
+    // Clears and reads at the edge of one and of two parity errors. The
+    // halves of a request are 12 cycles apart, so the bench sees the first
+    // half in time to place a packet at the edge of the last.
+    config_write(REG_TIMING_HI + T_CCD_L, 16'd24);
+    config_write(REG_TIMING_HI + T_REFIPB, 16'd8000);
+    parity_edge_trials(1, 0, -1, 1);
+    parity_edge_trials(1, 1, -2, 2);
+    parity_edge_trials(2, 0, -1, 1);
+    parity_edge_trials(2, 1, -2, 2);
+    config_write(REG_TIMING_HI + T_CCD_L, timing_reset_value(1'b0, T_CCD_L));
+    config_write(REG_TIMING_HI + T_REFIPB, timing_reset_value(1'b0, T_REFIPB));
+
+    case_clear_in_traffic();
+    case_saturated();
+  endtask
+
   // main
   initial begin
     channel = new();
@@ -3579,6 +4065,16 @@ module angora_pcs_tb;
     credit_before_data = 0;
     fab_epoch_count = 0;
     ready_since_fab_reset = 0;
+    perr_count = new();
+    perr_by_edge = 0;
+    perr_range = 0;
+    perr_seen = 0;
+    perr_seen_at_clear = 0;
+    injected_at_clear = 0;
+    dispatch_last = 0;
+    slot_free = 0;
+    counter_percent = 0;
+    counter_inject = 0;
     ready_early_seen = 0;
     epoch_known = 0;
     epoch_value = 0;
@@ -3625,6 +4121,7 @@ module angora_pcs_tb;
       "config": test_config();
       "order_illegal_parity": test_order_illegal_parity();
       "direction_hold": test_direction_hold();
+      "counter_clear": test_counter_clear();
       default: error({"unknown test ", test_name});
     endcase
     drain(8000);
@@ -3633,7 +4130,13 @@ module angora_pcs_tb;
 
   // watchdog and error limit
   initial begin
-    #(60000.0);
+    string name;
+    realtime limit;
+    limit = 60000.0;
+    if ($value$plusargs("test=%s", name) && name == "counter_clear") begin
+      limit = 400000.0;
+    end
+    #(limit);
     error("watchdog: run did not finish");
     finish_run();
   end
