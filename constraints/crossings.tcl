@@ -23,9 +23,13 @@ set async_inputs [get_ports {rst_fab_n rst_sch_n strap_rate_lo}]
 set_input_delay 0 $async_inputs
 
 # The reset pins reach only the clear pins of the reset synchronizers, which
-# release on their own clocks. The assertion passes on through them to every
-# flop that they reset and is held far longer than the bound. The strap is
-# static while any clock runs. The unclocked input delay above starts their
-# paths at the pins.
+# release on their own clocks. The synchronizer outputs assert at once and
+# reach the synchronous clears of the flops that they reset, fab_req_ready,
+# the east port idle gate, the clock switch's select, whose synchronizers the
+# same pin clears, and two clk_fab flops that register them for the FIFO write
+# and the clean flag. No other flop takes them into its D input.
+# The assertion is held far longer than the bound. The strap is static while
+# any clock runs. The unclocked input delay above starts their paths at the
+# pins.
 set_max_delay $async_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

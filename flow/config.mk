@@ -4,7 +4,7 @@ DESIGN := angora_pcs
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
-THREADS ?= 6
+THREADS ?= 8
 
 # kit views
 # LVT first: it gives the flops, clock cells and taps. SLVT is for the loop.
