@@ -35,7 +35,7 @@ sdc_eco_shift := $(SDC_DIR)/scan_shift.sdc
 scripts_eco := flow/eco_route.tcl flow/eco.mk
 scripts_eco_swap := flow/eco_common.tcl flow/eco.mk
 
-.PHONY: all tcl gds image_routed signoff synth check_stamps $(STAGES) timing timing_postcts image check ci ci_function ci_counter_clear ci_flow ci_early ci_check model clean_flow
+.PHONY: all tcl gds image_routed signoff synth check_stamps $(STAGES) timing timing_postcts image check ci ci_function ci_flow ci_early ci_check model clean_flow
 all: ci
 
 # input stamps
@@ -48,7 +48,7 @@ all: ci
 # checks) don't count, so that those targets never rebuild a stage. Make
 # escapes the spaces in a value (GATE_RUNS=latency\ reset_sch), so they are
 # swapped out while filtering, or the value's later words would count.
-flow_overrides = $(subst $$,\ ,$(filter-out BUILD=% THREADS=% HANDOFF_% GATE_% CC_IMAGE_% OTHER=% ODB=% SPEF=% SPEF_FAST=% \
+flow_overrides = $(subst $$,\ ,$(filter-out BUILD=% THREADS=% HANDOFF_% GATE_% OTHER=% ODB=% SPEF=% SPEF_FAST=% \
   CORNER=% SOURCE_ROOT=% CHECKS_DIR=%,$(subst \ ,$$,$(MAKEOVERRIDES))))
 stamp_settings = THREADS=$(THREADS) $(flow_overrides)
 define write_stamp
@@ -214,7 +214,7 @@ check: $(BUILD)/place/$(DESIGN).odb
 
 # continuous integration
 # scripts/ci.sh runs the parts below, times each and fails if any fails:
-# ci_function and ci_counter_clear beside synthesis and placement, then the
+# ci_function beside synthesis and placement, then the
 # placed timing, the picture, the early sign-off and the floorplan check side
 # by side.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -227,10 +227,6 @@ ci:
 # signoff exits 0 for PASS, PARTIAL and OPEN (pending rows), 1 for FAIL.
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-
-# the counter clear ECO's patched copy and its bench
-ci_counter_clear: counter_clear_source
-	signoff run $(CC_CONFIG) --only design,bench --out $(CI_DIR)/function_cc
 
 ci_flow: place timing image
 
@@ -262,6 +258,3 @@ tcl:
 	@test -n "$(SCRIPT)" || { echo "tcl: give SCRIPT=file.tcl"; exit 1; }
 	@mkdir -p $(or $(STAGE_DIR),$(BUILD)/tcl)
 	STAGE_DIR=$(or $(STAGE_DIR),$(BUILD)/tcl) STAGE_INPUT=$(STAGE_INPUT) openroad -no_init -no_splash -exit $(SCRIPT)
-
-# counter clear ECO (release 1.1), after the released flow that it starts from
-include flow/counter_clear.mk

@@ -23,12 +23,9 @@ ci_start=$(date +%s)
 failed=()
 
 # The function checks use many cores for a short while, synthesis one core
-# for its first minutes, so they run side by side. The counter clear ECO's
-# patched copy gets its bench beside them.
+# for its first minutes, so they run side by side.
 part function make "${make_flags[@]}" ci_function &
 function_job=$!
-part function_cc make "${make_flags[@]}" ci_counter_clear &
-function_cc_job=$!
 
 if part flow make "${make_flags[@]}" place; then
   # reports and checks of the placed design, side by side, none of which may
@@ -54,10 +51,9 @@ else
   done
 fi
 wait $function_job || failed+=(function)
-wait $function_cc_job || failed+=(function_cc)
 echo "ci $(( $(date +%s) - ci_start )) s" >> "$ci_dir/times.txt"
 
-for name in function function_cc flow timing image early check; do
+for name in function flow timing image early check; do
   echo "== $name"
   cat "$ci_dir/$name.log"
 done

@@ -7,7 +7,7 @@
 # (the root of its sources) and -runs (its gate-level runs).
 
 lassign $argv log_dir pending_file
-set settings [dict create prefix "" gate "" source . runs {rate_switch reset_sch latency}]
+set settings [dict create prefix "" gate "" source . runs {rate_switch reset_sch latency counter_clear}]
 set parts {}
 set part_settings [dict create]
 set arguments [lrange $argv 2 end]
