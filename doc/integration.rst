@@ -628,7 +628,7 @@ clock pin. Use release 1.1.1's views in place of release 1.1's.
 The change is in two registers. A configuration write to ``PERR_COUNT``
 (0x08) or ``ILLEGAL_COUNT`` (0x09) now clears that count, and the write data
 is ignored. Events counted at the clearing edge are kept, so after the write
-``PERR_COUNT`` holds 0, 1 or 2 and ``ILLEGAL_COUNT`` holds 0 or 1. Such a
+``PERR_COUNT`` holds 0, 1 or 2 and ``ILLEGAL_COUNT`` holds 0. Such a
 write is a legal configuration packet: it returns no error credit and puts
 nothing on the credit channel. In release 1.0.2 it was illegal, with an error
 credit and ``ILLEGAL_COUNT`` plus one. Writes to ``ID`` (0x00) and

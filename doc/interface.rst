@@ -395,7 +395,8 @@ until no old entry is left and at least ``DATA_DRAIN`` clk_sch cycles have
 passed since the last old column command left the port. Until then the front
 end must discard read data and refill no write buffer. ``STATUS`` bit 2 shows
 the epoch, which changes once for each clk_fab reset, except for a reset that
-comes before the previous one's drain has ended.
+comes before the previous one's drain has ended. A clk_sch reset, alone or with
+``rst_fab_n``, sets it to 0.
 
 A clk_sch reset drops every queued request and every credit not yet delivered,
 and it resets the registers. No packet is accepted while ``rst_sch_n`` is low.
@@ -648,7 +649,8 @@ Where requests meet
        old value, but commands issued after the write use the new value.
    * - Write to a register of the active timing set with requests queued
      - Used from the second cycle after D. An interval that spans the change
-       meets at least the smaller of the old and new values.
+       meets at least the smaller of the old and new values. A tREFIpb write
+       takes effect when the running interval ends.
    * - Write to the inactive timing set
      - No effect until a rate switch makes it active.
    * - ``QOS_URGENT`` write with requests queued
@@ -698,7 +700,8 @@ Where requests meet
      - The rate switch runs first, then the update is acknowledged.
    * - Refresh at its limit and traffic to that bank
      - A pending second half issues first, then the bank is precharged and
-       refreshed before any other row command of its pseudo-channel.
+       refreshed. Its precharge and REFPB rank first, and activates of its
+       pseudo-channel wait while the REFPB is ready.
    * - Completions on both slots in one cycle
      - Both are queued, pseudo-channel 0 first.
    * - Completion and read-back or error credit ready together

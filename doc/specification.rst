@@ -7,10 +7,10 @@ requests of 64 bytes arrive from the network-on-chip at the west edge, wait in
 one queue per bank, and leave at the east edge as HBM3 row and column commands
 on a DFI-style port, each column command with a tag for the data-path slice.
 The two pseudo-channels share the command buses. Every scheduler cycle carries
-two row slots and two column slots, so on row-hit traffic the block moves two
-32-byte column commands a cycle, 51.2 GB/s at 800 MHz and 38.4 GB/s at
-600 MHz. The block is one flat level in ASAP7 and closes at both rates on one
-layout.
+two row slots and two column slots, so on row hits that visit the 32 banks in
+turn, as a linear address stream does, the block moves two 32-byte column
+commands a cycle, 51.2 GB/s at 800 MHz and 38.4 GB/s at 600 MHz. The block is
+one flat level in ASAP7 and closes at both rates on one layout.
 
 The ports and registers, and the outcome wherever requests meet on one address
 or resource, are given in *Angora-PCS interface*. The findings of the plan
@@ -490,7 +490,8 @@ Picks
 Each pseudo-channel picks one column command and one row command a cycle from
 the registered candidates of its 16 banks. A bank that was granted in the
 previous cycle is masked. Within a rank the pick is round robin, starting
-above the bank that the pseudo-channel granted last.
+above the bank of the pseudo-channel's last grant of the same kind, column or
+row.
 
 A column candidate is eligible when its bank's tRCD has passed, tCCD_L of its
 bank group has passed, and tWTR (before a read) or tRTW (before a write) has
@@ -663,6 +664,18 @@ The converted values have 8-bit fields, 10 bits for tRFCpb and 12 bits for
 tREFIpb and tXS, and saturate. A programmed value must therefore be at most
 509 nCK (row-related), 510 nCK (column), 2045 nCK (tRFCpb), 8189 nCK (tXS) or
 8191 nCK (tREFIpb). Larger values are outside the specification.
+
+Every value may be as low as 0 nCK, except tREFIpb, which must be at least
+twice tRREFD and an eighth of tRFCpb, so that refresh keeps up. The design
+adds two floors of its own. A refresh falls due each time the converted
+interval counts down to 1, so at 0 or 1 nCK, which convert to 0, none ever
+falls due. At 2 or 3 nCK one falls due every cycle, but the next target's
+REFPB comes at least two cycles after the last one, because its candidate is
+registered in the cycle after that grant. tREFIpb must therefore be at least
+4 nCK whatever tRREFD and tRFCpb are. In traffic, an urgent refresh waits for
+its bank's remaining tRAS (or tWTP after a write) and then its tRP, 39 cycles
+with the hi reset values (see Refresh). The converted tREFIpb must be longer
+than that wait, or the debt passes ``REF_LIMIT``.
 
 .. list-table:: Timing sets, reset values
    :header-rows: 1

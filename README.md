@@ -89,8 +89,8 @@ clear ECO route*). "CI" is `make ci` from a clean checkout.
 
 | Target | Specification | Release 1.0.2 | Release 1.1 | Release 1.1.1 | Run |
 |---|---|---|---|---|---|
-| Sustained row-hit throughput, 800 MHz | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
-| Sustained row-hit throughput, 600 MHz | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
+| Sustained throughput, 800 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
+| Sustained throughput, 600 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
 | Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | the same | bench and gate_sim |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12 (new cases in seven runs); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | make signoff; ECO sign-off |
 | Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
