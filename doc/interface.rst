@@ -245,7 +245,11 @@ and may withdraw it. One packet can be transferred each cycle.
 
 ``fab_req_ready`` is a flop output gated by the clk_fab reset synchronizers of
 both pins, so it falls at once, without waiting for a clk_fab edge, when either
-reset pin falls. No packet is taken at any edge while either pin is low.
+reset pin falls. No packet is transferred at any edge while either pin is low.
+The ingress FIFO write closes one clk_fab edge later, so a packet offered at
+the first clk_fab edge after a pin falls may still be written into the FIFO
+although ``fab_req_ready`` was low. It is then handled like the packets
+before it (see Resets).
 
 The ingress checks each packet and forwards a failing one as illegal, which
 returns an error credit with its ID, write bit, write-buffer pointer and
@@ -331,8 +335,8 @@ anything. On a rate switch the scheduler sets ``dfi_frequency``, raises
 ``dfi_init_complete`` to fall. It then switches clk_sch, lowers
 ``dfi_init_start`` on the new clock, and waits for ``dfi_init_complete`` to
 rise. ``dfi_frequency`` changes only in that sequence, at least one clk_sch
-cycle before ``dfi_init_start`` rises, and at the first clk_sch edge after a
-clk_sch reset.
+cycle before ``dfi_init_start`` rises, and when ``rst_sch_n`` falls, to
+``strap_rate_lo``.
 
 When ``dfi_phyupd_req`` rises, no new command is granted. ``dfi_phyupd_ack``
 rises once the last command has left the port, and it falls at the first
@@ -364,11 +368,11 @@ section gives what is seen at the ports.
      - 0 at once
      - Rises when ``sched_open`` is seen high
    * - ``fab_crd_valid``
-     - 0 from the first clk_fab edge
+     - 0 from the second clk_fab edge
      - 0 from the fourth clk_fab edge at the latest
      - Credits resume
    * - ``fab_crd_data``
-     - 0 from the first clk_fab edge
+     - 0 from the second clk_fab edge
      - 0 from the fourth clk_fab edge at the latest
      - 
    * - Row and column ops, tag valids
@@ -381,22 +385,25 @@ section gives what is seen at the ports.
      - 0 from the first clk_sch edge
    * - ``dfi_init_start``, ``dfi_phyupd_ack``
      - Unchanged
-     - Hold their last value
-     - 0 from the first clk_sch edge
+     - 0 at once (asynchronous)
+     - 0 until the scheduler raises them after the post-reset sequence
    * - ``dfi_frequency``
      - Unchanged
-     - Holds its last value
-     - ``strap_rate_lo`` from the first clk_sch edge
+     - ``strap_rate_lo`` at once (asynchronous)
+     - ``strap_rate_lo`` until a rate switch
 
-A clk_fab reset drops every packet still in the ingress FIFO and every credit
-not yet delivered. Requests already queued issue as old-epoch commands with
-their old IDs on the tags, and return no credit. ``fab_req_ready`` stays low
-until no old entry is left and at least ``DATA_DRAIN`` clk_sch cycles have
-passed since the last old column command left the port. Until then the front
-end must discard read data and refill no write buffer. ``STATUS`` bit 2 shows
-the epoch, which changes once for each clk_fab reset, except for a reset that
-comes before the previous one's drain has ended. A clk_sch reset, alone or with
-``rst_fab_n``, sets it to 0.
+A clk_fab reset drops every credit not yet delivered and the packets left in
+the ingress FIFO. Until clk_sch sees the reset, two clk_fab edges and up to
+three clk_sch edges after the pin falls, dispatch still takes packets from the
+FIFO and executes them, among them one that the first clk_fab edge after the
+fall may have written. Requests taken then and those already queued issue as
+old-epoch commands with their old IDs on the tags, and return no credit.
+``fab_req_ready`` stays low until no old entry is left and at least
+``DATA_DRAIN`` clk_sch cycles have passed since the last old column command
+left the port. Until then the front end must discard read data and refill no
+write buffer. ``STATUS`` bit 2 shows the epoch, which changes once for each
+clk_fab reset, except for a reset that comes before the previous one's drain
+has ended. A clk_sch reset, alone or with ``rst_fab_n``, sets it to 0.
 
 A clk_sch reset drops every queued request and every credit not yet delivered,
 and it resets the registers. No packet is accepted while ``rst_sch_n`` is low.
@@ -463,7 +470,8 @@ WC) are cleared by a configuration write, whatever its data.
      - BYPASS_LIMIT
      - RW
      - 8
-     - [3:0] hit requests that may pass an older miss before the row closes
+     - [3:0] hit requests that may pass an older miss between the row's
+       activate and its precharge. At 0 no hit passes an older miss.
    * - 0x06
      - REF_LIMIT
      - RW
@@ -632,9 +640,11 @@ Where requests meet
    * - Two requests to one open row of one bank
      - Issue in arrival order.
    * - Requests to different rows of one bank
-     - Hits to the open row may pass an older miss, up to ``BYPASS_LIMIT``
-       requests. Then the row closes and the oldest miss's row opens. Misses
-       are served in arrival order of their rows' oldest entries.
+     - Hits older than every miss issue first. Later hits to the open row
+       may then pass the oldest miss, up to ``BYPASS_LIMIT`` requests since
+       the row's activate, counted against the register's current value.
+       Then the row closes and the oldest miss's row opens. Misses are served
+       in arrival order of their rows' oldest entries.
    * - Requests to different banks
      - Order free, within the pick rules, ``WAIT_LIMIT`` and the direction hold.
    * - Two outstanding requests with one ID

@@ -452,17 +452,22 @@ offers a precharge when its row should close, which is the case when any of
 these holds:
 
 * the bank holds misses and no hit,
-* the bypass count has reached ``BYPASS_LIMIT`` and a miss is queued,
-* the bank's wait counter has expired and its oldest entry is a miss,
+* its oldest entry is a miss and the bypass count has reached
+  ``BYPASS_LIMIT``,
+* its oldest entry is a miss and the bank's wait counter has expired,
 * the bank's refresh is owed and the bank is empty, or the refresh is urgent
   (see Refresh).
 
-A bypass is counted when a first half is granted to a hit while an older miss
-is queued in the same bank. The count restarts at each activate. With
-``BYPASS_LIMIT`` at 0 a row closes as soon as a miss arrives. While a row
-closes, the bank offers no new first half. A pending second half still
-issues, and no precharge is offered until it has. An idle bank keeps its row
-open unless its refresh is owed.
+A hit passes an older miss exactly when the bank's oldest entry is a miss.
+The bypass count is the number of first halves granted to such hits since
+the row's activate. The activate clears it, and it saturates at 15. It is
+compared with the ``BYPASS_LIMIT`` register as it stands, so a write to the
+register applies to the open row for the commands issued after it. With
+``BYPASS_LIMIT`` at 0 no hit passes an older miss, but hits older than every
+miss still issue before the row closes. While a row closes, the bank offers
+no new first half. A pending second half still issues, and no precharge is
+offered until it has. An idle bank keeps its row open unless its refresh is
+owed.
 
 Urgency
 -------
@@ -611,13 +616,13 @@ Order and what the testbench checks
 
 Requests to one address issue in arrival order. Hits to one open row issue in
 arrival order. Between different rows of one bank, hits may pass an older miss
-up to ``BYPASS_LIMIT`` times. Between banks, the order is free within the rules
-above. The testbench checks every command against bank state and timing, the
-same-address order, the bypass limit and the wait bound, and it measures
-throughput and latency. It also checks that no REFPB goes out without a debt
-and that an urgent refresh target takes no new first half, and directed cases
-check the order in which two waiting banks are served. It doesn't check the
-round-robin order of the picks.
+up to ``BYPASS_LIMIT`` times for each activate. Between banks, the order is
+free within the rules above. The testbench checks every command against bank
+state and timing, the same-address order, the bypass limit and the wait bound,
+and it measures throughput and latency. It also checks that no REFPB goes out
+without a debt and that an urgent refresh target takes no new first half, and
+directed cases check the order in which two waiting banks are served. It
+doesn't check the round-robin order of the picks.
 
 
 Timing parameters
@@ -1001,8 +1006,8 @@ after the reset credit is written into the credit FIFO. The credit and
 length, and the credit reaches the west port at least five clk_sch cycles
 before ``fab_req_ready`` can rise.
 
-``dfi_frequency`` takes the strap value at the first clk_sch edge after the
-reset, and ``dfi_init_start`` stays low in this sequence.
+``dfi_frequency`` gives the strap's rate from the fall of ``rst_sch_n`` (see
+Resets), and ``dfi_init_start`` stays low in this sequence.
 
 Rate switch
 -----------
@@ -1238,12 +1243,15 @@ because no ASAP7 scan flop has an asynchronous reset.
      - clk_fab
      - rst_fab_n
      - 2
-     - The clk_fab side and the fabric-side flag
+     - Closes ``fab_req_ready`` at once. Through ``fab_reset_ok``, the clk_fab
+       side and the fabric-side flag. Through ``link_reset_ok``, the ingress
+       FIFO write.
    * - ``u_fab_sch_reset_sync``
      - clk_fab
      - rst_sch_n
      - 2
-     - Closes ``fab_req_ready`` and the ingress FIFO write at once
+     - Closes ``fab_req_ready`` at once, and through ``link_reset_ok`` the
+       ingress FIFO write one clk_fab edge later
    * - ``u_sch_reset_sync``
      - clk_sch
      - rst_sch_n
@@ -1274,28 +1282,49 @@ leaves reset while the other side still holds old pointers.
   register and the clk_fab synchronizers of ``sched_open`` and of the echo
   below) is held in reset.
 * The fabric-side flag is a clk_fab flop, cleared at the first clk_fab edge at
-  which either reset is active in clk_fab and synchronized into clk_sch. While
-  clk_sch sees it low, the clk_sch sides of both FIFOs are held in reset,
-  dispatch pops nothing and ``pcs_credit`` is flushed. clk_sch returns the flag
-  to clk_fab (the echo) from the same edge that closes ``sched_open``. The flag
-  rises again only when the clk_fab side has been free of both resets for six
-  edges and has seen the echo low. clk_sch has thus always taken the reset
-  before the clk_fab side leaves it. The ingress FIFO's write pointer is reset
-  only once the echo is seen low, because only then has clk_sch stopped reading
-  the FIFO and reset its read side.
+  which the registered clk_fab reset (``fab_reset_ok``, below) or the
+  scheduler-side flag is low. After a fall of ``rst_fab_n`` that is the second
+  clk_fab edge. The flag is synchronized into clk_sch, and while clk_sch sees
+  it low, the clk_sch sides of both FIFOs are held in reset, dispatch pops
+  nothing and ``pcs_credit`` is flushed. clk_sch returns the flag to clk_fab
+  (the echo) from the same edge that closes ``sched_open``. The flag rises
+  again only when ``fab_reset_ok`` and the scheduler-side flag have both been
+  high for six edges and the echo has been seen low. clk_sch has thus always
+  taken the reset before the clk_fab side leaves it. The ingress FIFO's write
+  pointer is reset only once the echo is seen low, because only then has
+  clk_sch stopped reading the FIFO and reset its read side.
 
 ``fab_req_ready`` also needs ``sched_open``, a clk_sch level from
 ``pcs_rate_ctrl`` synchronized into clk_fab, whose synchronizer resets to
 closed.
 
+Two clk_fab flops register the outputs of the clk_fab synchronizers.
+``fab_reset_ok`` follows the synchronizer of ``rst_fab_n``, and
+``link_reset_ok`` is high only while both synchronizer outputs are high. A
+synchronizer output falls at any time, and a write enable or a clear that fell
+inside an edge's setup window would let each flop of the ingress word, its
+pointers or the fabric-side flag settle on its own. The clk_fab logic
+therefore takes both resets from the two flops. The fabric-side flag's clear
+and release delay, and the clk_fab reset of ingress, of the credit FIFO's read
+side and of the credit output register, come from ``fab_side_ok``, which is
+``fab_reset_ok`` and the scheduler-side flag. The ingress FIFO write is gated
+with ``link_reset_ok``. Only the port gate of ``fab_req_ready`` takes the
+synchronizer outputs directly, so that ready falls at once with either pin.
+
+The FIFO write therefore closes one clk_fab edge after ready, and a packet
+offered at the first clk_fab edge after a pin falls can be written whole
+although the port's ready was already low. It is then in the FIFO like the
+packets before it.
+
 A clk_fab reset alone
 ---------------------
 
 A clk_fab reset resets the ingress and the clk_fab sides of the FIFOs, and the
-front end is reset with it. Packets still in the ingress FIFO are dropped,
-configuration writes among them. Entries already in the bank queues still
-issue, since neither the scheduler nor the stack was reset, but they carry the
-old reset epoch and return no credit.
+front end is reset with it. Until clk_sch sees the fabric-side flag fall,
+dispatch may still take packets from the ingress FIFO as usual, and the
+packets left in it then are dropped, configuration writes among them. Entries
+already in the bank queues still issue, since neither the scheduler nor the
+stack was reset, but they carry the old reset epoch and return no credit.
 
 At the edge at which clk_sch sees the fabric-side flag fall, it changes the
 epoch, closes ``sched_open``, resets its sides of the FIFOs, drops every credit
@@ -1305,6 +1334,12 @@ and it is held from a clk_fab reset until no old-epoch entry is left and the
 drain counter has expired. A second clk_fab reset in that time leaves it
 alone. Every queued entry is already old then, since none was accepted since
 the first reset, and a second change would make them current again.
+
+After the pin rises, the clk_fab side leaves reset at the tenth clk_fab edge,
+or the eleventh when the synchronizer resolves late. That is two edges for the
+synchronizer, one for ``fab_reset_ok`` and seven for the fabric-side flag. The
+minimum length of ``rst_fab_n`` makes sure that the echo has been seen low by
+then.
 
 ``sched_open`` rises again when the fabric-side flag is high, no old-epoch
 entry is left and the drain counter has expired. ``fab_req_ready`` therefore
@@ -1320,25 +1355,32 @@ A clk_sch reset stops clk_sch, because the switch closes both sources, and
 resets all scheduler state, the registers among them. Queued requests are
 lost. The command opcodes and tag valids at the east port are forced to idle
 after the output registers, by an AND with the clk_sch reset synchronizer
-output. A stopped clk_sch therefore never leaves a live command on the port.
-The gate takes that output from its own copy of the synchronizer's last
-stage, with the same input, clock and reset, which keeps its path to the pins
-off the buffer tree of the clk_sch resets. Each of the eight bank groups
-(four banks' queues and timers) has such a copy too, so that no flop drives
-all 12,000 synchronous resets of clk_sch in one cycle. At global route that
-single net needed about 1,150 ps of buffers from the synchronizer to the far
-banks. All copies release on the same edge as the last stage.
-``dfi_init_start``, ``dfi_frequency`` and ``dfi_phyupd_ack`` hold their values
-until the first clk_sch edge, and ``dfi_frequency`` never moves while the PHY
-is held in reset.
+output (the east port idle gate). A stopped clk_sch therefore never leaves a
+live command on the port. The gate takes that output from its own copy of the
+synchronizer's last stage, with the same input, clock and reset, which keeps
+its path to the pins off the buffer tree of the clk_sch resets. Each of the
+eight bank groups (four banks' queues and timers) has such a copy too, so that
+no flop drives all 12,000 synchronous resets of clk_sch in one cycle. At
+global route that single net needed about 1,150 ps of buffers from the
+synchronizer to the far banks. All copies release on the same edge as the last
+stage.
 
-``fab_req_ready`` and the ingress FIFO write close at once through the clk_fab
-synchronizer of ``rst_sch_n``, and no packet is accepted while the pin is low.
-The scheduler-side flag reaches clk_fab within three edges, and from the
-fourth edge the credit port is idle and the clk_fab sides of both FIFOs are
-held in reset. Credits already in the credit FIFO may still be delivered
-before that. The clk_fab side stays in reset until clk_sch has restarted and
-reset its side, so a frozen write pointer never meets a reset read pointer.
+The same gate forces ``dfi_init_start`` and ``dfi_phyupd_ack`` to 0 and
+``dfi_frequency`` to ``strap_rate_lo`` from the fall of the pin. At the
+release the sequencer's flops already hold these values, and they stay until
+the sequencer moves them after the post-reset sequence. ``dfi_frequency``
+therefore goes to the strap's rate when the pin falls, while the PHY is held
+in reset with it.
+
+``fab_req_ready`` closes at once through the clk_fab synchronizer of
+``rst_sch_n``, and the ingress FIFO write one clk_fab edge later through
+``link_reset_ok``. No packet is accepted while the pin is low, and a packet
+that the first clk_fab edge writes is dropped with the FIFO. The
+scheduler-side flag reaches clk_fab within three edges, and from the fourth
+edge the credit port is idle and the clk_fab sides of both FIFOs are held in
+reset. Credits already in the credit FIFO may still be delivered before that.
+The clk_fab side stays in reset until clk_sch has restarted and reset its
+side, so a frozen write pointer never meets a reset read pointer.
 
 After the pin rises, the source that ``strap_rate_lo`` names opens. Its reset
 synchronizer takes two edges, its handshake three more, and its clock gate
@@ -1373,18 +1415,20 @@ Minimum lengths
    * - ``rst_fab_n``
      - 20 ns
      - The echo of this reset is back in clk_fab before the clk_fab side first
-       samples it, with clk_sch stopped in a rate switch. Needs 17.3 ns.
+       samples it, with clk_sch stopped in a rate switch. Needs 18.3 ns.
    * - ``rst_sch_n``
      - 5 ns
-     - The clk_fab synchronizer of ``rst_sch_n`` holds ``fab_req_ready`` low
-       until the scheduler-side flag has arrived. Needs one clk_fab period.
+     - The clk_fab synchronizer of ``rst_sch_n`` holds ``fab_req_ready`` low,
+       and through ``link_reset_ok`` the FIFO write closed, until the
+       scheduler-side flag has arrived. Needs one clk_fab period.
 
 For ``rst_fab_n``, the clk_fab side waits for the echo of the fabric-side
 flag, and the pin must stay low until the echo that it sees is the one of this
 reset, not one left from an earlier reset. Counted from the pin's fall in the
 worst case:
 
-#. The fabric-side flag falls at the first clk_fab edge, within 1.0 ns.
+#. The fabric-side flag falls at the second clk_fab edge, within 2.0 ns,
+   because it takes the reset from ``fab_reset_ok``.
 #. clk_sch may be stopped in a rate switch and take its next edge up to
    8.3 ns later. Its synchronizer needs that edge and two more at 600 MHz, one
    of them for a late resolution (3.3 ns).
@@ -1392,20 +1436,25 @@ worst case:
 #. The clk_fab synchronizer of the echo takes up to three clk_fab edges, one
    of them for a late resolution (3.0 ns).
 
-That is 17.3 ns. The clk_fab side first samples the echo at the third clk_fab
-edge after the pin rises (two edges for its reset synchronizer, one for the
-acknowledge flop), which is at least 2 ns after the rise. With 20 ns the echo
-is back at least 4.7 ns (almost three 600 MHz cycles) before it is first
-sampled.
+That is 18.3 ns. The clk_fab side first samples the echo at the fourth clk_fab
+edge after the pin rises (two edges for its reset synchronizer, one for
+``fab_reset_ok`` and one for the acknowledge flop), which is at least 3 ns
+after the rise. With 20 ns the echo is back at least 4.7 ns (almost three
+600 MHz cycles) before it is first sampled.
 
 For ``rst_sch_n``, every synchronizer of the pin asserts asynchronously and
 holds its domain in reset until its own clock has run after the release, and
 the clk_sch logic waits for four edges of the strap source. That part needs no
 length. The only race is in clk_fab. The scheduler-side flag takes up to three
-clk_fab edges to close the clk_fab side, and the clk_fab synchronizer of the
-pin keeps ``fab_req_ready`` and the FIFO write closed until two clk_fab edges
-after the pin rises. A pin held low for one clk_fab period closes that gap, and
-5 ns leaves 4 ns of margin.
+clk_fab edges to close the clk_fab side, so the link must stay closed through
+the third clk_fab edge after the fall. The port gate on the pin's clk_fab
+synchronizer keeps ``fab_req_ready`` low through the second clk_fab edge after
+the pin rises. ``link_reset_ok`` keeps the FIFO write closed from the second
+edge after the fall through the third edge after the rise, and a packet that
+the first edge writes is dropped with the FIFO. In a pin held low for one
+clk_fab period, the first clk_fab edge after the fall comes no later than the
+rise, so both stay closed through the third edge after the fall, and 5 ns
+leaves 4 ns of margin.
 
 Asserted together, each pin needs its own minimum length, and the order of
 release is free. The testbench applies each reset at its minimum length, alone
@@ -1618,13 +1667,14 @@ spent inside the budget.
      - 300
      - 527
 
-The opcode and tag-valid outputs add one AND gate to that path. Outputs must
-stay 40 ps past the pin clock edge, and the earliest change comes after the
-fast-corner insertion (about 190 ps), so hold is met without buffers. The two
-status inputs arrive up to 500 ps (func_hi) or 670 ps (func_lo) after the pin
-edge, which leaves 710 ps and 957 ps before insertion is counted. Their minimum
-input delay is zero, so each needs hold delay of about the fast-corner
-insertion.
+The idle gate adds one cell to the path of the opcodes, the tag valids and
+the three PHY control outputs, an AND or, for ``dfi_frequency``, a mux.
+Outputs must stay 40 ps past the pin clock edge, and the earliest change comes
+after the fast-corner insertion (about 190 ps), so hold is met without
+buffers. The two status inputs arrive up to 500 ps (func_hi) or 670 ps
+(func_lo) after the pin edge, which leaves 710 ps and 957 ps before insertion
+is counted. Their minimum input delay is zero, so each needs hold delay of
+about the fast-corner insertion.
 
 Descriptor stores
 -----------------
