@@ -2011,7 +2011,10 @@ cover what sign-off does not measure:
    * - ``make check_scan``
      - a flush and a pattern shifted through every chain of a netlist
    * - ``make four_state``
-     - Icarus simulation in which no control output is unknown after reset
+     - Icarus simulation from an unknown state, through both resets and then
+       a clk_sch reset alone into the other rate, in which no control output
+       is unknown after reset, and the PHY controls keep their reset values
+       from each ``rst_sch_n`` release
    * - ``make gate_sim``
      - rate switch, clk_sch resets at each rate and the latency run on the
        routed netlist with SDF, at the slow or the fast corner, with no
