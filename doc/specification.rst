@@ -1316,6 +1316,14 @@ offered at the first clk_fab edge after a pin falls can be written whole
 although the port's ready was already low. It is then in the FIFO like the
 packets before it.
 
+Every other flop that takes a synchronizer output into D is cleared by the
+same reset, either asynchronously or by a next state that is constant while
+the reset is held, so a bit that resolves either way at that edge is cleared
+at the next. ``make check_reset`` holds the synthesized netlist to this rule.
+It takes a flop as cleared when its next state is constant with the reset
+asserted, test_mode and scan_en low, ``strap_rate_lo`` at 0 and at 1, and
+every other input and every flop that the reset does not clear unknown.
+
 A clk_fab reset alone
 ---------------------
 
@@ -2010,6 +2018,9 @@ cover what sign-off does not measure:
      - SLVT share of all standard cells, at most 25%
    * - ``make check_scan``
      - a flush and a pattern shifted through every chain of a netlist
+   * - ``make check_reset``
+     - no flop of the synthesized netlist takes the asynchronous assertion of
+       a reset into D unless that reset clears it (see Resets)
    * - ``make four_state``
      - Icarus simulation from an unknown state, through both resets and then
        a clk_sch reset alone into the other rate, in which no control output

@@ -17,9 +17,9 @@ SOURCE_ROOT ?= .
 source_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(SOURCE_ROOT)/design.json 2>/dev/null)
 
-.PHONY: checks check_clock check_slvt four_state check_scan
+.PHONY: checks check_clock check_slvt four_state check_scan check_reset
 
-checks: check_clock check_slvt four_state check_scan
+checks: check_clock check_slvt four_state check_scan check_reset
 
 # A check passes only on its own PASS line with a zero exit status. A tool
 # that stops early or prints no verdict fails the check.
@@ -81,4 +81,17 @@ check_scan: $(CELL_MODELS)/.done
 	     $(SOURCE_ROOT)/tb/scan_shift_tb.sv $(scan_netlist) $(SOURCE_ROOT)/models/$(MACRO_NAME).sv $(CELL_MODELS)/*.v && \
 	   vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_DIR)/chains.txt +report=$(SCAN_DIR)/report.txt; } \
 	  > $(SCAN_DIR)/check_scan.log 2>&1; status=$$?; \
+	$(call verdict,$@)
+
+# flops that take an asynchronous reset's assertion into D and are not
+# cleared by it, on the synthesized netlist unless NETLIST is given
+RESET_DIR := $(CHECKS_DIR)/check_reset
+reset_flags = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join("--reset %s=%d" % (reset["port"], reset["active"] == "high") \
+  for reset in [design["reset"]] + design.get("more_resets", [])))' $(SOURCE_ROOT)/design.json 2>/dev/null)
+check_reset:
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@python3 scripts/check_reset.py --netlist $(if $(NETLIST),$(NETLIST),$(BUILD)/synth/$(DESIGN).v) --out $(RESET_DIR) \
+	  --macro $(MACRO_NAME) $(reset_flags) --tie test_mode=0 --tie $(SCAN_ENABLE)=0 --static strap_rate_lo $(SLOW_LIBS) \
+	  > $(RESET_DIR)/check_reset.log 2>&1; status=$$?; \
 	$(call verdict,$@)
