@@ -39,13 +39,16 @@ if part flow make "${make_flags[@]}" place; then
   early_job=$!
   part check make "${make_flags[@]}" THREADS=4 ci_check &
   check_job=$!
+  part reset make "${make_flags[@]}" check_reset &
+  reset_job=$!
   wait $timing_job || failed+=(timing)
   wait $image_job || failed+=(image)
   wait $early_job || failed+=(early)
   wait $check_job || failed+=(check)
+  wait $reset_job || failed+=(reset)
 else
   failed+=(flow)
-  for name in timing image early check; do
+  for name in timing image early check reset; do
     echo "$name: not run, the flow failed" > "$ci_dir/$name.log"
     failed+=("$name")
   done
@@ -53,7 +56,7 @@ fi
 wait $function_job || failed+=(function)
 echo "ci $(( $(date +%s) - ci_start )) s" >> "$ci_dir/times.txt"
 
-for name in function flow timing image early check; do
+for name in function flow timing image early check reset; do
   echo "== $name"
   cat "$ci_dir/$name.log"
 done

@@ -30,11 +30,12 @@ if part flow make "${make_flags[@]}" gds; then
   part check_clock make "${make_flags[@]}" check_clock ODB="$routed" SPEF="$spef_dir/SS.spef" SPEF_FAST="$spef_dir/FF.spef"
   part check_slvt make "${make_flags[@]}" check_slvt ODB="$routed"
   part check_scan make "${make_flags[@]}" check_scan ODB="$routed"
+  part check_reset make "${make_flags[@]}" check_reset
   part check_floorplan make "${make_flags[@]}" -o "$build/place/angora_pcs.odb" ci_check
   part gate_sim_slow make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=slow SPEF="$spef_dir/SS.spef"
   part gate_sim_fast make "${make_flags[@]}" gate_sim ODB="$routed" CORNER=fast SPEF="$spef_dir/FF.spef"
 else
-  for name in signoff check_clock check_slvt check_scan check_floorplan gate_sim_slow gate_sim_fast; do
+  for name in signoff check_clock check_slvt check_scan check_reset check_floorplan gate_sim_slow gate_sim_fast; do
     echo "$name: not run, the flow failed" > "$log_dir/$name.log"
   done
 fi
@@ -48,7 +49,7 @@ cat "$log_dir/times.txt"
 # Every part is PASS, OPEN or FAIL in the report. A report that stops before
 # its last line fails the run.
 tclsh scripts/signoff_report.tcl "$log_dir" signoff/pending -gate "$build/gate" \
-  flow signoff check_clock check_slvt check_scan check_floorplan four_state gate_sim_slow gate_sim_fast \
+  flow signoff check_clock check_slvt check_scan check_reset check_floorplan four_state gate_sim_slow gate_sim_fast \
   | tee "$log_dir/report.txt"
 status=${PIPESTATUS[0]}
 last=$(tail -n 1 "$log_dir/report.txt")
