@@ -24,7 +24,9 @@ module angora_pcs_tb;
 
   // clk_fab edges after a reset pin falls in which the credit port may still
   // deliver. The request port must take nothing while either pin is low.
-  localparam int FAB_RESET_EDGES = 1;
+  // Under rst_fab_n the first edge may still load one whole credit, and the
+  // port reads 0 from the second edge on.
+  localparam int FAB_RESET_EDGES = 2;
   localparam int SCH_RESET_EDGES = 4;
 
   localparam int AGE_LIMIT = 5000;
@@ -177,6 +179,7 @@ module angora_pcs_tb;
   realtime last_change;
   realtime sch_fall_time;
   realtime sch_release_time;
+  bit phy_reset_hold;
   bit powered;
   realtime frequency_changed_at;
   bit frequency_pending;
@@ -807,6 +810,9 @@ module angora_pcs_tb;
                     (fault == "DR20"))) begin
       error("east port not idle at once when rst_sch_n falls");
     end
+    if (powered && !phy_controls_reset()) begin
+      error($sformatf("PHY controls not at their reset values at once when rst_sch_n falls (%s)", phy_controls()));
+    end
   end
 
   always @(posedge rst_sch_n) begin
@@ -822,6 +828,40 @@ module angora_pcs_tb;
     end
   endtask
 
+  // PHY controls from the fall of rst_sch_n until the reset credit
+  // The idle gate sets them at the fall itself, and the post-reset sequence
+  // leaves them alone, so they may change only in the time step of the fall.
+  function automatic bit phy_controls_reset();
+    return !dfi_init_start && !dfi_phyupd_ack && dfi_frequency == strap_rate_lo;
+  endfunction
+
+  function automatic string phy_controls();
+    return $sformatf("dfi_init_start %0d dfi_phyupd_ack %0d dfi_frequency %0d strap_rate_lo %0d", dfi_init_start,
+                     dfi_phyupd_ack, dfi_frequency, strap_rate_lo);
+  endfunction
+
+  function automatic string phy_hold_phase();
+    if (rst_sch_n) begin
+      return "after rst_sch_n before the reset credit";
+    end
+    return "while rst_sch_n is low";
+  endfunction
+
+  always @(dfi_init_start or dfi_phyupd_ack) begin
+    realtime now;
+    now = $realtime;
+    #0.001;
+    if (powered && !finished && phy_reset_hold && now != sch_fall_time) begin
+      error($sformatf("dfi_init_start or dfi_phyupd_ack changes %s (%s)", phy_hold_phase(), phy_controls()));
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (powered && !finished && phy_reset_hold && $realtime > sch_fall_time && !phy_controls_reset()) begin
+      error($sformatf("PHY controls not at their reset values %s (%s)", phy_hold_phase(), phy_controls()));
+    end
+  end
+
   // PHY model: DFI frequency change
   always @(dfi_frequency) begin
     realtime now;
@@ -830,14 +870,11 @@ module angora_pcs_tb;
     #0.001;
     if (powered && !finished) begin
       if (!rst_sch_n) begin
-        error("dfi_frequency changes while rst_sch_n is low");
-      end else if (now - sch_release_time < 15.0) begin
-        if (dfi_frequency != strap_rate_lo) begin
-          error("dfi_frequency does not return to strap_rate_lo after rst_sch_n");
+        if (now != sch_fall_time) begin
+          error("dfi_frequency changes while rst_sch_n is low");
         end
-        if (dfi_init_start || dfi_phyupd_ack) begin
-          error("dfi_init_start or dfi_phyupd_ack high at the first clk_sch edge after rst_sch_n");
-        end
+      end else if (phy_reset_hold) begin
+        error("dfi_frequency changes after rst_sch_n before the reset credit");
       end else if (dfi_init_start && init_start_rise < now) begin
         error("dfi_frequency changes while dfi_init_start is high");
       end else if (!channel.all_self_refresh()) begin
@@ -1337,6 +1374,7 @@ module angora_pcs_tb;
       reset_credit_time = $realtime;
       reset_credit_wait = 1;
       scoreboard.reset_credits++;
+      phy_reset_hold = 0;
       reclaim_ids();
       return;
     end
@@ -1450,6 +1488,19 @@ module angora_pcs_tb;
                                                     (!rst_sch_n && sch_reset_edges > SCH_RESET_EDGES))) begin
         error($sformatf("credit port not cleared while a reset is asserted (valid %0d data %012h)", fab_crd_valid, fab_crd_data));
       end
+
+      // The ingress FIFO write closes one edge after rst_fab_n falls, so a
+      // request offered at that first edge may still be queued and issue whole
+      // as an old-epoch request. Under rst_sch_n it goes with the FIFO.
+      if (valid && !ready && !rst_fab_n && rst_sch_n && fab_reset_edges == 1 && send_queue.size() > 0 &&
+          send_queue[0].kind == KIND_REQUEST) begin
+        send_item_t late;
+        late = send_queue[0];
+        note($sformatf("request ID %0h offered at the first edge of the clk_fab reset", late.packet.id));
+        scoreboard.accept(late.packet.addr, late.packet.write, late.packet.id, late.packet.qos, late.packet.wbuf, 0,
+                          cycle, 0);
+        scoreboard.requests[scoreboard.next_order - 1].old_epoch = 1;
+      end
       if (valid && ready) begin
         if (send_queue.size() == 0) begin
           error("bench lost its head packet");
@@ -1490,6 +1541,21 @@ module angora_pcs_tb;
     drop = gap_percent > 0 && $urandom_range(99) < gap_percent;
     fab_req_valid = send_queue.size() > 0 && !drop;
     fab_req_data = send_queue.size() > 0 ? send_queue[0].packet : '0;
+  end
+
+  // credit port up to the release of each pin
+  always @(posedge rst_fab_n) begin
+    if (powered && !finished && fab_reset_edges >= FAB_RESET_EDGES && (fab_crd_valid || fab_crd_data != '0)) begin
+      error($sformatf("credit port not cleared when rst_fab_n rises (valid %0d data %012h)", fab_crd_valid,
+                      fab_crd_data));
+    end
+  end
+
+  always @(posedge rst_sch_n) begin
+    if (powered && !finished && sch_reset_edges >= SCH_RESET_EDGES && (fab_crd_valid || fab_crd_data != '0)) begin
+      error($sformatf("credit port not cleared when rst_sch_n rises (valid %0d data %012h)", fab_crd_valid,
+                      fab_crd_data));
+    end
   end
 
   // wait tasks
@@ -1590,6 +1656,7 @@ module angora_pcs_tb;
     rate_planned = strap_rate_lo;
     data_queue.delete();
     sch_fall_time = $realtime;
+    phy_reset_hold = 1;
     scoreboard.forget_old();
     if (fault != "DR19") begin
       scoreboard.reset_sch();
@@ -1666,6 +1733,7 @@ module angora_pcs_tb;
     #(99.0);
     powered = 1;
     sch_release_time = $realtime;
+    phy_reset_hold = 1;
     rst_fab_n = 1;
     rst_sch_n = 1;
     wait_open(20000);
@@ -2485,8 +2553,8 @@ module angora_pcs_tb;
 
   // rst_sch_n while dfi_phyupd_ack is high, at the rate that the strap does
   // not select. The PHY is reset with the block and drops its request. The
-  // first clk_sch edge after the reset returns dfi_frequency to the strap,
-  // and the acknowledge must be low from that edge.
+  // acknowledge must fall and dfi_frequency return to the strap at once when
+  // the pin falls, and both must hold through the reset.
   task automatic case_reset_in_update();
     pattern = PATTERN_NONE;
     drain(4000);
