@@ -261,7 +261,7 @@ each run.
 | tests/cases/ | inputs of the project's own checks, the bad inputs among them |
 | constraints/ | `func_hi.sdc`, `func_lo.sdc`, `scan_shift.sdc` and their shared parts |
 | flow/, Makefile | Yosys and OpenROAD scripts, one per stage, settings in flow/config.mk |
-| eco/counter_clear/ | the counter clear ECO of releases 1.1 and 1.1.1: patches of the RTL, reference model, documents and benches, and its settings (layout.mk for the edit and route); its stages are in flow/counter_clear.mk, the held route in flow/eco_held_route.sh and flow/eco_wires.py |
+| eco/counter_clear/ | the counter clear ECO of releases 1.1 and 1.1.1, outside the build and CI since its patches are in the sources: patches of the RTL, reference model, documents and benches, and its settings; its stages (flow/counter_clear.mk, flow/eco_held_route.sh, flow/eco_wires.py and the other flow/eco_* scripts that it names) run at commit 75af94b, whose Makefile includes them |
 | scripts/ | the floorplan and scan check, the project's own checks (scripts/checks.mk), CI and sign-off runs |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | doc/ | specification, interface, design review and integration notes |
@@ -280,12 +280,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place
 timing image`), failing on an unconstrained endpoint, an SDC pattern that
 matches nothing, an illegal macro or an unconnected supply, then `signoff run
 --early` on the placed database and `scripts/check_floorplan.tcl`, which also
-holds the starting utilization to 52 to 54% of the frozen outline. Beside
-the function checks, `make ci_counter_clear` writes the counter clear ECO's
-patched copy of the sources (`make counter_clear_source`, which fails when a
-patch doesn't apply) and runs `signoff run
-signoff/angora_pcs_counter_clear.toml --only design,bench` on it (record
-*CI run*).
+holds the starting utilization to 52 to 54% of the frozen outline, and
+`make check_reset` on the synthesized netlist (record *CI run*).
 
 `make signoff` builds the layout to GDS (stages synth, floorplan, pdn, place,
 cts, postcts, shift_hold, grt, route, then the ECO stages eco_func, eco_shift,
@@ -293,10 +289,13 @@ eco and eco_swap, then gds), runs the whole `signoff run` and then the project's
 checks: `make check_clock` (clk_sch and clk_fab insertion and skew on the
 routed database with the sign-off run's extracted parasitics), `make
 check_slvt`, `make check_scan` (a flush and a pattern through every chain of
-the routed netlist), `make four_state` (Icarus, no unknown control output
-after reset), the floorplan check and `make gate_sim` at the slow and fast
-corners (the rate switch, clk_sch resets and the latency bound on the routed
-netlist with SDF from the sign-off extraction, Icarus), all on the database
+the routed netlist), `make check_reset` (no flop of the synthesized netlist
+takes a reset's asynchronous assertion into D unless that reset clears it),
+`make four_state` (Icarus, no unknown control output after the release of
+the reset pin behind it, and the PHY controls at their reset values), the
+floorplan check and `make gate_sim` at the slow and fast corners (the rate
+switch, clk_sch resets, the latency bound and the counter clear run on the
+routed netlist with SDF from the sign-off extraction, Icarus), all on the database
 of the flow's last stage (`FINAL_STAGE`). Every part is reported as PASS,
 OPEN or FAIL with its figures, and the gate-level runs by criterion
 (commands, resets, handshake, latency and phase). A part that fails is OPEN
@@ -313,7 +312,7 @@ From an empty build folder it took 11,064 s in one invocation for release
 times in *Release 1.0.2*). A detailed route needs about 25 GB, so two
 builds can't route at once on such a machine. Each stage's checkpoint
 depends on a stamp of its inputs' contents, so a restored build folder is
-reused. The flow runs at 6 threads (`THREADS`), and two clean builds at
+reused. The flow runs at 8 threads (`THREADS`; release 1.0.2 ran at 6), and two clean builds at
 one thread count give the same database at every stage and the same GDS apart from its dates (`make compare_builds OTHER=folder`
 compares two build folders stage by stage and the GDS without its dates).
 `make handoff` reads the build's database as it
@@ -323,27 +322,11 @@ model's port slack with the block's own in sign-off timing: never better,
 at most 3 ps worse (`make handoff_compare`; `make handoff_compare_bad`
 shows it failing on an arc edited either way).
 
-After the released layout, `make signoff` builds the counter clear ECO of
-release 1.1.1 on it (`make counter_clear`, layout in
-build/counter_clear/eco_swap), runs `signoff run
-signoff/angora_pcs_counter_clear.toml` and the same own checks on the ECO
-layout with its own extraction: clock insertion and skew, SLVT share, scan
-shift, four-state simulation and both gate-level corners, with the ECO's
-`counter_clear` run added to the gate-level runs. The simulations read the
-patched copy of the sources that make writes under build/counter_clear/source
-(`SOURCE_ROOT`), and every output goes to build/counter_clear (`CHECKS_DIR`,
-`GATE_ROOT`), so that the released figures stay as they are. The ECO's parts
-are reported under the prefix `counter_clear_`, and a row for one of them in
-`signoff/pending` takes the same prefix (`counter_clear_gate_sim` for the
-rate switch's phase on the ECO layout). The floorplan check is not repeated,
-since the ECO keeps the released placement.
-
 Outside `make signoff`: `make gate_sim ODB=... CORNER=slow|fast SPEF=...`
 for one corner (`GATE_CPUS=2-3` pins it to those cores),
 `scripts/check_duty.tcl` (clk_sch high and low phases by
 static timing, tests/cases/duty), `make handoff` (the integrator's views into
-build/handoff, doc/integration.rst), `make handoff_counter_clear` (the same
-for release 1.1.1, into build/handoff_counter_clear), `make handoff_drivers`
+build/handoff, doc/integration.rst), `make handoff_drivers`
 (the models with other drivers at the reset and strap pins), `make gds`, `make image_routed`, `make
 image_layout`, `make
 timing_postcts`, `make tcl SCRIPT=...` and `make model` (Murphi, needs the
