@@ -1883,7 +1883,10 @@ measures throughput and the latency bound.
        each bank (it must come once tRAS and tWTP allow), tRFCpb below tRAS
        and tWTP, tCCD_L at 2 nCK with row hits over the four banks of each
        bank group, so that each descriptor store is read on consecutive
-       edges, and saturating values followed by a clk_sch reset
+       edges, and saturating values followed by a clk_sch reset. At each
+       rate, ``BYPASS_LIMIT`` written down from 8 to 1 behind hits and a miss
+       already queued to an open row, and ``BYPASS_LIMIT`` 0 with a hit to
+       the open row as the oldest entry ahead of a miss and twelve more hits
    * - *test=order_illegal_parity*
      - Same-address order, illegal packets, injected parity errors, shared
        IDs, the bypass limit, credits ahead of data, and in each bank a hit
@@ -1946,6 +1949,28 @@ and run outside the repository.
        16 needed
    * - Column candidates that ignore an urgent refresh
      - *test=refresh_limit*, a first half to a bank whose refresh is urgent
+
+*test=config* fails on release 1.1.1's bank queue in both cases of
+``BYPASS_LIMIT``, built and run from a scratch copy of the RTL outside the
+repository. It fails at 800 MHz, and at 600 MHz when the 800 MHz pass is left
+out of a scratch copy of the testbench. The scoreboard holds a lowered limit
+from the fourth cycle after the latest edge at which the write can have been
+dispatched, so a hit granted under the old limit is not counted against the
+new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing check of *test=config*
+   * - The bypass count loaded from ``BYPASS_LIMIT`` at the activate, so a
+       later write does not reach the open row
+     - Eight hits pass the miss, and the scoreboard flags the four that
+       were granted after the write of 1
+   * - The row closed at ``BYPASS_LIMIT`` 0 while the oldest entry is a hit
+     - The bank is precharged and the same row activated again, 26 times at
+       800 MHz, and none of the 14 requests issues within 1,000 cycles
 
 *test=counter_clear* fails on the released RTL, where writes to the two event
 counts are illegal, and on five faults in a scratch copy of the released RTL

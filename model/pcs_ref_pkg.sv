@@ -534,6 +534,8 @@ package pcs_ref_pkg;
     ref_config_t void_configs [$];
     bit grace;
     int bypass_limit;
+    int bypass_values [$];
+    longint bypass_from [$];
     int completed;
     int accepted;
     int config_credits;
@@ -548,6 +550,46 @@ package pcs_ref_pkg;
 
     function void fail(string text);
       errors.push_back(text);
+    endfunction
+
+    // BYPASS_LIMIT writes that have not yet surely executed, in packet order.
+    // Until then the limit is the largest of them and the value before them,
+    // so a raise holds at once and a lower value only from the port cycle of
+    // the first grant that must see it.
+    function void bypass_write(int value);
+      bypass_values.push_back(value);
+      bypass_from.push_back(-1);
+    endfunction
+
+    // the oldest write not yet placed holds from this port cycle on
+    function void bypass_executed(longint from);
+      foreach (bypass_from[i]) begin
+        if (bypass_from[i] < 0) begin
+          bypass_from[i] = from;
+          return;
+        end
+      end
+    endfunction
+
+    function void bypass_settle(int value);
+      bypass_limit = value;
+      bypass_values.delete();
+      bypass_from.delete();
+    endfunction
+
+    function int bypass_allowed(longint cycle);
+      int allowed;
+      while (bypass_from.size() > 0 && bypass_from[0] >= 0 && bypass_from[0] <= cycle) begin
+        bypass_limit = bypass_values.pop_front();
+        void'(bypass_from.pop_front());
+      end
+      allowed = bypass_limit;
+      foreach (bypass_values[i]) begin
+        if (bypass_values[i] > allowed) begin
+          allowed = bypass_values[i];
+        end
+      end
+      return allowed;
     endfunction
 
     function void accept(logic [27:0] addr, logic write, logic [ID_W-1:0] id, logic [QOS_W-1:0] qos,
@@ -629,6 +671,7 @@ package pcs_ref_pkg;
       logic [PAIR_W-1:0] pair;
       logic half;
       string where;
+      int limit;
       bank = bank_index(pc[0], word.bg, word.ba);
       pair = word.col[COL_W-1:1];
       half = word.col[0];
@@ -674,6 +717,7 @@ package pcs_ref_pkg;
       if (half == 1 && !requests[s].half_seen[0]) begin
         fail($sformatf("%s: half 1 before half 0", where));
       end
+      limit = bypass_allowed(cycle);
       foreach (requests[o]) begin
         if (o >= s) begin
           break;
@@ -691,9 +735,9 @@ package pcs_ref_pkg;
           if (requests[o].bypassed > bypass_max) begin
             bypass_max = requests[o].bypassed;
           end
-          if (requests[o].bypassed > bypass_limit) begin
+          if (requests[o].bypassed > limit) begin
             fail($sformatf("%s: %0d hits have passed the older miss ID %0h (row %0h), limit %0d", where,
-                           requests[o].bypassed, requests[o].id, addr_row(requests[o].addr), bypass_limit));
+                           requests[o].bypassed, requests[o].id, addr_row(requests[o].addr), limit));
           end
         end
       end

@@ -67,6 +67,18 @@ module angora_pcs_tb;
     int fab_epoch;
   } data_beat_t;
 
+  // a packet between acceptance and its latest dispatch edge
+  typedef struct {
+    int kind;
+    longint order;
+    int bank;
+    longint accept;
+    int ahead;
+    logic [ID_W-1:0] id;
+    bit credited;
+    bit bypass_write;
+  } dispatch_item_t;
+
   // run settings
   string test_name;
   realtime period_a;
@@ -276,6 +288,15 @@ module angora_pcs_tb;
   bit chain_write [BANKS_PER_PC];
   longint chain_done [BANKS_PER_PC];
   int chain_checked;
+
+  // latest dispatch edges, known while no reset, self-refresh or rate
+  // switch has intervened since the queues were last empty
+  dispatch_item_t dispatch_pending [$];
+  int bank_live [NUM_BANKS];
+  bit dispatch_known;
+  longint dispatch_bound;
+  longint dispatch_quiet;
+  longint bypass_write_bound;
 
   // +fault=NAME turns one expectation or input of the bench wrong, so that
   // the check of that case can be seen to fail
@@ -594,6 +615,9 @@ module angora_pcs_tb;
     data_beat_t beat;
     longint s;
     s = scoreboard.find(tag.id, bank_index(pc[0], word.bg, word.ba), row, word.col[COL_W-1:1]);
+    if (s >= 0 && word.col[0] && dispatch_known && !scoreboard.requests[s].voided) begin
+      dispatch_retire(bank_index(pc[0], word.bg, word.ba), s);
+    end
     beat.due = $realtime + data_cycles * port_period();
     beat.id = tag.id;
     beat.generation = id_generation[tag.id];
@@ -666,6 +690,9 @@ module angora_pcs_tb;
     end
     if (!powered) begin
       return;
+    end
+    if (source == port_clock) begin
+      dispatch_step();
     end
 
     // a pin that falls in this very time step is checked 1 ps later
@@ -970,7 +997,7 @@ module angora_pcs_tb;
       channel.timing[i] = port_clock == 1 ? timing_lo[i] : timing_hi[i];
     end
     channel.set_ref_limit(shadow[REG_REF_LIMIT], 2 * cycle);
-    scoreboard.bypass_limit = shadow[REG_BYPASS_LIMIT];
+    scoreboard.bypass_settle(shadow[REG_BYPASS_LIMIT]);
   endfunction
 
   // register shadow at reset
@@ -1207,6 +1234,77 @@ module angora_pcs_tb;
     return at;
   endfunction
 
+  // A request's last half leaves an entry free for the requests behind it.
+  function automatic void dispatch_retire(int bank, longint order);
+    bank_live[bank]--;
+    foreach (dispatch_pending[i]) begin
+      if (dispatch_pending[i].kind == KIND_REQUEST && dispatch_pending[i].bank == bank &&
+          dispatch_pending[i].order > order) begin
+        dispatch_pending[i].ahead--;
+      end
+    end
+  endfunction
+
+  function automatic bit queues_empty();
+    if (scoreboard.configs.size() > 0) begin
+      return 0;
+    end
+    foreach (scoreboard.requests[s]) begin
+      if (!scoreboard.requests[s].voided && scoreboard.requests[s].halves < 2) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Latest dispatch edge of the FIFO head, where dispatch_edge gives the
+  // earliest. The head leaves no later than four edges after its accepting
+  // edge, one edge after the packet ahead, and for a request one edge after
+  // the port shows the last half that frees an entry of its bank, which is
+  // one edge later than the specification's earliest. A read-back or error
+  // packet counts only once its credit is back, because its slot can wait on
+  // the credit FIFO. A BYPASS_LIMIT write holds for grants from the second
+  // edge after D, which reach the port four cycles after D.
+  function automatic void dispatch_step();
+    dispatch_item_t head;
+    if (!rst_sch_n || !rst_fab_n || switching || channel.self_refresh[0] || channel.self_refresh[1]) begin
+      dispatch_known = 0;
+      dispatch_pending.delete();
+      dispatch_quiet = cycle;
+      return;
+    end
+    if (!dispatch_known) begin
+      if (cycle % 16 == 0 && cycle - dispatch_quiet > 8 && queues_empty()) begin
+        dispatch_known = 1;
+        dispatch_bound = cycle;
+        foreach (bank_live[b]) begin
+          bank_live[b] = 0;
+        end
+        scoreboard.bypass_settle(shadow[REG_BYPASS_LIMIT]);
+      end
+      return;
+    end
+    if (dispatch_pending.size() == 0 || cycle <= dispatch_bound) begin
+      return;
+    end
+    head = dispatch_pending[0];
+    if (cycle < head.accept + 4) begin
+      return;
+    end
+    if (head.kind == KIND_REQUEST && head.ahead >= QUEUE_DEPTH) begin
+      return;
+    end
+    if ((head.kind == KIND_READ_REG || head.kind == KIND_ILLEGAL) && !head.credited) begin
+      return;
+    end
+    void'(dispatch_pending.pop_front());
+    dispatch_bound = cycle;
+    if (head.bypass_write) begin
+      bypass_write_bound = cycle;
+      scoreboard.bypass_executed(cycle + 4);
+    end
+  endfunction
+
   // a packet taken by the port
   function automatic void accepted(send_item_t item);
     logic [7:0] address;
@@ -1215,6 +1313,7 @@ module angora_pcs_tb;
     ref_config_t wanted;
     address = item.packet.addr[23:16];
     dropped = !rst_sch_n || !rst_fab_n;
+    dispatch_quiet = cycle;
     note($sformatf("accept kind %0d ID %0h address %07h write %0d%s", item.kind, item.packet.id, item.packet.addr,
                    item.packet.write, dropped ? " (dropped by the reset)" : ""));
     if (dropped) begin
@@ -1235,6 +1334,22 @@ module angora_pcs_tb;
     wanted.state_allowed = '0;
     accepted_total++;
     at = dispatch_edge(item.kind);
+    if (dispatch_known) begin
+      dispatch_item_t pending;
+      pending.kind = item.kind;
+      pending.order = scoreboard.next_order;
+      pending.bank = addr_bank(item.packet.addr);
+      pending.accept = cycle;
+      pending.ahead = 0;
+      pending.id = item.packet.id;
+      pending.credited = 0;
+      pending.bypass_write = item.kind == KIND_WRITE_REG && address == REG_BYPASS_LIMIT;
+      if (item.kind == KIND_REQUEST) begin
+        pending.ahead = bank_live[pending.bank];
+        bank_live[pending.bank]++;
+      end
+      dispatch_pending.push_back(pending);
+    end
     case (item.kind)
       KIND_REQUEST: begin
         scoreboard.accept(item.packet.addr, item.packet.write, item.packet.id, item.packet.qos, item.packet.wbuf,
@@ -1336,8 +1451,8 @@ module angora_pcs_tb;
       timing_lo[i] = value;
     end else if (address == REG_REF_LIMIT && value > channel.ref_limit) begin
       channel.set_ref_limit(value, 2 * cycle);
-    end else if (address == REG_BYPASS_LIMIT && value > scoreboard.bypass_limit) begin
-      scoreboard.bypass_limit = value;
+    end else if (address == REG_BYPASS_LIMIT) begin
+      scoreboard.bypass_write(value);
     end
   endfunction
 
@@ -1382,6 +1497,15 @@ module angora_pcs_tb;
       error("credit after a clk_sch reset ahead of the reset credit");
     end
     scoreboard.last_readback.reg_addr = 8'hFF;
+    if (word.ctype == CTYPE_READBACK || word.ctype == CTYPE_ERROR) begin
+      foreach (dispatch_pending[i]) begin
+        if ((dispatch_pending[i].kind == KIND_READ_REG || dispatch_pending[i].kind == KIND_ILLEGAL) &&
+            !dispatch_pending[i].credited && dispatch_pending[i].id == word.id) begin
+          dispatch_pending[i].credited = 1;
+          break;
+        end
+      end
+    end
     if (word.ctype == CTYPE_READBACK && word.reg_addr == REG_PERR_COUNT && count_reads.size() > 0 &&
         count_reads[0].id == word.id) begin
       check_count_read(count_reads.pop_front(), word.value);
@@ -2813,10 +2937,13 @@ module angora_pcs_tb;
     wait_cycles(300);
     drain(6000);
 
-    // both timing sets from their reset values
+    // at each rate, its timing set from the reset values and BYPASS_LIMIT
+    // writes around hits to an open row
     for (int k = 0; k < 2; k++) begin
       case_timing_values(k == 0);
       case_activate_after_trc();
+      case_bypass_lowered();
+      case_bypass_zero();
       push_write_reg(REG_RATE_SEL, 16'(1 - port_clock));
       wait_switches(switch_count + 1, 20000);
     end
@@ -2920,6 +3047,111 @@ module angora_pcs_tb;
     if (samples < 8) begin
       error("too few tRC samples without a refresh nearby");
     end
+  endtask
+
+  // Bank 21's row is open and a PHY update holds a hit, a miss and eight
+  // more hits to it, then a write of BYPASS_LIMIT 1 and its read-back. Hits
+  // pass the miss under the old limit of 8 until the write executes, and the
+  // scoreboard holds every grant from the write's latest dispatch edge on to
+  // the new limit, although the row opened before the write.
+  task automatic case_bypass_lowered();
+    int bank;
+    longint start;
+    logic [ID_W-1:0] miss;
+    logic [ID_W-1:0] hits [$];
+    int passed;
+    int passed_after;
+    bank = 21;
+    pattern = PATTERN_NONE;
+    drain(4000);
+    push_request(make_addr(bank, 19'h03000, 4'h0), 0, 4'h1);
+    drain(4000);
+    phy_update_begin();
+    start = cycle;
+    while (!dispatch_known) begin
+      @(posedge clk_fab);
+      give_up(start + 2000, "the dispatch bound to be known");
+    end
+    bypass_write_bound = -1;
+    push_request(make_addr(bank, 19'h03000, 4'h1), 0, 4'h1);
+    push_request(make_addr(bank, 19'h03001, 4'h0), 0, 4'h1);
+    miss = send_queue[send_queue.size() - 1].packet.id;
+    half0_cycle[miss] = -1;
+    for (int k = 0; k < 8; k++) begin
+      push_request(make_addr(bank, 19'h03000, 4'(k + 2)), 0, 4'h1);
+      hits.push_back(send_queue[send_queue.size() - 1].packet.id);
+      half0_cycle[hits[k]] = -1;
+    end
+    push_write_reg(REG_BYPASS_LIMIT, 16'd1);
+    push_read_reg(REG_BYPASS_LIMIT);
+    wait_cycles(40);
+    phy_update_end();
+    drain(4000);
+    if (bypass_write_bound < 0) begin
+      error("case BYPASS_LIMIT lowered: no dispatch bound for the write, so the new limit went unchecked");
+    end
+    passed = hits_past(miss, hits);
+    passed_after = 0;
+    foreach (hits[k]) begin
+      if (half0_cycle[hits[k]] >= bypass_write_bound + 4 && half0_cycle[hits[k]] < half0_cycle[miss]) begin
+        passed_after++;
+      end
+    end
+    $display("BYPASS_LIMIT 8 to 1 behind queued hits to %s: %0d hits passed the miss, %0d of them from cycle %0d, four after the write's latest dispatch edge",
+             bank_name(bank), passed, passed_after, bypass_write_bound + 4);
+  endtask
+
+  // BYPASS_LIMIT 0, bank 24's row open, and a PHY update holding a hit to it,
+  // a miss and twelve more hits. The hit is the oldest entry, so it must issue
+  // before the row closes, and then every request must follow with no hit
+  // ahead of an older miss. The queue holds six of them and the ingress FIFO
+  // the rest.
+  task automatic case_bypass_zero();
+    int bank;
+    logic [ROW_W-1:0] row;
+    logic [ID_W-1:0] ids [$];
+    longint start;
+    int done;
+    bank = 24;
+    row = 19'h02340;
+    pattern = PATTERN_NONE;
+    config_write(REG_BYPASS_LIMIT, 16'd0);
+    push_request(make_addr(bank, row, 4'h0), 0, 4'h1);
+    drain(4000);
+    phy_update_begin();
+    for (int k = 0; k < 14; k++) begin
+      push_request(make_addr(bank, k == 1 ? row + 1 : row, 4'(k + 1)), 0, 4'h1);
+      ids.push_back(send_queue[send_queue.size() - 1].packet.id);
+      half0_cycle[ids[k]] = -1;
+      half1_cycle[ids[k]] = -1;
+    end
+    wait_cycles(40);
+    if (!channel.bank_open[bank] || channel.bank_row[bank] != row) begin
+      error($sformatf("case BYPASS_LIMIT 0: %s is not open at row %0h when the PHY update ends", bank_name(bank), row));
+    end
+    activate_first[bank] = -1;
+    start = cycle;
+    phy_update_end();
+    done = 0;
+    while (done < 14) begin
+      @(posedge clk_fab);
+      done = 0;
+      foreach (ids[k]) begin
+        done += half1_cycle[ids[k]] >= 0;
+      end
+      if (cycle > start + 1000) begin
+        error($sformatf("BYPASS_LIMIT 0: %0d of 14 requests to %s issued in the 1000 cycles after the PHY update's end",
+                        done, bank_name(bank)));
+        finish_run();
+      end
+    end
+    if (activate_first[bank] >= 0 && activate_first[bank] < half1_cycle[ids[0]]) begin
+      error($sformatf("BYPASS_LIMIT 0: ACT of %s before the oldest request, a hit to the open row, issued", bank_name(bank)));
+    end
+    $display("BYPASS_LIMIT 0, %s: 14 requests issued within %0d cycles of the PHY update's end, the oldest hit's last half after %0d",
+             bank_name(bank), cycle - start, half1_cycle[ids[0]] - start);
+    drain(4000);
+    config_write(REG_BYPASS_LIMIT, BYPASS_LIMIT_RESET);
   endtask
 
   // A precharge waits for tRAS, tWTP and tRTP, each from its own command.
@@ -4141,6 +4373,10 @@ module angora_pcs_tb;
     injected_at_clear = 0;
     dispatch_last = 0;
     slot_free = 0;
+    dispatch_known = 0;
+    dispatch_bound = 0;
+    dispatch_quiet = 0;
+    bypass_write_bound = -1;
     counter_percent = 0;
     counter_inject = 0;
     ready_early_seen = 0;
