@@ -1997,9 +1997,9 @@ with a hand-written clear, built and run outside the repository.
    * - A clear of ``ILLEGAL_COUNT`` that also clears ``PERR_COUNT``
      - ``PERR_COUNT`` reads 0 after the ``ILLEGAL_COUNT`` clear, expected 2
 
-Two mutants of the draw survive, and no port-level test can reach them.
+One mutant of the draw survives, and no port-level test can reach it.
 
-* ``rtl/angora_pcs.sv:177``, ``echo_low_seen`` stuck at 1 in
+* ``rtl/angora_pcs.sv:188``, ``echo_low_seen`` stuck at 1 in
   ``ingress_wrst_n``. The ingress write pointer then resets one clk_fab edge
   after the fabric-side flag falls instead of after the echo. The flag falls
   an edge before the pointer can jump, and both cross into clk_sch through
@@ -2009,19 +2009,9 @@ Two mutants of the draw survive, and no port-level test can reach them.
   accepts the same packets with the mutant, and the write side leaves reset
   on the same edge. Only a synchronizer that resolves late on the flag alone,
   which an RTL simulation never shows, lets the pointer arrive first.
-* ``rtl/pcs_bank_queue.sv:340``, the reset value of ``free_entry`` in bank 24
-  changed from 0 to 4. The reset value stands only until the edge that
-  releases the bank queue, where the register takes the lowest free entry.
-  Dispatch can't allocate in the cycle before that edge, because it pops only
-  while clk_sch sees the fabric-side flag high, and the same reset holds that
-  flag's synchronizer at 0 for two more edges. The first allocation comes
-  only after the post-reset sequence has opened the link, more than a hundred
-  cycles later. An allocation to entry 4 of an empty queue would also behave
-  like one to entry 0, because the age matrix and not the index orders the
-  entries.
 
-Both were put into a copy of the RTL by the patches in
-``tests/cases/mutants``, and all eleven runs pass on each.
+It was put into a copy of the RTL by ``tests/cases/mutants/echo_low_seen_stuck.patch``,
+and all twelve runs pass on it.
 
 The Murphi models are described under Formal models. The project's own checks
 cover what sign-off does not measure:
