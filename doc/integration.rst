@@ -275,21 +275,9 @@ more than 3 ps worse (Timing with the models). On two cores, ``make -j2
 handoff THREADS=2`` took 19 minutes on release 1.0.2's build, most of it
 in the timing sessions that load the whole block.
 
-Releases 1.1 and 1.1.1, the counter clear ECO, get their views from the
-ECO's final database and GDS (``<build>/counter_clear/eco_swap/angora_pcs.odb``
-and ``.gds`` in release 1.1.1, ``eco_route`` in release 1.1) and their own
-sign-off extraction
-(``<build>/signoff/angora_pcs_counter_clear/parasitics``), into
-``<build>/handoff_counter_clear``::
-
-   make handoff_counter_clear
-
-The target runs ``make handoff`` with those inputs, so the views come from
-the same scripts and pass the same checks. ``HANDOFF_ECO_ODB``,
-``HANDOFF_ECO_GDS``, ``HANDOFF_ECO_SPEF_DIR`` and ``HANDOFF_ECO_DIR`` name
-other inputs or another folder. The folder's input stamp holds the SHA-256
-of the database and the GDS that were read, so a new ECO database or GDS
-writes every view again.
+The views of releases 1.1 and 1.1.1, the counter clear ECO, came from the
+ECO's final database by ``make handoff_counter_clear`` at commit 75af94b.
+Release 1.2 is a new run of the flow, and ``make handoff`` writes its views.
 
 .. list-table::
    :header-rows: 1
@@ -611,36 +599,44 @@ the Liberty models (run record *Hand-off views*). The figures equal release
      - hand-off
 
 
-Releases 1.1 and 1.1.1
-======================
+Releases
+========
 
-Release 1.1 is the counter clear ECO on the routed layout of release 1.0.2.
-Its ports, pins, outline, clock tree cells and every released cell's place
-are unchanged, so the floorplan, power, clock and port budget notes above
-hold for it as they stand. The router moved the wires of a few clock nets
-near the new cells, and the figures of release 1.1 are measured on its own
-layout. Release 1.1.1 is the same change routed again: every clock net and
-every released wire is as in release 1.0.2 but one signal net beside a new
-pin, and one buffer on the worst func_hi path has its SLVT flavour. Its
-clock arrivals lie within -0.02 and +0.11 ps of release 1.0.2's at every
-clock pin. Use release 1.1.1's views in place of release 1.1's.
+Release 1.2 is a new run of the flow from RTL that mends four faults of
+release 1.1.1, with the counter clear of release 1.1 in its sources. Its
+pins, their order and the outline are those of release 1.0.2, but every
+cell, wire and clock arrival is its own, so none of its views may be mixed
+with an earlier release's. The ports see these changes.
 
-The change is in two registers. A configuration write to ``PERR_COUNT``
-(0x08) or ``ILLEGAL_COUNT`` (0x09) now clears that count, and the write data
-is ignored. Events counted at the clearing edge are kept, so after the write
-``PERR_COUNT`` holds 0, 1 or 2 and ``ILLEGAL_COUNT`` holds 0. Such a
-write is a legal configuration packet: it returns no error credit and puts
-nothing on the credit channel. In release 1.0.2 it was illegal, with an error
-credit and ``ILLEGAL_COUNT`` plus one. Writes to ``ID`` (0x00) and
-``STATUS`` (0x01) stay illegal. The document *Angora-PCS interface* of
-release 1.1, section *Event counts*, gives the order of a clear and an event
-on one count.
+* ``BYPASS_LIMIT`` counts the hits that passed an older miss since the
+  row's activate against the register's current value, so a write reaches a
+  row that is already open. At 0 no hit passes an older miss, and hits older
+  than every miss still issue. In earlier releases a bank livelocked at 0
+  when its oldest entry was a hit and a miss was queued behind it.
+* ``fab_crd_valid`` and ``fab_crd_data`` are 0 from the second clk_fab edge
+  after ``rst_fab_n`` falls, one edge later than before. A packet offered at
+  the first clk_fab edge after either reset pin falls, with
+  ``fab_req_ready`` already low, can still be written whole into the
+  ingress FIFO, and under a clk_fab reset alone it can issue as an
+  old-epoch request like the packets before it. A reset falling inside the
+  window of an accepting edge can no longer store a word that mixes two
+  packets.
+* ``dfi_init_start`` and ``dfi_phyupd_ack`` are 0, and ``dfi_frequency`` is
+  ``strap_rate_lo``, from the fall of ``rst_sch_n`` until the scheduler
+  moves them after the post-reset sequence. Earlier releases held their old
+  values until the first clk_sch edge after the release.
 
-The views of release 1.1.1 are the ones that ``make handoff_counter_clear``
-writes into ``<build>/handoff_counter_clear`` from the ECO's final database
-and GDS. The views in ``<build>/handoff`` belong to release 1.0.2. The GDS,
-netlists and SPEF of the two releases differ, so views of one release must
-never be mixed with the other's.
+The minimum reset lengths are unchanged (*Angora-PCS specification*,
+Resets, Minimum lengths).
+
+Release 1.1 made a configuration write to ``PERR_COUNT`` (0x08) or
+``ILLEGAL_COUNT`` (0x09) clear that count, whatever its data. Events counted
+at the clearing edge are kept, so after the write ``PERR_COUNT`` holds 0, 1
+or 2 and ``ILLEGAL_COUNT`` holds 0. Such a write is a legal configuration
+packet: it returns no error credit and puts nothing on the credit channel.
+Writes to ``ID`` (0x00) and ``STATUS`` (0x01) stay illegal. Releases 1.1
+and 1.1.1 carried the change as an ECO on release 1.0.2's layout, and
+release 1.2 has it in its RTL.
 
 What is signed off
 ==================
@@ -659,6 +655,8 @@ gives SIGNOFF OPEN, every check passing but one goal: 110 nets rerouted
 against the edit's 109, the one signal net beside a new pin (run record
 *Counter clear ECO route*). Release 1.1.1 has not yet been built from a
 clean checkout in one invocation.
+
+Release 1.2 has not yet been signed off: its layout is still being built.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and

@@ -1,3 +1,40 @@
+Release 1.2
+===========
+
+Release 1.2 is a new run of the flow from the RTL of commit 1d976ea, which
+mends four faults of release 1.1.1 (run record *Four RTL faults of release
+1.1.1*) and holds the counter clear patch in its sources. The floorplan,
+constraints and flow scripts are release 1.0.2's, apart from the comment of
+the reset pins' exception, and the flow runs at 8 threads. It was built on
+this machine in the working checkout from an empty build folder, with the
+stage files of commit d8bb62e, which every later commit keeps (``make
+check_stamps``).
+
+1. ``make gds``: synth 358 s, floorplan 63, pdn 96, place 447, cts 153,
+   postcts 598, shift_hold 208, grt 1,851, route 5,632 (0 violations),
+   eco_func 352, eco_shift 211, then the ECO route, still running when this
+   was written (below).
+2. ``signoff run signoff/angora_pcs.toml --only lock,design,bench,mutants,coverage``
+   at 007517d: PASS (bench 18 of 18 items, coverage 99.6% of lines and
+   99.2% of branches, mutants 29 of 30 and 20 of 20).
+3. ``make check_reset`` and ``make four_state``: PASS.
+4. CI from a clean clone of 007517d with an empty environment: PASS in
+   1,317 s, beside the detailed route.
+
+Not run yet: the sign-off command on the layout, the own checks and
+gate-level runs on it, and the hand-off views. Not run: ``make signoff`` as
+one invocation, a build from a clean checkout, and a second build for
+``make compare_builds``.
+
+The ECO route stopped twice with DRT-1231, a scan flop's SE pin without an
+access point, on a net that the ECO sessions had not touched
+(``u_scheduler.g_bank[16].u_queue.entry_row[28]_reg/SE`` after 1,050 s,
+then ``u_scheduler.g_bank[24].u_queue.order[13]_reg/SE`` with the first
+pin's net unrouted too). Each attempt takes about ten minutes of pin access
+and stops when the router's first iteration reaches the pin, so the third
+attempt routes every signal net from its guides, as the stage is written
+to do.
+
 Release 1.1.1
 =============
 

@@ -21,202 +21,143 @@ from the PHY clock pins at the middle of the east edge through the clock
 switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
-**Release 1.1.1 is the counter clear ECO of release 1.1, routed again so
-that it keeps release 1.0.2's wires, and the sign-off command gives SIGNOFF
-OPEN on it, open on one goal: 110 nets rerouted against the edit's 109.**
-Release 1.1's route moved the wires of 22 nets that the edit never touched,
-six clock nets among them, and took the time and memory of a full route
-(record *Counter clear ECO route*). In release 1.1.1 the new cells avoid
-sites under busy M2 and M3, the router works on a copy in which every other
-net is fixed metal, its new wires are spliced into the edited database, the
-router's own rule check on the result turns markers into obstructions for
-another attempt, and the released swap stage's script takes back the setup
-that the edit's loads cost. No clock net and no released wire moved but
-those of one neighbour, `_003595_`, whose landing on a released cell's pin
-lies 3 nm from the only access to the edit's pin beside it; it stands in
-`signoff/pending`. func_hi setup is +3.8 ps (release 1.0.2: +3.7, release
-1.1: +2.0). The route takes 1,319 s and 8 GB, against 2,173 s and 25 GB.
-Its figures come from the build of commit c2f45c4 in release 1.0.2's build
-folder (below). The scripts of commit 3ea3899 built the same databases,
-DEFs and netlists again; later commits change records only. Release 1.1.1 has not yet been built from a clean checkout
-with an empty build folder in one invocation, and its `signoff run
---release` has not been run: the configuration is OPEN, and the release
-bars allow no open item.
+**Release 1.2 is a new run of the flow from RTL that mends four faults of
+release 1.1.1, and its layout is still being built, so it has no sign-off figures yet.** The faults were a bank that livelocked at
+`BYPASS_LIMIT` 0, a `BYPASS_LIMIT` write that did not reach an open row, an
+ingress word that a clk_fab reset inside an accepting edge's window could
+tear, and PHY controls left at unknown or stale values for up to seven
+source periods after `rst_sch_n` rose (record *Four RTL faults of release
+1.1.1*). Each has a test that fails on release 1.1.1 and passes now: two
+bench cases in `test=config`, the new own check `make check_reset` on the
+synthesized netlist, and `make four_state`, which now looks at every control
+output from the release of the reset pin behind it. The counter clear of
+release 1.1 is in the RTL, so its ECO scripts and patches have left the
+build and CI and run at commit 75af94b. Its layout run had reached the ECO stages when these documents were written; the figures of release 1.2 below are the RTL figures alone. It is being built in
+the working checkout from an empty build folder (stages from commit
+d8bb62e, whose stage files equal those of every later commit, as `make
+check_stamps` shows), not from a clean checkout in one invocation.
 
-Release 1.1 is the counter clear ECO on the layout of release 1.0.2: a
-configuration write to `PERR_COUNT` (0x08) or `ILLEGAL_COUNT` (0x09) now
-clears that count. The change is a functional ECO on release 1.0.2's
-routed database, not a new run of the flow (record *Counter clear ECO*):
-the patched RTL is synthesised with the released settings, yosys finds the
-40 register bits whose next state differs, and a patch proved by z3 adds 48
-cells and removes 8 in the space that filler held. Its sign-off run gave
-`SIGNOFF PASS` with the release bars at commit 520dfee, with a goal of 131
-nets rerouted set to what the router had done.
-
-Release 1.0.2 is the layout of commit de4f00e. `make signoff` built it in
-one invocation from a clean checkout with an empty build folder, in 11,064 s
-on a 15-core machine with 47 GiB, and its sign-off command gave `SIGNOFF
-PASS` (30 checks); `signoff run signoff/angora_pcs.toml --release` on the
-same build gave it again in 976 s. A second clean build of de4f00e agrees
-with it byte for byte at every stage, sign-off extractions included, and in
-the GDS apart from its date words (`make compare_builds`: 42 files, 0
-differ; record *Repeatable builds*). One target of the requirements is
-missed on both releases: on the routed netlist, the rate switch's shortest
-clk_sch phase is 598 ps at the slow corner against 625 ps (part
-gate_sim_slow). Every cell on the clk_sch path delays the falling edge 2 to
-5 ps more than the rising one, so with the PLL's 50% clocks the low phase
-at the flops comes out short. Three different attempts missed it, and it
-stays listed in `signoff/pending`, which is why `make signoff` ends OPEN,
-not PASS.
+Release 1.1.1 is the counter clear ECO of release 1.1 routed again with
+every other wire held, on the layout of release 1.0.2; its ECO
+configuration gave SIGNOFF OPEN on one goal, 110 nets rerouted against
+109 (record *Counter clear ECO route*). Release 1.0.2 is the layout of
+commit de4f00e, built by `make signoff` in one invocation from a clean
+checkout with an empty build folder, with SIGNOFF PASS, and a second clean
+build agreed with it byte for byte (record *Repeatable builds*). One target
+of the requirements is missed on every release: on the routed netlist, the
+rate switch's shortest clk_sch phase is under 625 ps at the slow corner
+(part gate_sim_slow), because every cell on the clk_sch path delays the
+falling edge 2 to 5 ps more than the rising one. Three different attempts
+missed it, and it stays listed in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.0.2's figures come from its layout, commit de4f00e: "make
-signoff" is that run from a clean checkout with an empty build folder (the
-sign-off command and the own checks in it), "release" is `signoff run
---release` on the same build, and "hand-off" is `make handoff` on it at
-commit a1cce14. Release 1.1's figures come from the counter clear ECO built
-on that build with the ECO scripts of commit 09103f3, and from `make
-signoff` at commit 520dfee on it, whose ECO sign-off run and own checks on
-the ECO layout gave the same figures as the runs of each made before it
-(record *Counter clear ECO*). "ECO sign-off" is `signoff run
-signoff/angora_pcs_counter_clear.toml`, and the hand-off of release 1.1 is
-`make handoff_counter_clear`. Release 1.1.1's figures come from the ECO
-stages of commit c2f45c4 run in release 1.0.2's build folder, from the ECO
-sign-off run with `--record` on that layout, and from the own checks and
-`make handoff_counter_clear` on it at the same commit (record *Counter
-clear ECO route*). "CI" is `make ci` from a clean checkout.
+Release 1.2's figures so far come from the function checks
+(`signoff run --only lock,design,bench,mutants,coverage`, "bench") and the
+own checks on its synthesized netlist at commit 007517d. Its layout figures
+are not yet measured. Release 1.1.1's figures come from the ECO
+stages of commit c2f45c4 run in release 1.0.2's build folder, the ECO
+sign-off run with `--record`, and the own checks and `make
+handoff_counter_clear` on that layout (record *Counter clear ECO route*).
+"CI" is `make ci` from a clean checkout.
 
-| Target | Specification | Release 1.0.2 | Release 1.1 | Release 1.1.1 | Run |
-|---|---|---|---|---|---|
-| Sustained throughput, 800 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
-| Sustained throughput, 600 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | the same | the same | bench and gate_sim |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11; 28 of 30 and 20 of 20; 99.4% of lines, 98.9% of branches | 12 of 12 (`test=counter_clear` added); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12 (new cases in seven runs); 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | make signoff; ECO sign-off |
-| Setup, slow corner, 5% OCV | met in every mode | +3.7 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | +2.0 ps func_hi, +9.6 ps func_lo, +292.5 ps scan_shift | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | make signoff; ECO sign-off |
-| Hold, slow, typical and fast corners | met in every mode | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift (fast corner) | the same | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | make signoff; ECO sign-off |
-| clk_sch insertion and skew | at most 350 and 80 ps | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | 137 and 23 ps | 136 and 23 ps | 137 and 23 ps | check_clock |
-| Clock-pin slew, typical corner | at most 60 ps | 52.0 ps | 52.0 ps | 52.0 ps | make signoff; ECO sign-off |
-| SLVT share | at most 25% of cells | 8.4% (6,448 of 76,607) | 8.4% (6,449 of 76,647) | 8.4% (6,450 of 76,647) | check_slvt |
-| Static IR drop | at most 3% per rail | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | make signoff; ECO sign-off |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.84% | outline, pins and placement of every kept cell unchanged (frozen passes) | frozen passes | floorplan check; ECO sign-off |
-| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | the same | the same | check_scan |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181 and 93 compared at the slow corner), resets and handshake pass; shortest low phase 598 ps at a flop, 616 ps at the switch output at the slow corner, 617 ps at the fast one (open) | the same figures; the `counter_clear` run's clears and counts match the model at both corners (open on the phase alone) | GATE111 | gate_sim |
-| DRC, LVS, routing, slew | no error beyond a stock block's | all pass, 0 router violations, 0 deck markers | the same | all pass; the ECO route's own rule check clean | make signoff; ECO sign-off |
-| Netlist against RTL | matches | rtl and equiv pass | rtl passes against the patched RTL, equiv against its synthesis | the same as 1.1 | make signoff; ECO sign-off |
-| ECO against the routed layout | logic, pins and outline kept | frozen passes: 8 cells added, 40 resized (35 of them to a master of the same outline), none moved | frozen passes with the 8 removed cells listed: 48 cells added, 8 removed, none resized or moved, 131 nets rerouted | frozen passes: 48 cells added, 8 removed, 1 resized (a Vt swap), none moved, 110 nets rerouted against the goal of 109 (open: one neighbour forced), no clock net | make signoff; ECO sign-off |
-| Cells after synthesis | ceiling 100,000 | 74,842 (76,607 routed) | 75,183 (76,647 routed) | 75,183 (76,647 routed) | make signoff; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | 0.008 to 0.012 ps worse at every port, mode and corner; an arc edited 5 ps slower and one 0.01 ps faster each fail alone | 0.008 to 0.011 ps worse at every port, mode and corner (`make handoff_counter_clear`) | HANDOFF111 | hand-off |
-| CI time | aim 20 minutes | 588 s (733891c) | 644 s (63d46aa, with the ECO copy's design and bench; 853 s at 118d4aa beside a sign-off run) | CI111 | CI |
+| Target | Specification | Release 1.2 | Release 1.1.1 | Run |
+|---|---|---|---|---|
+| Sustained throughput, 800 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
+| Sustained throughput, 600 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); routed netlist not yet simulated | 8 (RTL); 8 on the routed netlist at both corners | bench and gate_sim |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 12 of 12 (BYPASS_LIMIT and reset cases added); 29 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12; 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | sign-off; ECO sign-off |
+| Setup, slow corner, 5% OCV | met in every mode | not yet measured | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | sign-off; ECO sign-off |
+| Hold, slow, typical and fast corners | met in every mode | not yet measured | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | sign-off; ECO sign-off |
+| clk_sch insertion and skew | at most 350 and 80 ps | not yet measured | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | not yet measured | 137 and 23 ps | check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | not yet measured | 52.0 ps | sign-off; ECO sign-off |
+| SLVT share | at most 25% of cells | not yet measured | 8.4% (6,450 of 76,647) | check_slvt |
+| Static IR drop | at most 3% per rail | not yet measured | 2.68% (18.8 mV) at 46.6 mW | sign-off; ECO sign-off |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), not yet measured | release 1.0.2's (52.84%), frozen passes | floorplan check; ECO sign-off |
+| Scan chains | at most 300 flops | not yet measured | 48 chains, longest 260; flush and pattern pass on the routed netlist | check_scan |
+| Reset capture (own check) | no flop takes a reset's asynchronous assertion into D unless that reset clears it | passes on the synthesized netlist (6,906 flops take rst_sch_n and 3 take rst_fab_n, all cleared) | fails: the 416 ingress FIFO word flops for each reset pin | check_reset |
+| Four-state start-up (own check) | no control output unknown after reset | passes, from each reset pin's release, PHY controls at their reset values | fails from the rst_sch_n release to the first clk_sch edge (275 unknown samples) | four_state |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | not yet run | commands, resets, handshake and the `counter_clear` run match at both corners; shortest low phase 598 ps at a flop at the slow corner, 617 ps at the fast one (open) | gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | not yet run | all pass; the ECO route's own rule check clean | sign-off; ECO sign-off |
+| Netlist against RTL | matches | not yet run | rtl against the patched RTL, equiv against its synthesis | sign-off; ECO sign-off |
+| ECO stages against the routed layout | logic, pins and outline kept | not yet run | frozen passes: 48 cells added, 8 removed, 1 resized, none moved, 110 nets rerouted against the goal of 109 (open), no clock net | sign-off; ECO sign-off |
+| Cells after synthesis | ceiling 100,000 | 74,930 (not yet routed) | 75,183 (76,647 routed) | sign-off; ECO sign-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | not yet run | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
+| CI time | aim 20 minutes | 1,317 s (007517d, beside a detailed route) | 630 s (3ea3899) | CI |
 
 ## What is closed and what is open
 
 Closed: the RTL at full size, frozen at commit 32e3c48 (record *RTL
-freeze*); the testbench and reference model with every run passing and the
+freeze*) and changed since only by the counter clear and the mends of four
+faults (records *Counter clear ECO* and *Four RTL faults of release
+1.1.1*); the testbench and reference model with every run passing and the
 mutant and coverage bars met; the Murphi models (`make model`, outside CI);
 constraints for the three modes; the flow from synthesis through a planned
 clock tree, repair in func_hi and scan_shift, global route with repair,
 detailed route, the ECO stages on the routed database, filler and GDS, with
 content stamps on every stage; the project's own checks (clock insertion
-and skew, SLVT share, scan shift, four-state simulation, starting
-utilization, clk_sch duty, and the rate switch and latency on the routed
-netlist at both corners), each seen to fail on a bad input (tests/cases/);
-the hand-off views (`make handoff`) and the integration notes
-(doc/integration.rst), with each Liberty model compared with the block's
-own port timing (`make handoff_compare`); two clean builds of one commit
-agree byte for byte at every stage and in the GDS apart from its dates.
-Every check of the sign-off command passes on the layout of release 1.0.2,
-built from an empty build folder in one invocation.
-
-For release 1.1: the counter clear patches of the RTL, reference model,
-specification and benches (eco/counter_clear), applied by make to a copy
-under the build folder, with the released bench's runs, the new directed
-run, the mutant and coverage bars passing on the copy; the ECO stages on
-the released routed database (RTL comparison, patch proved by z3, layout
-edit into filler space, route, GDS), each with its own checkpoint and
-content stamp (`make check_stamps_counter_clear`); the ECO stages run twice
-from the released database gave the same database, DEF and report byte for
-byte; the ECO's sign-off configuration passes every check on the ECO layout
-but one goal (below), equiv against the resynthesised patched netlist and
-rtl against the patched RTL among them; the own checks and both gate-level
-corners on the ECO layout, the `counter_clear` run passing its replay at
-both; the released design still builds as before (`make check_stamps`
-passes, and no released flow script, constraint or RTL file changed).
-
-For release 1.1.1: the cause of release 1.1's moved wires, found in the
-router's log and in a run of its first two iterations (new cells on sites
-whose M2 tracks were taken, and the clock roots' tapered pin segments read
-without their taper); new cells only on sites with free tracks; a route of
-the edit's nets with every other wire held as fixed metal, the router's own
-rule check on the spliced result with markers turned into obstructions,
-and a stage that fails on any other changed wire or on a clock net; the
-released swap stage's script after the route; the ECO stages run twice
-with the same databases; no clock net rerouted; more mutant draws on the
-clear logic, whose five mutants there were all caught.
+and skew, SLVT share, scan shift, reset capture, four-state simulation,
+starting utilization, clk_sch duty, and the rate switch and latency on the
+routed netlist at both corners), each seen to fail on a bad input
+(tests/cases/); the hand-off views (`make handoff`) and the integration
+notes (doc/integration.rst), with each Liberty model compared with the
+block's own port timing (`make handoff_compare`); two clean builds of
+release 1.0.2 agree byte for byte at every stage and in the GDS apart from
+its dates. For release 1.2: the four RTL mends, each with a test that fails on release 1.1.1 and passes now, and CI at 007517d.
 
 Open:
 
-- gate_sim and counter_clear_gate_sim, in `signoff/pending`: every cell on
-  the clk_sch path delays the falling edge 2 to 5 ps more than the rising
-  one, so with the PLL's 50% clocks the shortest low phase is 598 ps at a
-  flop at the slow corner (617 ps at the fast one) against 625 ps, on both
-  releases, in steady running as well as across the switch. Vt and drive
-  swaps, inverting levels in the routed tree and a tree rebuilt with six
-  inverting levels were studied, and none reaches 625 ps at every sink
-  (*clk_sch duty on the routed layout*). Commands, resets, handshake,
-  latency and the counter clear run pass in the same runs.
-- Release 1.1.1 has not been built from a clean checkout with an empty
-  build folder in one invocation (`make signoff`, then the release run,
-  `make handoff_counter_clear` and `make compare_builds` against a build of
-  release 1.0.2), which takes about five hours on this machine. Its ECO
-  stages ran in release 1.0.2's build folder.
-- `angora_pcs_counter_clear:goals:nets_rerouted` in `signoff/pending`: 110
-  nets rerouted against the edit's 109. The held route could reach pin A of
-  the released AND3x1 `_133849_` only by moving `_003595_`'s landing on pin
-  B, so that one neighbour was routed again (record *Counter clear ECO
-  route*). The ECO configuration is therefore OPEN, and `signoff run
-  --release` was not run on it.
-- In the held route the router does not judge corner spacing against the
-  fixed metal, so the stage's own rule check and attempts stand in for it,
-  and the kept clock roots' non-default spacing is kept by widening their
-  fixed shapes. The router's own check on the whole region also reports 12
-  corner-spacing markers between released nets that the sign-off deck
-  passes; they are left as released.
-- Other mutant draws (seeds 2 to 11) of the ECO configuration missed the
-  bar of 26 of 30 in four of eight complete draws. New bench cases in seven
-  runs brought three of them over it; seed 4 stays at 21 of 30, and 44
-  survivors of those draws stay, listed with the reason each is harmless
-  or with the case that would catch it, which for most of them was not
-  written in the time (record *Mutant survivors of other draws*). No draw put a mutant in the ILLEGAL_COUNT
-  clear decode or in either count's clear value. The full sign-off runs
-  were not repeated with the new bench; its mutants, coverage, bench and
-  gatesim checks were, on both layouts.
-- An illegal packet and a configuration write both leave dispatch's queue
-  head one packet an edge, so a clear of `ILLEGAL_COUNT` and an illegal
-  packet never meet on one edge; the bench checks the nearest orders, and
-  the patched RTL's handling of that edge stands on the z3 and equiv proofs
-  alone.
-- The sign-off command was run on the first of release 1.0.2's two
-  identical builds only.
-- The incremental global route of the ECO sessions drops the wires of every
-  net that the repair changed, Vt swaps included, so those nets are routed
-  again and lose some of the slack that the sessions saw. The swap stage
-  takes it back.
-- Two mutants survive, each equivalent to the design at the ports
-  (*Mutant survivors after RTL freeze*); 28 of 30 is over the bar.
+- gate_sim, in `signoff/pending`: every cell on the clk_sch path delays
+  the falling edge 2 to 5 ps more than the rising one, so with the PLL's
+  50% clocks the shortest low phase at a flop is under 625 ps at the slow
+  corner (598 ps on release 1.1.1, not yet measured on release 1.2), in steady running as well as across the switch. Vt and
+  drive swaps, inverting levels in the routed tree and a tree rebuilt with
+  six inverting levels were studied on release 1.0.2, and none reaches
+  625 ps at every sink (*clk_sch duty on the routed layout*). Commands,
+  resets, handshake, latency and the counter clear run pass in the same
+  runs.
+- Release 1.2 has no sign-off run, own checks on its layout, gate-level runs or hand-off views yet.
+- A packet offered at the first clk_fab edge after a reset pin falls, with
+  `fab_req_ready` already low at the port, can still be written whole into
+  the ingress FIFO, and under a clk_fab reset alone dispatch can issue it as
+  an old-epoch request like the packets before it, although the front end
+  never saw the transfer (*Angora-PCS interface*, Resets). The bench allows
+  it at that edge only.
+- `make check_reset` judges the rule as written: a flop that the reset
+  clears by a next state that is constant while it is held passes, so a
+  multi-bit register that the reset clears can still settle bit by bit at
+  the asserting edge, and is cleared at the next. It takes every clock as
+  running while a reset is held, though clk_sch stops through its own, and
+  it was run on synthesized netlists only.
+- `test=config` fails at bench seeds 3 and 4 (the sign-off runs use seed
+  1) with `tRTP broken: PRE PC0 BG0 BA0 66 nCK after the earlier command,
+  100 needed`, in the case that writes tRTP to 100 nCK, on release 1.1.1's
+  bench as well. The interface lets an interval that spans a timing write
+  meet the smaller of the old and new values, and the reference model
+  appears to hold the earlier read's interval to the new value; this was
+  not confirmed. A longer scratch run of random `BYPASS_LIMIT` writes with
+  rate switches (not committed) also gave reference-model errors `REFpb ...
+  no refresh owed` after a later rate switch, not followed up.
+- Other mutant draws (seeds 2 to 11) of release 1.1.1's configuration missed
+  the bar of 26 of 30 in four of eight complete draws. New bench cases
+  brought three of them over it; seed 4 stayed at 21 of 30, and 44
+  survivors of those draws stay listed (record *Mutant survivors of other
+  draws*). Those draws were not repeated on release 1.2's RTL. One mutant of
+  the default draw survives, equivalent to the design at the ports
+  (*Angora-PCS specification*, Verification); 29 of 30 is over the bar.
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
 - The hand-off views have not been read into a chip-level run. The models
   are fitted with the BUFx4 driver of the block's constraints at every
-  input. With another driver at the reset and strap pins they can read
-  better than the block, by up to 24 ps with HB1xp67 at the slow corner,
-  and doc/integration.rst says what the integrator must do then.
+  input, and the figures for other drivers at the reset and strap pins in
+  doc/integration.rst were measured on release 1.0.2 and not repeated.
 
 ## Releases
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
+| 1.2 | 007517d (stages of d8bb62e) | working checkout, empty build folder, `make gds`, then the sign-off run and the own checks one by one | not run as one invocation | not yet run | not yet measured | not yet measured |
 | 1.1.1 | c2f45c4 (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
 | 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
@@ -224,32 +165,18 @@ Open:
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
 
-Release 1.1.1 keeps release 1.1's patch and edit, with the new cells on
-sites with free tracks, and routes it with every other wire held, then
-swaps one cell's Vt: 48 cells added, 8 removed, 1 resized, 110 nets
-rerouted, no clock net (record *Counter clear ECO route*).
-
-Release 1.1 keeps release 1.0.2's layout and changes it only by the
-counter clear ECO: 48 cells added and 8 removed in the space that filler
-held, 131 nets rerouted (record *Counter clear ECO*). Its RTL, model,
-specification and benches are release 1.0.2's with the patches of
-eco/counter_clear.
-
-Release 1.0.2 keeps release 1.0.1's RTL, constraints and ECO stages. Its
-flow runs the mirroring step of postcts and shift_hold in a session of its
-own, because inside the repair's session that step visited nets of equal
-length in the order of their memory addresses, and four runs from one
-checkpoint gave three different layouts (record *Repeatable builds*).
-A second clean build of de4f00e gives the same database at every stage and the same GDS apart from its dates. Its hand-off models are corrected and compared with the
-block (record *Hand-off views*). Its figures equal release 1.0.1's. All
-times are from machines of one kind (15 cores, 47 GiB), and they depend on
-what runs beside a build: release 1.0.1's detailed route took 5,309 s,
-release 1.0.2's 3,808 s. Release 1.0.1 differs from 1.0 in its ECO
-stages, which keep every wire that the edits leave, repair setup with
-10 ps of margin and end with a Vt swap stage timed with its own
-extraction. The clean rebuild of 33a46e0 lost 9.5 ps in the full reroute
-of the old ECO route and failed setup. The record *Release 1.0.2* gives
-each run.
+Release 1.2 is a new run of the flow from mended RTL, at 8 threads, with
+the floorplan, constraints and flow scripts of release 1.0.2 (record
+*Release 1.2*). Release 1.1.1 keeps release 1.1's patch and edit, with the
+new cells on sites with free tracks, and routes it with every other wire
+held, then swaps one cell's Vt (record *Counter clear ECO route*). Release
+1.1 keeps release 1.0.2's layout and changes it only by the counter clear
+ECO (record *Counter clear ECO*). Release 1.0.2 keeps release 1.0.1's RTL,
+constraints and ECO stages, and runs the mirroring step of postcts and
+shift_hold in a session of its own, which made two clean builds equal
+(record *Repeatable builds*). The record *Release 1.0.2* gives each earlier
+run. All times are from machines of one kind (15 cores, 47 GiB), and they
+depend on what runs beside a build.
 
 ## Layout of the repository
 
