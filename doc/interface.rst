@@ -693,8 +693,10 @@ Where requests meet
    * - Clearing write to one count and an event of the other
      - The other count is not changed.
    * - Clearing write still in the ingress FIFO when ``rst_fab_n`` falls
-     - Dropped with the FIFO. The count keeps its value, since a clk_fab
-       reset does not reset the registers.
+     - Executed if dispatch takes it before clk_sch sees the reset
+       (Resets), dropped with the FIFO otherwise. A count that it did not
+       clear keeps its value, since a clk_fab reset does not reset the
+       registers.
    * - ``RATE_SEL`` write equal to the open source
      - Register updated, no sequence, no change at the port.
    * - ``RATE_SEL`` write different from the open source
@@ -723,8 +725,10 @@ Where requests meet
    * - Credit FIFO full or completion queue near full
      - Column commands are held. No credit is dropped.
    * - ``rst_fab_n`` during traffic
-     - Ingress FIFO and undelivered credits dropped. Queued requests issue as
-       old-epoch commands without credit. The link reopens after the drain.
+     - Undelivered credits dropped. Packets that dispatch takes before
+       clk_sch sees the reset and requests already queued issue as old-epoch
+       commands without credit, and the rest of the ingress FIFO is dropped
+       (Resets). The link reopens after the drain.
    * - ``rst_sch_n`` during traffic
      - East port idle at once, ``fab_req_ready`` low at once. Queued requests
        and undelivered credits dropped. Reset credit, then the link reopens.
