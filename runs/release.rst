@@ -12,8 +12,8 @@ check_stamps``).
 
 1. ``make gds``: synth 358 s, floorplan 63, pdn 96, place 447, cts 153,
    postcts 598, shift_hold 208, grt 1,851, route 5,632 (0 violations),
-   eco_func 352, eco_shift 211, then the ECO route, still running when this
-   was written (below).
+   eco_func 352, eco_shift 211, eco 8,344 (the ECO route in three attempts,
+   below), then the swap stage, still running when this was written.
 2. ``signoff run signoff/angora_pcs.toml --only lock,design,bench,mutants,coverage``
    at 007517d: PASS (bench 18 of 18 items, coverage 99.6% of lines and
    99.2% of branches, mutants 29 of 30 and 20 of 20).
@@ -32,8 +32,16 @@ access point, on a net that the ECO sessions had not touched
 then ``u_scheduler.g_bank[24].u_queue.order[13]_reg/SE`` with the first
 pin's net unrouted too). Each attempt takes about ten minutes of pin access
 and stops when the router's first iteration reaches the pin, so the third
-attempt routes every signal net from its guides, as the stage is written
-to do.
+attempt routed every signal net from its guides, as the stage is written
+to do, and ended with 0 violations. Timed with the sign-off extraction of
+that layout, func_hi setup was -15.1 ps (TNS -284.6 ps), hold +6.0 ps at
+the fast corner, so the whole reroute cost what the ECO sessions had gained
+(+11.8 ps estimated after eco_func). The swap stage's trials take a timing
+update for each twin of each cell, about 7 s each, and after 20 minutes
+had brought the worst path to -7.4 ps; it was stopped there. OpenROAD's
+``repair_timing -sequence vt_swap`` in the same session crashed in
+``odb::dbInst::swapMaster`` (a global-route callback), so that faster first
+pass is not in the flow.
 
 Release 1.1.1
 =============

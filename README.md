@@ -32,7 +32,7 @@ bench cases in `test=config`, the new own check `make check_reset` on the
 synthesized netlist, and `make four_state`, which now looks at every control
 output from the release of the reset pin behind it. The counter clear of
 release 1.1 is in the RTL, so its ECO scripts and patches have left the
-build and CI and run at commit 75af94b. Its layout run had reached the ECO stages when these documents were written; the figures of release 1.2 below are the RTL figures alone. It is being built in
+build and CI and run at commit 75af94b. Its ECO route had to route every signal net again after two stops on pins without access points (DRT-1231), which left func_hi setup at -15.1 ps before the swap stage, and the layout is not finished; the figures of release 1.2 below are the RTL figures alone (record *Release 1.2*). It is being built in
 the working checkout from an empty build folder (stages from commit
 d8bb62e, whose stage files equal those of every later commit, as `make
 check_stamps` shows), not from a clean checkout in one invocation.
