@@ -109,7 +109,7 @@ set slvt_limit [expr { int($cell_count * $::env(ECO_SWAP_SLVT_PERCENT) / 100.0) 
 
 # swaps
 # Along each path within the margin, the cells are tried in order of their
-# delay. A swap stays when it gains at the endpoint, leaves the worst slack
+# delay, each against its SLVT twins. A swap stays when it gains at the endpoint, leaves the worst slack
 # of the mode no worse and keeps hold through the cell above the margin.
 set swaps {}
 set originals [dict create]
@@ -158,6 +158,11 @@ for { set round 1 } { $round <= 10 } { incr round } {
       set hold_floor [expr { min($hold_margin, [output_hold_slack $cell]) }]
       foreach twin [twins [$inst getMaster]] {
         if { [string match *_SL $twin] && ![string match *_SL $original] && $slvt >= $slvt_limit } {
+          continue
+        }
+        # Only a faster flavour can gain, and each trial costs a timing
+        # update of several seconds at this size.
+        if { ![string match *_SL $twin] || [string match *_SL $original] } {
           continue
         }
         replace_cell $cell [lindex [get_lib_cells */$twin] 0]
