@@ -656,7 +656,11 @@ against the edit's 109, the one signal net beside a new pin (run record
 *Counter clear ECO route*). Release 1.1.1 has not yet been built from a
 clean checkout in one invocation.
 
-Release 1.2 has not yet been signed off: its layout is still being built.
+Release 1.2 is not signed off. The sign-off command fails its layout on
+slack alone: func_hi setup misses by 6.3 ps at 3 endpoints and scan_shift
+hold by 2.9 ps at 6 scan inputs, and every other check passes (run record
+*Release 1.2*). Its views must not be used until a layout of it passes, and
+the figures in this document are release 1.0.2's.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and

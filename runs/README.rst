@@ -13,7 +13,8 @@ routed layout, ``routed.png`` shows the routing layers M2 to M7
 and clock trunk (``make image_layout``). ``signoff.csv`` is written by ``signoff
 run signoff/angora_pcs.toml --record`` and holds the main figures of the
 sign-off run on release 1.0.2's build A, for the record check. Both
-pictures show the layout of release 1.0.2.
+pictures show the layout of release 1.0.2, and ``layout_1_2.png`` and
+``routed_1_2.png`` the same views of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +470,25 @@ pictures show the layout of release 1.0.2.
      -
      -
      - ``mutant_draws.rst``, ``counter_clear.rst``
+   * - Four RTL faults of release 1.1.1 mended (bypass count, registered clk_fab resets, PHY controls at the idle gate); bench cases, ``make check_reset``, the four-state window; function checks and CI
+     - 1d976ea, 007517d
+     - RTL, synthesis; function checks PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 74,930 (synthesis)
+     - ``rtl_faults.rst``
+   * - Release 1.2, new run of the flow from the mended RTL at 8 threads; ECO route in three attempts (DRT-1231 twice, then every signal net), swap stage with SLVT trials; ``signoff run``, own checks, gate-level runs
+     - d8bb62e, 3d21bf6
+     - sign-off FAIL (slack), own checks PASS, gate-level runs (phase open)
+     - -6.3 / met (extracted)
+     - -12.9
+     - -2.9 (scan_shift), met in func_hi and func_lo
+     - 0
+     - 0 router, DRC passes
+     - 11,671
+     - 76,278
+     - ``release.rst``

@@ -5,43 +5,115 @@ Release 1.2 is a new run of the flow from the RTL of commit 1d976ea, which
 mends four faults of release 1.1.1 (run record *Four RTL faults of release
 1.1.1*) and holds the counter clear patch in its sources. The floorplan,
 constraints and flow scripts are release 1.0.2's, apart from the comment of
-the reset pins' exception, and the flow runs at 8 threads. It was built on
-this machine in the working checkout from an empty build folder, with the
-stage files of commit d8bb62e, which every later commit keeps (``make
-check_stamps``).
+the reset pins' exception and the swap stage's trials (below), and the flow
+runs at 8 threads. It was built on this machine in the working checkout
+from an empty build folder, and ``make check_stamps`` passes on it at
+3d21bf6. The sign-off command fails it on slack.
 
 1. ``make gds``: synth 358 s, floorplan 63, pdn 96, place 447, cts 153,
    postcts 598, shift_hold 208, grt 1,851, route 5,632 (0 violations),
    eco_func 352, eco_shift 211, eco 8,344 (the ECO route in three attempts,
-   below), then the swap stage, still running when this was written.
-2. ``signoff run signoff/angora_pcs.toml --only lock,design,bench,mutants,coverage``
-   at 007517d: PASS (bench 18 of 18 items, coverage 99.6% of lines and
-   99.2% of branches, mutants 29 of 30 and 20 of 20).
-3. ``make check_reset`` and ``make four_state``: PASS.
-4. CI from a clean clone of 007517d with an empty environment: PASS in
-   1,317 s, beside the detailed route.
+   below), eco_swap 191 (its third run, below), gds.
+2. ``signoff run signoff/angora_pcs.toml -j 8`` on the final layout, in
+   3,069 s beside the own checks: ``SIGNOFF FAIL angora_pcs (not signed
+   off): 28 passed; failed: slack, record``. Slack fails on func_hi setup
+   at SS (-6.342 ps, 3 of 25,300 endpoints) and scan_shift hold at FF
+   (-2.903 ps, 6 of 12,970 endpoints); func_lo setup is +2.5 ps and
+   func_hi hold +6.0 ps at FF. Record fails because the run was not
+   recorded (``runs/signoff.csv`` holds release 1.0.2's figures). Every
+   other check passes: equiv, rtl, frozen, routing (0 violations), DRC,
+   LVS, IR drop 2.67% (18.7 mV) at 46.6 mW, clock-pin slew 43.3 ps,
+   gatesim, bench, coverage, mutants.
+3. The own checks on the same layout with that run's extraction, each
+   alone: check_clock PASS (clk_sch 340/32 ps in func_hi, 338/32 ps in
+   func_lo, clk_fab 129/17 ps), check_slvt PASS (8.9%, 6,790 of 76,278),
+   check_scan PASS (48 chains, longest 260), check_reset PASS, floorplan
+   check PASS (52.83%), four_state PASS; gate_sim at both corners with
+   every replay passing and every error a phase error (shortest low phase
+   597 ps at a flop and 616 ps at the switch output at the slow corner,
+   616 ps at the fast one; latency 8 cycles; 270, 181, 93 and 29 commands
+   compared at the slow corner). ``make -j2 handoff THREADS=2`` was still
+   running when this record was written.
+4. ``signoff run signoff/angora_pcs.toml --only
+   lock,design,bench,mutants,coverage`` at 007517d: PASS (bench 18 of 18
+   items, coverage 99.6% of lines and 99.2% of branches, mutants 29 of 30
+   and 20 of 20), and CI from a clean clone of 007517d with an empty
+   environment: PASS in 1,317 s, beside the detailed route.
 
-Not run yet: the sign-off command on the layout, the own checks and
-gate-level runs on it, and the hand-off views. Not run: ``make signoff`` as
-one invocation, a build from a clean checkout, and a second build for
-``make compare_builds``.
+Not run: ``signoff run --release`` and ``--record``, since the layout fails
+on slack; ``make signoff`` as one invocation; a build from a clean checkout;
+a second build for ``make compare_builds``. The first sign-off run was
+started with ``--record --release`` together, which the command refuses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the flow, func_hi at the slow corner
+     - WNS (ps)
+     - TNS (ps)
+   * - placement (estimate)
+     - -5.8
+     - -47.2
+   * - after the tree and its repair
+     - +12.2
+     - 0
+   * - global route, after repair
+     - +10.3
+     - 0
+   * - detailed route, sign-off extraction
+     - -23.4
+     - -281.9
+   * - eco_func, after repair (estimate)
+     - +11.8
+     - 0
+   * - ECO route (full reroute), its extraction
+     - -15.1
+     - -284.6
+   * - eco_swap, 29 Vt swaps
+     - -6.3
+     - -12.9
+   * - sign-off
+     - -6.342
+     - -12.9
 
 The ECO route stopped twice with DRT-1231, a scan flop's SE pin without an
 access point, on a net that the ECO sessions had not touched
 (``u_scheduler.g_bank[16].u_queue.entry_row[28]_reg/SE`` after 1,050 s,
 then ``u_scheduler.g_bank[24].u_queue.order[13]_reg/SE`` with the first
-pin's net unrouted too). Each attempt takes about ten minutes of pin access
-and stops when the router's first iteration reaches the pin, so the third
-attempt routed every signal net from its guides, as the stage is written
-to do, and ended with 0 violations. Timed with the sign-off extraction of
-that layout, func_hi setup was -15.1 ps (TNS -284.6 ps), hold +6.0 ps at
-the fast corner, so the whole reroute cost what the ECO sessions had gained
-(+11.8 ps estimated after eco_func). The swap stage's trials take a timing
-update for each twin of each cell, about 7 s each, and after 20 minutes
-had brought the worst path to -7.4 ps; it was stopped there. OpenROAD's
-``repair_timing -sequence vt_swap`` in the same session crashed in
-``odb::dbInst::swapMaster`` (a global-route callback), so that faster first
-pass is not in the flow.
+pin's net unrouted too). Pin access itself reports no pin without an
+access point (``#stdCellPinNoAp = 0``), and the router stops when its
+first iteration reaches such a pin and tries to rip up its net, so each
+attempt finds one pin and costs about 20 minutes. The third attempt routed
+every signal net from its guides, as the stage is written to do, and ended
+with 0 violations after 8,344 s in all, but it lost the 27 ps that the
+ECO sessions had gained.
+
+The swap stage then tried every same-outline twin of each cell on each
+path within 2 ps, with a timing update of about 7 s per trial, and after
+20 minutes it had taken the worst path to -7.4 ps; it was stopped.
+OpenROAD's ``repair_timing -setup -sequence vt_swap`` in the same session
+crashed in ``odb::dbInst::swapMaster`` (a global-route callback), so it is
+not in the flow. The stage now tries only the SLVT twins of a cell that is
+not SLVT yet, since only a faster flavour can gain: 29 swaps in 140 s,
+worst -6.3 ps, with 5 endpoints left within the margin whose cells had no
+swap left that kept the worst slack.
+
+The setup misses are three paths from the ingress FIFO's read pointer,
+through dispatch's allocation, to bank 30's entry registers (``-6.342 ps,
+u_ingress_fifo.read_binary[0]_reg/QN to
+u_scheduler.g_bank[30].u_queue.entry_urgent[4]_reg/D``), the path class
+that was also worst at placement and that the RTL mends did not touch. The
+hold misses are six scan inputs to SI pins in scan_shift at the fast corner
+(``-2.903 ps, scan_in[11] to
+u_scheduler.g_bank[15].u_timer.count[34]_reg/SI``), which eco_shift had
+met before the reroute. Both need another ECO round on the routed
+database, and a route of its nets that finds the pins without access
+before it starts; neither was done in the time.
+
+.. image:: layout_1_2.png
+
+``runs/layout_1_2.png`` (``make image_layout``) and ``runs/routed_1_2.png``
+(``make image_routed``) show release 1.2's final layout.
 
 Release 1.1.1
 =============

@@ -11,7 +11,8 @@ descriptor stores.
 
 ![Layout of release 1.0.2](runs/layout.png)
 
-The layout of release 1.0.2, drawn from its database by `make image_layout`.
+The layout of release 1.0.2, drawn from its database by `make image_layout`
+(release 1.2's is runs/layout_1_2.png).
 The registers are tinted by unit as in the placement picture, and the rest
 of the logic is grey, because synthesis keeps only the register names. The
 descriptor stores sit flush with the north and south edges inside their
@@ -22,7 +23,7 @@ switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
 **Release 1.2 is a new run of the flow from RTL that mends four faults of
-release 1.1.1, and its layout is still being built, so it has no sign-off figures yet.** The faults were a bank that livelocked at
+release 1.1.1, and the sign-off command fails it on slack: func_hi setup misses by 6.3 ps at 3 endpoints and scan_shift hold by 2.9 ps at 6.** The faults were a bank that livelocked at
 `BYPASS_LIMIT` 0, a `BYPASS_LIMIT` write that did not reach an open row, an
 ingress word that a clk_fab reset inside an accepting edge's window could
 tear, and PHY controls left at unknown or stale values for up to seven
@@ -32,10 +33,11 @@ bench cases in `test=config`, the new own check `make check_reset` on the
 synthesized netlist, and `make four_state`, which now looks at every control
 output from the release of the reset pin behind it. The counter clear of
 release 1.1 is in the RTL, so its ECO scripts and patches have left the
-build and CI and run at commit 75af94b. Its ECO route had to route every signal net again after two stops on pins without access points (DRT-1231), which left func_hi setup at -15.1 ps before the swap stage, and the layout is not finished; the figures of release 1.2 below are the RTL figures alone (record *Release 1.2*). It is being built in
+build and CI and run at commit 75af94b. The layout missed because its ECO route stopped twice on scan-enable pins without an access point (DRT-1231), so the stage routed every signal net again, which cost the 27 ps that the ECO sessions had gained, and Vt swaps took back only part of it (record *Release 1.2*). Release 1.2 was built in
 the working checkout from an empty build folder (stages from commit
 d8bb62e, whose stage files equal those of every later commit, as `make
-check_stamps` shows), not from a clean checkout in one invocation.
+check_stamps` shows), not from a clean checkout in one invocation, and no
+second build was compared with it.
 
 Release 1.1.1 is the counter clear ECO of release 1.1 routed again with
 every other wire held, on the layout of release 1.0.2; its ECO
@@ -52,10 +54,11 @@ missed it, and it stays listed in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.2's figures so far come from the function checks
-(`signoff run --only lock,design,bench,mutants,coverage`, "bench") and the
-own checks on its synthesized netlist at commit 007517d. Its layout figures
-are not yet measured. Release 1.1.1's figures come from the ECO
+Release 1.2's figures come from its build (stage files of commit d8bb62e,
+the swap stage's of 3d21bf6; record *Release 1.2*): "sign-off" is `signoff
+run signoff/angora_pcs.toml` on its final layout, the own checks and
+gate-level runs ran on the same layout with that run's extraction, and
+"bench" is the function checks at 007517d. Release 1.1.1's figures come from the ECO
 stages of commit c2f45c4 run in release 1.0.2's build folder, the ECO
 sign-off run with `--record`, and the own checks and `make
 handoff_counter_clear` on that layout (record *Counter clear ECO route*).
@@ -65,25 +68,25 @@ handoff_counter_clear` on that layout (record *Counter clear ECO route*).
 |---|---|---|---|---|
 | Sustained throughput, 800 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
 | Sustained throughput, 600 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
-| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); routed netlist not yet simulated | 8 (RTL); 8 on the routed netlist at both corners | bench and gate_sim |
+| Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | 8 (RTL); 8 on the routed netlist at both corners | bench and gate_sim |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 12 of 12 (BYPASS_LIMIT and reset cases added); 29 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12; 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | sign-off; ECO sign-off |
-| Setup, slow corner, 5% OCV | met in every mode | not yet measured | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | sign-off; ECO sign-off |
-| Hold, slow, typical and fast corners | met in every mode | not yet measured | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | sign-off; ECO sign-off |
-| clk_sch insertion and skew | at most 350 and 80 ps | not yet measured | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | not yet measured | 137 and 23 ps | check_clock |
-| Clock-pin slew, typical corner | at most 60 ps | not yet measured | 52.0 ps | sign-off; ECO sign-off |
-| SLVT share | at most 25% of cells | not yet measured | 8.4% (6,450 of 76,647) | check_slvt |
-| Static IR drop | at most 3% per rail | not yet measured | 2.68% (18.8 mV) at 46.6 mW | sign-off; ECO sign-off |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), not yet measured | release 1.0.2's (52.84%), frozen passes | floorplan check; ECO sign-off |
-| Scan chains | at most 300 flops | not yet measured | 48 chains, longest 260; flush and pattern pass on the routed netlist | check_scan |
+| Setup, slow corner, 5% OCV | met in every mode | -6.3 ps func_hi (3 endpoints miss, open), +2.5 ps func_lo, scan_shift met | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | sign-off; ECO sign-off |
+| Hold, slow, typical and fast corners | met in every mode | -2.9 ps scan_shift at the fast corner (6 endpoints from scan_in to SI miss, open), +6.0 ps func_hi and func_lo | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | sign-off; ECO sign-off |
+| clk_sch insertion and skew | at most 350 and 80 ps | 340 and 32 ps (func_hi), 338 and 32 ps (func_lo) | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 129 and 17 ps | 137 and 23 ps | check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | 43.3 ps | 52.0 ps | sign-off; ECO sign-off |
+| SLVT share | at most 25% of cells | 8.9% (6,790 of 76,278) | 8.4% (6,450 of 76,647) | check_slvt |
+| Static IR drop | at most 3% per rail | 2.67% (18.7 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | sign-off; ECO sign-off |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.83% | release 1.0.2's (52.84%), frozen passes | floorplan check; ECO sign-off |
+| Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | 48 chains, longest 260; flush and pattern pass on the routed netlist | check_scan |
 | Reset capture (own check) | no flop takes a reset's asynchronous assertion into D unless that reset clears it | passes on the synthesized netlist (6,906 flops take rst_sch_n and 3 take rst_fab_n, all cleared) | fails: the 416 ingress FIFO word flops for each reset pin | check_reset |
 | Four-state start-up (own check) | no control output unknown after reset | passes, from each reset pin's release, PHY controls at their reset values | fails from the rst_sch_n release to the first clk_sch edge (275 unknown samples) | four_state |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | not yet run | commands, resets, handshake and the `counter_clear` run match at both corners; shortest low phase 598 ps at a flop at the slow corner, 617 ps at the fast one (open) | gate_sim |
-| DRC, LVS, routing, slew | no error beyond a stock block's | not yet run | all pass; the ECO route's own rule check clean | sign-off; ECO sign-off |
-| Netlist against RTL | matches | not yet run | rtl against the patched RTL, equiv against its synthesis | sign-off; ECO sign-off |
-| ECO stages against the routed layout | logic, pins and outline kept | not yet run | frozen passes: 48 cells added, 8 removed, 1 resized, none moved, 110 nets rerouted against the goal of 109 (open), no clock net | sign-off; ECO sign-off |
-| Cells after synthesis | ceiling 100,000 | 74,930 (not yet routed) | 75,183 (76,647 routed) | sign-off; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | not yet run | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181, 93 and 29 compared at the slow corner), resets, handshake and the `counter_clear` run pass at both corners; shortest low phase 597 ps at a flop, 616 ps at the switch output at the slow corner, 616 ps at the fast one (open) | commands, resets, handshake and the `counter_clear` run match at both corners; shortest low phase 598 ps at a flop at the slow corner, 617 ps at the fast one (open) | gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | routing, DRC and LVS pass, 0 router violations; slew passes | all pass; the ECO route's own rule check clean | sign-off; ECO sign-off |
+| Netlist against RTL | matches | equiv passes; rtl passes against the RTL | rtl against the patched RTL, equiv against its synthesis | sign-off; ECO sign-off |
+| ECO stages against the routed layout | logic, pins and outline kept | frozen passes against the routed stage | frozen passes: 48 cells added, 8 removed, 1 resized, none moved, 110 nets rerouted against the goal of 109 (open), no clock net | sign-off; ECO sign-off |
+| Cells after synthesis | ceiling 100,000 | 74,930 (76,278 routed) | 75,183 (76,647 routed) | sign-off; ECO sign-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | `make handoff` was still running when these figures were written (record *Release 1.2*) | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
 | CI time | aim 20 minutes | 1,317 s (007517d, beside a detailed route) | 630 s (3ea3899) | CI |
 
 ## What is closed and what is open
@@ -104,20 +107,30 @@ routed netlist at both corners), each seen to fail on a bad input
 notes (doc/integration.rst), with each Liberty model compared with the
 block's own port timing (`make handoff_compare`); two clean builds of
 release 1.0.2 agree byte for byte at every stage and in the GDS apart from
-its dates. For release 1.2: the four RTL mends, each with a test that fails on release 1.1.1 and passes now, and CI at 007517d.
+its dates. For release 1.2: the four RTL mends, each with a test that fails on release 1.1.1 and passes now, and the flow run to GDS, on which every check of the sign-off command but slack passes.
 
 Open:
 
 - gate_sim, in `signoff/pending`: every cell on the clk_sch path delays
   the falling edge 2 to 5 ps more than the rising one, so with the PLL's
   50% clocks the shortest low phase at a flop is under 625 ps at the slow
-  corner (598 ps on release 1.1.1, not yet measured on release 1.2), in steady running as well as across the switch. Vt and
+  corner (597 ps on release 1.2, 616 ps at the fast corner), in steady running as well as across the switch. Vt and
   drive swaps, inverting levels in the routed tree and a tree rebuilt with
   six inverting levels were studied on release 1.0.2, and none reaches
   625 ps at every sink (*clk_sch duty on the routed layout*). Commands,
   resets, handshake, latency and the counter clear run pass in the same
   runs.
-- Release 1.2 has no sign-off run, own checks on its layout, gate-level runs or hand-off views yet.
+- Release 1.2 misses timing: the sign-off command gives setup -6.3 ps in
+  func_hi at 3 endpoints (ingress FIFO head to bank 30's entry registers)
+  and hold -2.9 ps in scan_shift at the fast corner at 6 endpoints (scan
+  inputs to SI pins), so it is not signed off and `signoff run --release`
+  was not run. The ECO route stopped twice with DRT-1231 on scan flops' SE
+  pins that the ECO sessions had not touched, each stop after about 20
+  minutes, and its last attempt routed every signal net again; the swap
+  stage then took func_hi from -15.1 to -6.3 ps with 29 Vt swaps. A fix
+  needs another ECO round on the routed database, with the pins that lack
+  access found before the route, which was not done in the time (record
+  *Release 1.2*).
 - A packet offered at the first clk_fab edge after a reset pin falls, with
   `fab_req_ready` already low at the port, can still be written whole into
   the ingress FIFO, and under a clk_fab reset alone dispatch can issue it as
@@ -157,7 +170,7 @@ Open:
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
-| 1.2 | 007517d (stages of d8bb62e) | working checkout, empty build folder, `make gds`, then the sign-off run and the own checks one by one | not run as one invocation | not yet run | not yet measured | not yet measured |
+| 1.2 | 3d21bf6 (stages of d8bb62e, swap stage of 3d21bf6) | working checkout, empty build folder, `make gds` (the swap stage run three times), then the sign-off run and the own checks one by one | not run as one invocation | not run (the sign-off run fails on slack) | -6.3 / met, hold -2.9 (scan_shift) | 597 ps |
 | 1.1.1 | c2f45c4 (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
 | 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
 | 1.0.2 | de4f00e (hand-off 337e53b) | clean checkout, empty build folder, one invocation | 11,064 s, OPEN (gate_sim) | 976 s, SIGNOFF PASS | +3.7 / +9.7, +4.1 | 598 ps |
@@ -166,8 +179,8 @@ Open:
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
 
 Release 1.2 is a new run of the flow from mended RTL, at 8 threads, with
-the floorplan, constraints and flow scripts of release 1.0.2 (record
-*Release 1.2*). Release 1.1.1 keeps release 1.1's patch and edit, with the
+the floorplan, constraints and flow scripts of release 1.0.2 but for the
+swap stage's trials (record *Release 1.2*). Release 1.1.1 keeps release 1.1's patch and edit, with the
 new cells on sites with free tracks, and routes it with every other wire
 held, then swaps one cell's Vt (record *Counter clear ECO route*). Release
 1.1 keeps release 1.0.2's layout and changes it only by the counter clear
