@@ -34,10 +34,10 @@ synthesized netlist, and `make four_state`, which now looks at every control
 output from the release of the reset pin behind it. The counter clear of
 release 1.1 is in the RTL, so its ECO scripts and patches have left the
 build and CI and run at commit 75af94b. The layout missed because its ECO route stopped twice on scan-enable pins without an access point (DRT-1231), so the stage routed every signal net again, which cost the 27 ps that the ECO sessions had gained, and Vt swaps took back only part of it (record *Release 1.2*). Release 1.2 was built in
-the working checkout from an empty build folder (stages from commit
-d8bb62e, whose stage files equal those of every later commit, as `make
-check_stamps` shows), not from a clean checkout in one invocation, and no
-second build was compared with it.
+the working checkout from an empty build folder, and every stage matches
+the stage files of commit 3d21bf6 and later (`make check_stamps`), but it
+was not built from a clean checkout in one invocation, and no second build
+was compared with it.
 
 Release 1.1.1 is the counter clear ECO of release 1.1 routed again with
 every other wire held, on the layout of release 1.0.2; its ECO
