@@ -32,8 +32,13 @@ from an empty build folder, and ``make check_stamps`` passes on it at
    every replay passing and every error a phase error (shortest low phase
    597 ps at a flop and 616 ps at the switch output at the slow corner,
    616 ps at the fast one; latency 8 cycles; 270, 181, 93 and 29 commands
-   compared at the slow corner). ``make -j2 handoff THREADS=2`` was still
-   running when this record was written.
+   compared at the slow corner). ``make -j2 handoff THREADS=2`` (2,271 s)
+   wrote every view and FAILs its comparison in scan_shift at both
+   corners: 2 slacks per model, up to 8,668 ps worse than the block at
+   ``strap_rate_lo`` and ``dfi_frequency``, the combinational path from
+   the strap through the east port idle gate that release 1.2 adds. func_hi
+   and func_lo pass, 0.007 to 1.089 ps worse than the block, never better.
+   The cause in the model writer was not examined.
 4. ``signoff run signoff/angora_pcs.toml --only
    lock,design,bench,mutants,coverage`` at 007517d: PASS (bench 18 of 18
    items, coverage 99.6% of lines and 99.2% of branches, mutants 29 of 30

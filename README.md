@@ -86,7 +86,7 @@ handoff_counter_clear` on that layout (record *Counter clear ECO route*).
 | Netlist against RTL | matches | equiv passes; rtl passes against the RTL | rtl against the patched RTL, equiv against its synthesis | sign-off; ECO sign-off |
 | ECO stages against the routed layout | logic, pins and outline kept | frozen passes against the routed stage | frozen passes: 48 cells added, 8 removed, 1 resized, none moved, 110 nets rerouted against the goal of 109 (open), no clock net | sign-off; ECO sign-off |
 | Cells after synthesis | ceiling 100,000 | 74,930 (76,278 routed) | 75,183 (76,647 routed) | sign-off; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | `make handoff` was still running when these figures were written (record *Release 1.2*) | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | fails in scan_shift: the models read up to 8,668 ps worse than the block at `strap_rate_lo` and `dfi_frequency`, the new path from the strap through the idle gate (not examined); func_hi and func_lo pass, 0.007 to 1.089 ps worse, never better | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
 | CI time | aim 20 minutes | 1,317 s (007517d, beside a detailed route) | 630 s (3ea3899) | CI |
 
 ## What is closed and what is open
@@ -161,6 +161,11 @@ Open:
   (*Angora-PCS specification*, Verification); 29 of 30 is over the bar.
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
+- `make handoff` on release 1.2 fails its comparison in scan_shift at both
+  corners: the Liberty models read up to 8,668 ps worse than the block at
+  `strap_rate_lo` and `dfi_frequency`, whose combinational path through the
+  east port idle gate is new in release 1.2. The cause in the model writer
+  was not examined. func_hi and func_lo pass (0.007 to 1.089 ps worse).
 - The hand-off views have not been read into a chip-level run. The models
   are fitted with the BUFx4 driver of the block's constraints at every
   input, and the figures for other drivers at the reset and strap pins in
