@@ -286,7 +286,7 @@ Credits leave in this order:
   Read-back and error credits use at most every second clk_sch cycle at the
   credit FIFO's input, and completions use the others.
 * After a clk_sch reset, the reset credit is the first word, and it arrives
-  before ``fab_req_ready`` rises.
+  before ``fab_req_ready`` rises, unless a clk_fab reset drops it first.
 
 When the completion queue could overflow, ``pcs_credit`` holds column commands
 rather than drop a completion.
@@ -403,7 +403,9 @@ old-epoch commands with their old IDs on the tags, and return no credit.
 left the port. Until then the front end must discard read data and refill no
 write buffer. ``STATUS`` bit 2 shows the epoch, which changes once for each
 clk_fab reset, except for a reset that comes before the previous one's drain
-has ended. A clk_sch reset, alone or with ``rst_fab_n``, sets it to 0.
+has ended, or one that falls after a clk_sch reset before the link has opened
+again, which may leave it at 0. A clk_sch reset, alone or with ``rst_fab_n``,
+sets it to 0.
 
 A clk_sch reset drops every queued request and every credit not yet delivered,
 and it resets the registers. No packet is accepted while ``rst_sch_n`` is low.
@@ -656,7 +658,9 @@ Where requests meet
        fills.
    * - Configuration write behind or ahead of requests
      - Executed in packet order at D. Requests ahead are allocated under the
-       old value, but commands issued after the write use the new value.
+       old value, but commands issued after the write use the new value. A
+       ``WAIT_LIMIT`` write reaches a bank's wait counter when it is next
+       reloaded.
    * - Write to a register of the active timing set with requests queued
      - Used from the second cycle after D. An interval that spans the change
        meets at least the smaller of the old and new values. A tREFIpb write
