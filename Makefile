@@ -12,7 +12,7 @@ SHELL := /bin/bash
 
 # Each stage reads the checkpoint of the one before it. A later stage joins by
 # adding its name here and writing flow/<stage>.tcl.
-STAGES := floorplan pdn place cts postcts shift_hold grt route eco_func eco_shift eco eco_swap
+STAGES := floorplan pdn place cts postcts shift_hold grt route eco_func eco_shift eco eco_swap eco_shift_swap
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
@@ -25,15 +25,18 @@ previous_eco_func := route
 previous_eco_shift := eco_func
 previous_eco := eco_shift
 previous_eco_swap := eco
-FINAL_STAGE := eco_swap
+previous_eco_shift_swap := eco_swap
+FINAL_STAGE := eco_shift_swap
 scripts_floorplan := flow/scan_swap.tcl
 scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 sdc_shift_hold := $(SDC_DIR)/scan_shift.sdc
 scripts_eco_func := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
 scripts_eco_shift := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
 sdc_eco_shift := $(SDC_DIR)/scan_shift.sdc
-scripts_eco := flow/eco_route.tcl flow/eco.mk
-scripts_eco_swap := flow/eco_common.tcl flow/eco.mk
+scripts_eco := flow/eco_wires.py flow/eco_held_route.sh flow/eco_held_route.tcl flow/eco_check_drc.tcl flow/eco_finish.tcl flow/eco.mk
+scripts_eco_swap := flow/eco_common.tcl flow/eco_twins.tcl flow/eco.mk
+scripts_eco_shift_swap := flow/eco_common.tcl flow/eco_twins.tcl flow/eco.mk
+sdc_eco_shift_swap := $(SDC_DIR)/scan_shift.sdc
 
 .PHONY: all tcl gds image_routed signoff synth check_stamps $(STAGES) timing timing_postcts image check ci ci_function ci_flow ci_early ci_check model clean_flow
 all: ci
@@ -114,7 +117,7 @@ compare_builds:
 # ECO parasitics
 # The ECO sessions time a routed layout with the sign-off command's own
 # extraction of it, which the sign-off run repeats on the final layout: the
-# edit sessions that of the routed stage, the swap stage that of the ECO route.
+# edit sessions that of the routed stage, the swap stages that of the ECO route.
 define extraction_rule
 $(BUILD)/$(1)/parasitics/SS.spef: $(BUILD)/$(2)/$(DESIGN).odb
 	@mkdir -p $$(@D)
@@ -128,9 +131,10 @@ endef
 $(eval $(call extraction_rule,eco_func,route))
 $(eval $(call extraction_rule,eco_swap,eco))
 ECO_SPEF_DIR := $(BUILD)/eco_func/parasitics
+ECO_RELEASED_DEF := $(BUILD)/route/$(DESIGN).def
 SWAP_SPEF_DIR := $(BUILD)/eco_swap/parasitics
 $(BUILD)/eco_func/$(DESIGN).odb $(BUILD)/eco_shift/$(DESIGN).odb: $(ECO_SPEF_DIR)/SS.spef
-$(BUILD)/eco_swap/$(DESIGN).odb: $(SWAP_SPEF_DIR)/SS.spef
+$(BUILD)/eco_swap/$(DESIGN).odb $(BUILD)/eco_shift_swap/$(DESIGN).odb: $(SWAP_SPEF_DIR)/SS.spef
 
 # placed timing, one session for each mode, slow corner
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/report_timing.tcl flow/load.tcl $(SDC_DIR)/%.sdc $(SDC_INCLUDES)

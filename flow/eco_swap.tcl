@@ -9,46 +9,30 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func_hi.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# Scan flops are barred from mapping, since the flow swaps them in itself,
+# but their SLVT twins may replace them here.
+set ::env(DONT_USE) [lsearch -all -inline -not -exact $::env(DONT_USE) SDF*]
 read_spef -corner slow $::env(SWAP_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(SWAP_SPEF_DIR)/FF.spef
 write_timing_report $stage_dir/timing_before.rpt func_hi
 source flow/eco_common.tcl
+source flow/eco_twins.tcl
 
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SWAP_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_SWAP_HOLD_MARGIN_PS)
 
-# twins
-# Masters of the same kind whose outline and pin shapes equal the cell's.
-set twin_cache [dict create]
-proc twins { master } {
-  set name [$master getName]
-  if { [dict exists $::twin_cache $name] } {
-    return [dict get $::twin_cache $name]
-  }
-  set twins {}
-  if { [regexp {^([A-Z0-9]+?)x[0-9p]+[a-zA-Z]*_ASAP7_75t_(R|L|SL)$} $name -> kind vt] } {
-    set shape [outline $master]
-    foreach candidate [get_lib_cells -quiet */${kind}x*_ASAP7_75t_*] {
-      set other [get_name $candidate]
-      set other_master [[ord::get_db] findMaster $other]
-      if { $other != $name && $other_master != "NULL" && [allowed_cell $other]
-           && [outline $other_master] == $shape } {
-        lappend twins $other
-      }
-    }
-  }
-  dict set ::twin_cache $name [lsort -unique $twins]
-  return [dict get $::twin_cache $name]
-}
-
 # cells that may change
-# Clock tree cells, registers and cells that feed scan pins stay, so that
-# neither the tree nor the shift paths see a swap.
+# Clock tree cells and gates that feed scan pins stay, so that neither the
+# tree nor the shift paths see a swap. Scan flops may change, and the shift
+# hold that a faster flop takes is repaired in the next stage.
 proc swappable { inst } {
   set master [$inst getMaster]
-  if { [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]
-       || [string match ICG* [$master getName]] } {
+  if { [$master isSequential] } {
+    return [string match SDFH* [$master getName]]
+  }
+  if { [$master isBlock] || [$inst isDoNotTouch] || [string match ICG* [$master getName]] } {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -82,35 +66,15 @@ proc endpoint_slack { endpoint } {
   return [get_property $path slack]
 }
 
-proc output_hold_slack { cell } {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-    set slack [get_property $pin slack_min]
-    if { $slack ne "" && $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# standard cells without taps, fillers and decaps, as slvt_share counts them
-set cell_count 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] && [$master getType] != "CORE_WELLTAP" && ![regexp {^(FILLER|DECAP)} [$master getName]] } {
-    incr cell_count
-    if { [string match *_ASAP7_75t_SL [$master getName]] } {
-      incr slvt
-    }
-  }
-}
+lassign [cell_counts] cell_count slvt
 set slvt_limit [expr { int($cell_count * $::env(ECO_SWAP_SLVT_PERCENT) / 100.0) }]
 
 # swaps
-# Along each path within the margin, the cells are tried in order of their
-# delay, each against its SLVT twins. A swap stays when it gains at the endpoint, leaves the worst slack
-# of the mode no worse and keeps hold through the cell above the margin.
+# Along each path within the margin, the launching flop, the cells in order
+# of their delay and the capturing flop are each tried against their SLVT
+# twins. A swap stays when it gains at the endpoint, leaves the worst slack
+# of the mode no worse and keeps hold at every pin of the cell above the
+# margin.
 set swaps {}
 set originals [dict create]
 set trials [open $stage_dir/eco_swap_trials.log w]
@@ -141,21 +105,31 @@ for { set round 1 } { $round <= 10 } { incr round } {
       }
       set previous $arrival
     }
+    # the launching flop first, for its clock-to-output delay, and the
+    # capturing flop last, for its setup time
+    set startpoint [get_property $path startpoint]
+    if { [get_ports -quiet [get_full_name $startpoint]] == {} } {
+      set launch [get_full_name [get_cells -of_objects $startpoint]]
+      set stages [linsert [lsearch -all -inline -not -index 0 -exact $stages $launch] 0 [list $launch 1e6]]
+    }
+    if { [get_ports -quiet [get_full_name $endpoint]] == {} } {
+      lappend stages [list [get_full_name [get_cells -of_objects $endpoint]] 0]
+    }
     foreach stage [lsort -real -decreasing -index 1 $stages] {
       if { $slack >= $setup_margin } {
         break
       }
       set cell [get_cells [string map {[ \\[ ] \\]} [lindex $stage 0]]]
-      set inst [$block findInst [lindex $stage 0]]
-      if { ![swappable $inst] } {
-        puts $trials "$endpoint_name [lindex $stage 0] [[$inst getMaster] getName]: kept"
+      set inst [find_inst [lindex $stage 0]]
+      if { $inst == "NULL" || ![swappable $inst] } {
+        puts $trials "$endpoint_name [lindex $stage 0]: kept"
         continue
       }
       set original [[$inst getMaster] getName]
       set best $original
       set best_slack $slack
       set worst [sta::worst_slack -max -scene slow]
-      set hold_floor [expr { min($hold_margin, [output_hold_slack $cell]) }]
+      set hold_floor [expr { min($hold_margin, [cell_hold_slack $cell]) }]
       foreach twin [twins [$inst getMaster]] {
         if { [string match *_SL $twin] && ![string match *_SL $original] && $slvt >= $slvt_limit } {
           continue
@@ -169,10 +143,10 @@ for { set round 1 } { $round <= 10 } { incr round } {
         set new_slack [endpoint_slack $endpoint]
         puts $trials [format "%s %s %s to %s: endpoint %.2f to %.2f ps, worst %.2f to %.2f ps, hold %.2f ps (floor %.2f)" \
           $endpoint_name [lindex $stage 0] $original $twin $slack $new_slack $worst [sta::worst_slack -max -scene slow] \
-          [output_hold_slack $cell] $hold_floor]
+          [cell_hold_slack $cell] $hold_floor]
         if { $new_slack > $best_slack + 0.05
              && [sta::worst_slack -max -scene slow] >= min($worst, $new_slack) - 0.01
-             && [output_hold_slack $cell] >= $hold_floor } {
+             && [cell_hold_slack $cell] >= $hold_floor } {
           set best $twin
           set best_slack $new_slack
         }

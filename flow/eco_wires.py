@@ -7,6 +7,7 @@ which the router treats as fixed metal. Only the routed nets' wires come back
 from the scratch copy, into the edited database, where no other net was
 touched.
 
+  planned EDITED_ODB OUT
   sites   ODB CHANGED_NETS X1 Y1 X2 Y2 OUT
   placed  EDITED_ODB ECO_REPORT BUSY_SITES
   hold    EDITED_ODB ECO_REPORT HELD_ODB NETS_FILE
@@ -189,6 +190,18 @@ def placed(edited_odb, eco_report, busy_sites):
     if on_busy:
         fail(f"{len(on_busy)} new cells stand on busy sites: {on_busy}")
     print(f"eco wires: {len(added)} new cells, none on a busy site")
+
+
+def planned(edited_odb, out_path):
+    """The route's list for an edit that names no nets: every signal net
+    that the edit left without wires."""
+    _, block = read_block(edited_odb)
+    names = open_nets(block)
+    if not names:
+        fail(f"{edited_odb}: no signal net without wires")
+    with open(out_path, "w") as out:
+        out.write("".join(f"rerouted {name}\n" for name in names))
+    print(f"eco wires: {len(names)} signal nets without wires in {edited_odb}")
 
 
 def held_shapes(wire):
@@ -465,9 +478,9 @@ def shapes(odb_path, eco_report, x1, y1, x2, y2, out_path):
 
 
 if __name__ == "__main__":
-    commands = {"sites": sites, "placed": placed, "hold": hold, "splice": splice, "compare": compare,
+    commands = {"planned": planned, "sites": sites, "placed": placed, "hold": hold, "splice": splice, "compare": compare,
                 "markers": markers, "shapes": shapes}
-    arguments = {"sites": 7, "placed": 3, "hold": 4, "splice": 4, "compare": 4, "markers": 3, "shapes": 7}
+    arguments = {"planned": 2, "sites": 7, "placed": 3, "hold": 4, "splice": 4, "compare": 4, "markers": 3, "shapes": 7}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != arguments[sys.argv[1]] + 2:
         fail(__doc__)
     commands[sys.argv[1]](*sys.argv[2:])

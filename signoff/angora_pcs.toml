@@ -4,7 +4,7 @@ patience = 3
 
 # The ECO sessions take their parasitics from a run with layout = "route".
 [vars]
-layout = "eco_swap"
+layout = "eco_shift_swap"
 
 [files]
 synth = "build/synth/angora_pcs.v"
