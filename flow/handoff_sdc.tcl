@@ -111,19 +111,29 @@ foreach {match side value clock} [regexp -all -inline -line {^set_clock_uncertai
 }
 
 # The clock arrival at an output's reference register at which sign-off
-# captures the port, common-path credit included, from the port's own slack
-# and arrival on its worse edge:
+# captures the port, common-path credit included, from the slack and arrival
+# of the worst path that a clock launches to the port, on its worse edge:
 #   setup: slack = period + capture - uncertainty - budget - arrival
 #   hold:  slack = arrival - capture - uncertainty + budget
-# A port that no path reaches on that side keeps the register's arrival.
+# Paths under a path delay are left out, because their slack says nothing of
+# the capture edge. In scan_shift the unclocked strap_rate_lo reaches
+# dfi_frequency through logic under its max_delay, and that path's slack with
+# the clocked path's arrival put the capture 8.9 ns early at the slow corner.
+# A port that no clocked path reaches on that side keeps the register's
+# arrival.
 proc capture_arrival { port side budget clock register_arrival } {
-  set pin [sta::get_port_pin [get_ports $port]]
   set least {}
   foreach edge {rise fall} {
-    set slack [get_property $pin slack_${side}_$edge]
-    set arrival [get_property $pin arrival_${side}_$edge]
-    if { [string is double -strict $slack] && abs($slack) < 1e9 && ($least eq {} || $slack < [lindex $least 0]) } {
-      set least [list $slack $arrival]
+    foreach end [find_timing_paths -from [all_clocks] -${edge}_to [get_ports $port] -path_delay $side \
+                   -group_path_count 10 -endpoint_path_count 10] {
+      if { [$end is_path_delay] } {
+        continue
+      }
+      set slack [get_property $end slack]
+      set arrival [get_property [lindex [get_property $end points] end] arrival]
+      if { [string is double -strict $slack] && abs($slack) < 1e9 && ($least eq {} || $slack < [lindex $least 0]) } {
+        set least [list $slack $arrival]
+      }
     }
   }
   if { $least eq {} } {
@@ -142,6 +152,8 @@ set moved_budgets 0
 set largest_credit 0.0
 set largest_capture 0.0
 set moved_bounds 0
+set output_moves {}
+set bounds {}
 array set dropped {}
 foreach command [split $text "\n"] {
   set command [string trim $command]
@@ -215,6 +227,13 @@ foreach command [split $text "\n"] {
         set capture [capture_arrival [lindex $ports 0] $side $value $clock $arrival]
         set delay [expr { $value - $capture }]
         set largest_capture [expr { max($largest_capture, abs($capture - $arrival)) }]
+        if { $side eq "max" } {
+          set output [lindex $ports 0]
+          if { [dict exists $output_moves $output] && abs([dict get $output_moves $output] + $capture) > 1e-3 } {
+            utl::error HOF 14 "Output budgets of $output moved by different amounts."
+          }
+          dict set output_moves $output [expr { -$capture }]
+        }
       }
       regsub {^(\S+) \S+} $command "\\1 [format %.4f $delay]" moved
       lappend kept [string map [list -SIDE -$side] $moved]
@@ -223,52 +242,9 @@ foreach command [split $text "\n"] {
     continue
   }
 
-  # A bound that ignores clock latency is counted from the clock port in the
-  # same way, one port at a time, so that the worst path keeps its slack:
-  # from an input, each register's early clock arrival comes off the bound
-  # and the capture clock's setup uncertainty, which such a bound leaves
-  # out, goes on it; to an output, the port's late arrival, latency
-  # included, goes on it.
+  # bounds once every output budget is moved
   if { $verb eq "set_max_delay" && [regexp {\s-ignore_clock_latency(\s|$)} $command] } {
-    set bound [lindex [regexp -all -inline {\S+} $command] end]
-    set from [regexp {\s-from\s} $command]
-    set to [regexp {\s-to\s} $command]
-    if { $from == $to || [regexp {get_(pins|cells|nets|clocks)\M} $command] } {
-      incr dropped($verb)
-      continue
-    }
-    foreach port [port_names $command] {
-      set pin [sta::get_port_pin [get_ports $port]]
-      set least [get_property $pin slack_max]
-      if { abs($least) > 1e9 } {
-        utl::error HOF 6 "No path reaches the bound on $port."
-      }
-      if { $from } {
-        # Each end's slack is read before any arrival, whose search would
-        # free the path ends.
-        set ends {}
-        foreach end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-          lappend ends [get_property $end endpoint] [get_property $end slack] [get_name [get_property $end endpoint_clock]]
-        }
-        set margin -1e30
-        foreach {endpoint slack capture} $ends {
-          set clock [clock_pin $endpoint]
-          set arrival [expr { $clock eq {} ? 0.0 : [get_property $clock arrival_min_rise] }]
-          if { [info exists master($capture)] } {
-            set capture $master($capture)
-          }
-          set margin [expr { max($margin, $bound - $slack - $arrival + [dict get $setup_uncertainty $capture]) }]
-        }
-        if { $margin < -1e29 } {
-          utl::error HOF 5 "No path from $port under its bound."
-        }
-        lappend kept "set_max_delay -from \[get_ports {$port}\] [format %.4f [expr { $least + $margin }]]"
-      } else {
-        set arrival [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
-        lappend kept "set_max_delay -to \[get_ports {$port}\] [format %.4f [expr { $least + $arrival }]]"
-      }
-      incr moved_bounds
-    }
+    lappend bounds $command
     continue
   }
 
@@ -278,6 +254,72 @@ foreach command [split $text "\n"] {
   }
   if { $command ni $kept } {
     lappend kept $command
+  }
+}
+
+# A bound that ignores clock latency is counted from the clock port in the
+# same way, one port at a time, so that the worst path keeps its slack:
+# from an input, each register's early clock arrival comes off the bound
+# and the capture clock's setup uncertainty, which such a bound leaves
+# out, goes on it; to an output, the port's late arrival, latency
+# included, goes on it.
+# A path from a bound input to an output port (strap_rate_lo to
+# dfi_frequency) gets a bound of its own. The block takes the output's
+# budget off the bound as written, so this bound is moved by as much as the
+# budget was, and the uncertainty goes on it.
+foreach command $bounds {
+  set verb set_max_delay
+  set bound [lindex [regexp -all -inline {\S+} $command] end]
+  set from [regexp {\s-from\s} $command]
+  set to [regexp {\s-to\s} $command]
+  if { $from == $to || [regexp {get_(pins|cells|nets|clocks)\M} $command] } {
+    incr dropped($verb)
+    continue
+  }
+  foreach port [port_names $command] {
+    set pin [sta::get_port_pin [get_ports $port]]
+    set least [get_property $pin slack_max]
+    if { abs($least) > 1e9 } {
+      utl::error HOF 6 "No path reaches the bound on $port."
+    }
+    if { $from } {
+      # Each end's slack is read before any arrival, whose search would
+      # free the path ends.
+      set ends {}
+      foreach end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $end endpoint] [get_property $end slack] [get_name [get_property $end endpoint_clock]]
+      }
+      if { [llength $ends] == 0 } {
+        utl::error HOF 5 "No path from $port under its bound."
+      }
+      set margin -1e30
+      set register_least 1e30
+      foreach {endpoint slack capture} $ends {
+        if { [info exists master($capture)] } {
+          set capture $master($capture)
+        }
+        set uncertainty [dict get $setup_uncertainty $capture]
+        if { [$endpoint is_top_level_port] } {
+          set output [get_full_name $endpoint]
+          set move [expr { [dict exists $output_moves $output] ? [dict get $output_moves $output] : 0.0 }]
+          lappend kept "set_max_delay -from \[get_ports {$port}\] -to \[get_ports {$output}\] [format %.4f [expr { $bound + $uncertainty + $move }]]"
+          incr moved_bounds
+          continue
+        }
+        set clock [clock_pin $endpoint]
+        set arrival [expr { $clock eq {} ? 0.0 : [get_property $clock arrival_min_rise] }]
+        set margin [expr { max($margin, $bound - $slack - $arrival + $uncertainty) }]
+        set register_least [expr { min($register_least, $slack) }]
+      }
+      if { $margin > -1e29 } {
+        lappend kept "set_max_delay -from \[get_ports {$port}\] [format %.4f [expr { $register_least + $margin }]]"
+        incr moved_bounds
+      }
+    } else {
+      set arrival [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+      lappend kept "set_max_delay -to \[get_ports {$port}\] [format %.4f [expr { $least + $arrival }]]"
+      incr moved_bounds
+    }
   }
 }
 file delete $full
