@@ -3,11 +3,11 @@
 # Cells that only shift paths use take slower twins of the same outline, so
 # no wire changes and the extraction stays valid. Functional paths don't
 # pass these cells, and shift paths have most of the 10 ns period for setup.
-# The session holds the fast corner alone, as sign-off times it. With both
-# corners loaded, clk_sch, which is generated at the clock switch, takes the
-# slow corner's latency at the fast one too, and the scan inputs' hold reads
-# several ps better than in sign-off. Setup is checked at this corner only,
-# and shift paths have most of the 10 ns period at the slow one.
+# The session holds the fast corner alone, as sign-off times hold there, and
+# reads the extraction before the constraints, whose port budgets take the
+# register nearest the mean clock arrival when they are read. Setup is
+# checked at this corner only, and shift paths have most of the 10 ns period
+# at the slow one.
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message STA 1140
@@ -20,8 +20,8 @@ foreach lib $::env(FAST_LIBS) {
 }
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE fast
-read_sdc $::env(SDC_DIR)/scan_shift.sdc
 read_spef $::env(SWAP_SPEF_DIR)/FF.spef
+read_sdc $::env(SDC_DIR)/scan_shift.sdc
 source flow/eco_common.tcl
 source flow/eco_twins.tcl
 

@@ -6,6 +6,11 @@
 source flow/load.tcl
 read_checkpoint
 set ::clock_tree_built 1
+
+# The extraction comes before the constraints, whose port budgets take the
+# register nearest the mean clock arrival when they are read.
+read_spef -corner slow $::env(SWAP_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(SWAP_SPEF_DIR)/FF.spef
 read_constraints $::env(SDC_DIR)/func_hi.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
@@ -13,8 +18,7 @@ set_dont_use $::env(DONT_USE)
 # Scan flops are barred from mapping, since the flow swaps them in itself,
 # but their SLVT twins may replace them here.
 set ::env(DONT_USE) [lsearch -all -inline -not -exact $::env(DONT_USE) SDF*]
-read_spef -corner slow $::env(SWAP_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(SWAP_SPEF_DIR)/FF.spef
+
 write_timing_report $stage_dir/timing_before.rpt func_hi
 source flow/eco_common.tcl
 source flow/eco_twins.tcl
