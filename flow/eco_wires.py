@@ -340,7 +340,10 @@ def markers(check_report, nets_file, held_odb):
         nets = {word.split(":", 1)[1] for word in sources.split() if word.startswith("net:")}
         if nets & routed and nets - routed:
             box = [round(float(value) * 1000) for value in (x1, y1, x2, y2)]
-            found.append((kind, layer, box, sorted(nets - routed)))
+            # the rule check runs in tiles, and a marker on a tile's edge
+            # comes in both
+            if (kind, layer, box, sorted(nets - routed)) not in found:
+                found.append((kind, layer, box, sorted(nets - routed)))
     if text.count("violation type") != len(re.findall(pattern, text)):
         fail(f"{check_report}: a marker could not be read")
     if not found:
