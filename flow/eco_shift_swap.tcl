@@ -94,17 +94,6 @@ proc hold_slack { endpoint } {
   return [get_property $path slack]
 }
 
-proc cell_setup_slack { cell } {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin slack_max]
-    if { $slack ne "" && $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # swaps
 # Along each hold path within the margin at either corner, the shift-only
 # cells are tried against every twin. The twin that gains most at the
@@ -148,7 +137,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
       foreach twin [twins [$inst getMaster]] {
         replace_cell $cell [lindex [get_lib_cells */$twin] 0]
         set new_slack [hold_slack $endpoint]
-        set setup [cell_setup_slack $cell]
+        set setup [cell_slack $cell max]
         puts $trials [format "%s %s %s to %s: hold %.2f to %.2f ps, setup through the cell %.2f ps" \
           $endpoint_name $name $original $twin $slack $new_slack $setup]
         if { $new_slack > $best_slack + 0.05 && $setup >= $setup_margin } {

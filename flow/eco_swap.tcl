@@ -133,7 +133,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
       set best $original
       set best_slack $slack
       set worst [sta::worst_slack -max -scene slow]
-      set hold_floor [expr { min($hold_margin, [cell_hold_slack $cell]) }]
+      set hold_floor [expr { min($hold_margin, [cell_slack $cell min]) }]
       foreach twin [twins [$inst getMaster]] {
         if { [string match *_SL $twin] && ![string match *_SL $original] && $slvt >= $slvt_limit } {
           continue
@@ -147,10 +147,10 @@ for { set round 1 } { $round <= 10 } { incr round } {
         set new_slack [endpoint_slack $endpoint]
         puts $trials [format "%s %s %s to %s: endpoint %.2f to %.2f ps, worst %.2f to %.2f ps, hold %.2f ps (floor %.2f)" \
           $endpoint_name [lindex $stage 0] $original $twin $slack $new_slack $worst [sta::worst_slack -max -scene slow] \
-          [cell_hold_slack $cell] $hold_floor]
+          [cell_slack $cell min] $hold_floor]
         if { $new_slack > $best_slack + 0.05
              && [sta::worst_slack -max -scene slow] >= min($worst, $new_slack) - 0.01
-             && [cell_hold_slack $cell] >= $hold_floor } {
+             && [cell_slack $cell min] >= $hold_floor } {
           set best $twin
           set best_slack $new_slack
         }

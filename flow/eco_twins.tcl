@@ -40,11 +40,11 @@ proc cell_counts {} {
   return [list $cells $slvt]
 }
 
-# The worst hold slack at any pin of a cell.
-proc cell_hold_slack { cell } {
+# The worst slack at any pin of a cell, setup (max) or hold (min).
+proc cell_slack { cell side } {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin slack_$side]
     if { $slack ne "" && $slack < $worst } {
       set worst $slack
     }
