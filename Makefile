@@ -30,10 +30,10 @@ FINAL_STAGE := eco_shift_swap
 scripts_floorplan := flow/scan_swap.tcl
 scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 sdc_shift_hold := $(SDC_DIR)/scan_shift.sdc
-scripts_eco_func := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk scripts/clock_duty.tcl
+scripts_eco_func := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
 scripts_eco_shift := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk
 sdc_eco_shift := $(SDC_DIR)/scan_shift.sdc
-scripts_eco := flow/eco_wires.py flow/eco_held_route.sh flow/eco_held_route.tcl flow/eco_check_drc.tcl flow/eco_finish.tcl flow/eco.mk
+scripts_eco := flow/eco_route.tcl flow/eco.mk
 scripts_eco_swap := flow/eco_common.tcl flow/eco_twins.tcl flow/eco.mk
 scripts_eco_shift_swap := flow/eco_common.tcl flow/eco_twins.tcl flow/eco.mk
 sdc_eco_shift_swap := $(SDC_DIR)/scan_shift.sdc
@@ -131,7 +131,6 @@ endef
 $(eval $(call extraction_rule,eco_func,route))
 $(eval $(call extraction_rule,eco_swap,eco))
 ECO_SPEF_DIR := $(BUILD)/eco_func/parasitics
-ECO_RELEASED_DEF := $(BUILD)/route/$(DESIGN).def
 SWAP_SPEF_DIR := $(BUILD)/eco_swap/parasitics
 $(BUILD)/eco_func/$(DESIGN).odb $(BUILD)/eco_shift/$(DESIGN).odb: $(ECO_SPEF_DIR)/SS.spef
 $(BUILD)/eco_swap/$(DESIGN).odb $(BUILD)/eco_shift_swap/$(DESIGN).odb: $(SWAP_SPEF_DIR)/SS.spef

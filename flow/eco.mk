@@ -11,11 +11,10 @@ ECO_CLOCK_SLEW_PS := 60
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 5
 
-# Held routes, each with the last one's markers as obstructions or, where a
-# marker came back, its held net routed as well. The router's rule check
-# looks this far (database units) around the cells of the routed nets.
-ECO_HELD_ATTEMPTS := 4
-ECO_SITE_MARGIN := 20000
+# The ECO route tries again when the router finds a pin without access
+# (DRT-1231), with that pin's net unrouted too. The last attempt routes every
+# signal net from its guides.
+ECO_ROUTE_ATTEMPTS := 3
 
 # The swap stage changes only Vt flavours and same-outline drives, so the
 # extraction of the routed ECO layout stays valid. It stops short of the SLVT

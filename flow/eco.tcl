@@ -1,36 +1,37 @@
-# ECO detailed route of the nets that the edits unrouted, in a scratch copy
-# whose other nets are held as fixed metal (flow/eco_held_route.sh)
-# Routed in the database itself, the router stopped on scan-enable pins
-# without access (DRT-1231) on nets that no edit had touched, and its last
-# resort, a route of every net, lost what the edits had gained. In the held
-# copy no other wire can move, and the stage fails if one did.
+# ECO detailed route, one session an attempt (flow/eco_route.tcl)
+# The router can stop on a pin that it finds no access to (DRT-1231), on a
+# net that the edits did not touch. The next attempt then unroutes that net
+# as well, and the last one routes every signal net from its guides.
 set stage_dir $::env(STAGE_DIR)
-set edited $::env(STAGE_INPUT)
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+set unreached_file $stage_dir/unreached_pins.txt
+set unreached {}
 set start [clock seconds]
 
-proc step { name args } {
-  set log $::stage_dir/$name.log
-  set failed [catch { exec {*}$args > $log 2>@1 } message]
-  set channel [open $log]
-  set text [read $channel]
+for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
+  set out [open $unreached_file w]
+  puts $out [join $unreached "\n"]
+  close $out
+  set ::env(ECO_UNREACHED_PINS) $unreached_file
+  set ::env(ECO_ROUTE_ALL) [expr { $attempt == $attempts }]
+  set log $stage_dir/route_attempt_$attempt.log
+  puts "eco route: attempt $attempt, [llength $unreached] unreached pins, every net: $::env(ECO_ROUTE_ALL)"
+  set failed [catch { exec openroad -no_init -no_splash -exit flow/eco_route.tcl > $log 2>@1 } message]
+  set text [read [set channel [open $log]]]
   close $channel
-  puts [string trimright $text]
-  puts "eco route: $name ended after [expr { [clock seconds] - $::start }] s"
-  if { $failed } {
-    puts "eco route: $name failed: $message"
+  puts $text
+  puts "eco route: attempt $attempt ended after [expr { [clock seconds] - $start }] s"
+  if { !$failed } {
+    exit 0
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if { $found == {} } {
+    puts "eco route: attempt $attempt failed without DRT-1231: $message"
     exit 1
   }
+  foreach { line pin } $found {
+    lappend unreached $pin
+  }
 }
-
-foreach file [glob -nocomplain $stage_dir/forced_nets.txt $stage_dir/obstructions.txt] {
-  file delete $file
-}
-step planned openroad -python -no_splash -exit flow/eco_wires.py planned $edited $stage_dir/eco.rpt
-set ::env(EDITED) $edited
-set ::env(ECO_REPORT) $stage_dir/eco.rpt
-step held_route flow/eco_held_route.sh
-set ::env(STAGE_INPUT) $stage_dir/spliced.odb
-step finish openroad -no_init -no_splash -exit flow/eco_finish.tcl
-step compare openroad -python -no_splash -exit flow/eco_wires.py compare $::env(ECO_RELEASED_DEF) \
-  $stage_dir/$::env(DESIGN).def $stage_dir/routed_nets.txt $stage_dir/wire_changes.rpt
-file delete $stage_dir/held.odb $stage_dir/spliced.odb $stage_dir/routed_copy.odb
+puts "eco route: no attempt succeeded"
+exit 1

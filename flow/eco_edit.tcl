@@ -6,20 +6,17 @@ source flow/load.tcl
 read_checkpoint
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-set block [ord::get_db_block]
-
-# parasitics and constraints
-# Nets that an earlier ECO session changed keep the extraction of the routed
-# layout, which was taken before that change. These are a few nets, and the
-# sign-off run judges the result with a new extraction. The port budgets take
-# the register nearest the mean clock arrival when the SDC is read, so the
-# extraction comes first, as in sign-off. Read before it, they took another
-# register, and scan input hold read 11 ps better than in sign-off.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 read_constraints $::env(SDC_DIR)/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# parasitics
+# Nets that an earlier ECO session changed keep the extraction of the routed
+# layout, which was taken before that change. These are a few nets, and the
+# sign-off run judges the result with a new extraction.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 write_timing_report $stage_dir/timing_before_$mode.rpt $mode
 
 remove_fillers
@@ -36,25 +33,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 global_route -start_incremental
 elapsed "incremental global route started"
-
-# clock inverters
-# In func_hi the root and the three H-tree levels of clk_sch become clock
-# inverters of their buffers' outlines. Every cell on the path delays the
-# falling edge more than the rising one, and with four inverting levels each
-# edge takes the rising delay of two of them and the falling delay of the
-# other two (record *clk_sch duty on the routed layout*). The inverters'
-# pins lie elsewhere in the cell, so their nets are routed again.
-set inverters {}
-if { $mode == "func_hi" } {
-  source scripts/clock_duty.tcl
-  lassign [clock_duty::apply_inverters $block $clock_duty::routed_inverters] swapped inverter_nets
-  foreach swap $swapped {
-    lassign $swap name old new
-    puts "clock inverters: $name $old to $new"
-    lappend inverters [$block findInst $name]
-  }
-}
-elapsed "clock inverters"
 
 # clock pin slew
 # A clock net whose sinks see more than the slew limit at the slow corner is
@@ -257,13 +235,12 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # nets to route again
-# The nets of new and moved cells and of the clock inverters lose their
-# wires here. The incremental
+# The nets of new and moved cells lose their wires here. The incremental
 # global route drops the wires of every other net that the repair changed
 # (pins swapped, loads moved, a master swapped in place), so those are
 # routed again as well.
 set rerouted {}
-foreach inst [concat $moved $inverters] {
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {

@@ -7,7 +7,6 @@ which the router treats as fixed metal. Only the routed nets' wires come back
 from the scratch copy, into the edited database, where no other net was
 touched.
 
-  planned EDITED_ODB OUT
   sites   ODB CHANGED_NETS X1 Y1 X2 Y2 OUT
   placed  EDITED_ODB ECO_REPORT BUSY_SITES
   hold    EDITED_ODB ECO_REPORT HELD_ODB NETS_FILE
@@ -192,18 +191,6 @@ def placed(edited_odb, eco_report, busy_sites):
     print(f"eco wires: {len(added)} new cells, none on a busy site")
 
 
-def planned(edited_odb, out_path):
-    """The route's list for an edit that names no nets: every signal net
-    that the edit left without wires."""
-    _, block = read_block(edited_odb)
-    names = open_nets(block)
-    if not names:
-        fail(f"{edited_odb}: no signal net without wires")
-    with open(out_path, "w") as out:
-        out.write("".join(f"rerouted {name}\n" for name in names))
-    print(f"eco wires: {len(names)} signal nets without wires in {edited_odb}")
-
-
 def held_shapes(wire):
     """The wire's shapes, those of non-default rule paths widened by the
     rule's extra spacing, so that new wires keep the clock trees' spacing
@@ -340,10 +327,7 @@ def markers(check_report, nets_file, held_odb):
         nets = {word.split(":", 1)[1] for word in sources.split() if word.startswith("net:")}
         if nets & routed and nets - routed:
             box = [round(float(value) * 1000) for value in (x1, y1, x2, y2)]
-            # the rule check runs in tiles, and a marker on a tile's edge
-            # comes in both
-            if (kind, layer, box, sorted(nets - routed)) not in found:
-                found.append((kind, layer, box, sorted(nets - routed)))
+            found.append((kind, layer, box, sorted(nets - routed)))
     if text.count("violation type") != len(re.findall(pattern, text)):
         fail(f"{check_report}: a marker could not be read")
     if not found:
@@ -481,9 +465,9 @@ def shapes(odb_path, eco_report, x1, y1, x2, y2, out_path):
 
 
 if __name__ == "__main__":
-    commands = {"planned": planned, "sites": sites, "placed": placed, "hold": hold, "splice": splice, "compare": compare,
+    commands = {"sites": sites, "placed": placed, "hold": hold, "splice": splice, "compare": compare,
                 "markers": markers, "shapes": shapes}
-    arguments = {"planned": 2, "sites": 7, "placed": 3, "hold": 4, "splice": 4, "compare": 4, "markers": 3, "shapes": 7}
+    arguments = {"sites": 7, "placed": 3, "hold": 4, "splice": 4, "compare": 4, "markers": 3, "shapes": 7}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != arguments[sys.argv[1]] + 2:
         fail(__doc__)
     commands[sys.argv[1]](*sys.argv[2:])
