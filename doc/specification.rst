@@ -2013,6 +2013,25 @@ One mutant of the draw survives, and no port-level test can reach it.
 It was put into a copy of the RTL by ``tests/cases/mutants/echo_low_seen_stuck.patch``,
 and all twelve runs pass on it.
 
+A second mutant of the draw, ``refresh_flush`` stuck at 1 in the condition
+that clears the flush count of pseudo-channel 0's refresh unit
+(``rtl/pcs_refresh.sv:66``), is proved equivalent by sign-off in some runs and
+left a survivor in others, when its proof runs out of time. Outside a flush
+the count would keep its value and count down with each REFPB, instead of
+reading zero. It is zero whenever the flush ends, so nothing changes. The
+flush runs only in step 4 after a clk_sch reset (see After a clk_sch reset),
+and the sequencer leaves that step only when both pseudo-channels report their
+16 refreshes done. A pseudo-channel reports done only with a count of zero,
+which then stays zero to the end of the flush. A clk_sch reset clears the
+count and the sequencer on the same edge, since both take the same
+synchronized reset, and a rate switch or PHY update starts only after the
+flush. We proved this by k-induction in SymbiYosys on the sequencer, both
+refresh units and a copy of pseudo-channel 0's unit with the mutant, with
+every other input free. From the first reset edge on, the count is zero
+whenever no flush is requested, and the copy's state and outputs equal those
+of pseudo-channel 0. All twelve runs pass on the copy of the RTL made by
+``tests/cases/mutants/refresh_flush_stuck.patch``.
+
 The Murphi models are described under Formal models. The project's own checks
 cover what sign-off does not measure:
 
