@@ -1,13 +1,12 @@
 # Shift hold on the swapped layout, timed in scan_shift with the sign-off
 # extraction of the ECO route
 # Cells that only shift paths use take slower twins of the same outline, so
-# no wire changes and the extraction stays valid. Functional paths don't
-# pass these cells, and shift paths have most of the 10 ns period for setup.
-# The session holds the fast corner alone, as sign-off times hold there, and
-# reads the extraction before the constraints, whose port budgets take the
-# register nearest the mean clock arrival when they are read. Setup is
-# checked at this corner only, and shift paths have most of the 10 ns period
-# at the slow one.
+# no wire changes and the extraction stays valid, and no functional path
+# sees them. The session holds the fast corner alone, as sign-off times hold
+# there, and reads the extraction before the constraints, whose port budgets
+# take the register nearest the mean clock arrival when they are read. Setup
+# is checked at this corner only, since shift paths have most of the 10 ns
+# period at the slow one.
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message STA 1140
@@ -95,9 +94,9 @@ proc hold_slack { endpoint } {
 }
 
 # swaps
-# Along each hold path within the margin at either corner, the shift-only
-# cells are tried against every twin. The twin that gains most at the
-# endpoint stays, while setup through the cell keeps the margin.
+# Along each hold path within the margin, the shift-only cells are tried
+# against every twin. The twin that gains most at the endpoint stays, while
+# setup through the cell keeps the margin.
 set swaps {}
 set trials [open $stage_dir/eco_shift_swap_trials.log w]
 for { set round 1 } { $round <= 5 } { incr round } {
