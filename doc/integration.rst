@@ -277,7 +277,8 @@ in the timing sessions that load the whole block.
 
 The views of releases 1.1 and 1.1.1, the counter clear ECO, came from the
 ECO's final database by ``make handoff_counter_clear`` at commit 75af94b.
-Release 1.2 is a new run of the flow, and ``make handoff`` writes its views.
+Release 1.2.1 is release 1.2's layout with Vt swaps, and ``make handoff``
+writes its views.
 
 .. list-table::
    :header-rows: 1
@@ -536,14 +537,11 @@ other drivers were not measured at them.
 Figures
 =======
 
-The figures are from release 1.0.2, the layout of commit de4f00e, built
-from an empty build folder in one invocation of ``make signoff``.
-"Sign-off" is the sign-off command in that run, "own checks" the project's
-checks in the same run, "gate level" its routed-netlist runs, and
-"hand-off" ``make handoff`` on the same build at commit 337e53b (run record
-*Release 1.0.2*) and again at a1cce14, which gave the same views apart from
-the Liberty models (run record *Hand-off views*). The figures equal release
-1.0.1's.
+The figures are from release 1.2.1, at commit 86e04d8 (run record
+*Release 1.2.1*). "Sign-off" is ``signoff run signoff/angora_pcs.toml
+--record`` on its layout, "own checks" the project's checks in ``make
+signoff`` on the same layout, "gate level" its routed-netlist runs, and
+"hand-off" ``make handoff`` on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -556,34 +554,34 @@ the Liberty models (run record *Hand-off views*). The figures equal release
      - 213.84 x 106.92 um (22,864 um2)
      - sign-off
    * - Cells, core utilization
-     - 76,607, 57.0%
+     - 76,278, 56.7%
      - sign-off
    * - Signal pins, west, east, south
      - 104, 133, 102
      - hand-off
    * - clk_sch insertion from the east pins and skew, slow corner
-     - 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); 71 ps with the early derate at the earliest sink; 230 ps at the fast corner
+     - 340 and 32 ps (func_hi), 338 and 32 ps (func_lo)
      - own checks
    * - clk_fab insertion and skew, slow corner
-     - 137 and 23 ps
+     - 129 and 17 ps
      - own checks
    * - Clock skew and port skew
-     - 25 and 12 ps
+     - 27 and 10 ps
      - sign-off
    * - Setup slack, slow corner
-     - +3.7 ps in func_hi, +9.7 ps in func_lo, +292 ps in scan_shift
+     - +2.5 ps in func_hi, +2.5 ps in func_lo, +345 ps in scan_shift
      - sign-off
    * - Hold slack, fast corner
-     - +4.1 ps in func_hi and func_lo, +5.1 ps in scan_shift
+     - +5.6 ps in func_hi and func_lo, +0.45 ps in scan_shift
      - sign-off
    * - Clock-pin slew, typical corner
-     - 52.0 ps, limit 60 ps
+     - 43.3 ps, limit 60 ps
      - sign-off
    * - Static IR drop, power
-     - 2.68% (18.8 mV) of 3%, at 46.6 mW in *test=workload_hi*
+     - 2.67% (18.7 mV) of 3%, at 46.6 mW in *test=workload_hi*
      - sign-off
    * - Wire, DRC
-     - 509 mm, 0 router violations, 0 deck markers
+     - 501 mm, 0 router violations, none of the deck's beyond a stock block's (49 of the die's 242 windows)
      - sign-off
    * - Scan chains
      - 48 chains, longest 260; flush and pattern pass on the routed netlist
@@ -592,15 +590,22 @@ the Liberty models (run record *Hand-off views*). The figures equal release
      - 8 clk_sch cycles at both corners, limit 10
      - gate level
    * - Shortest clk_sch phase at a flop
-     - 598 ps slow, 617 ps fast, against 625 ps (open)
+     - 597 ps slow, 616 ps fast, against 625 ps (open)
      - gate level
    * - Total capacitance, OpenRCX
-     - 89,246.4 fF, equal to the sign-off extraction
+     - 87,336.8 fF, equal to the sign-off extraction
      - hand-off
-
 
 Releases
 ========
+
+Release 1.2.1 is release 1.2 with fifteen cells swapped to another Vt
+flavour of the same outline, three on func_hi setup paths and twelve that
+only shift paths use, so its pins, wires and clock tree are release 1.2's.
+Its port-only SDCs now give ``dfi_frequency`` in scan_shift the output
+budget of its clocked path, where release 1.2's put the capture 8.9 ns
+early, and bound the path from ``strap_rate_lo`` to it on its own. Release
+1.2's views must not be used.
 
 Release 1.2 is a new run of the flow from RTL that mends four faults of
 release 1.1.1, with the counter clear of release 1.1 in its sources. Its
@@ -641,31 +646,27 @@ release 1.2 has it in its RTL.
 What is signed off
 ==================
 
-On the layout of release 1.0.2 (commit de4f00e) the sign-off command gives
-SIGNOFF PASS, in ``make signoff`` and in ``signoff run
-signoff/angora_pcs.toml --release`` (run record *Release 1.0.2*). The design
-is not signed off against every target: the gate-level run of the rate
-switch misses its 625 ps phase target (598 ps at a flop at the slow
-corner), because every cell of the clk_sch path delays the falling edge
-more than the rising one. The figures of the descriptor store paths rest on
-its typical-only view and are estimates.
-
-On the layout of release 1.1.1 the sign-off command's ECO configuration
-gives SIGNOFF OPEN, every check passing but one goal: 110 nets rerouted
-against the edit's 109, the one signal net beside a new pin (run record
-*Counter clear ECO route*). Release 1.1.1 has not yet been built from a
-clean checkout in one invocation.
-
-Release 1.2 is not signed off. The sign-off command fails its layout on
-slack alone: func_hi setup misses by 6.3 ps at 3 endpoints and scan_shift
-hold by 2.9 ps at 6 scan inputs, and every other check passes (run record
-*Release 1.2*). Its views must not be used until a layout of it passes, and
-the figures in this document are release 1.0.2's.
+On the layout of release 1.2.1 the sign-off command gives SIGNOFF PASS, in
+``signoff run signoff/angora_pcs.toml --record`` and with ``--release``
+(run record *Release 1.2.1*). ``make signoff``, reusing every built stage, runs the sign-off command with the same verdict and every own check, and is OPEN on the rate-switch phase alone. The design is not
+signed off against every target: the gate-level run of the rate switch
+misses its 625 ps phase target (597 ps at a flop at the slow corner, 616 ps
+at the fast one), because every cell of the clk_sch path delays the falling
+edge more than the rising one. The figures of the descriptor store paths
+rest on its typical-only view and are estimates. Earlier releases' layouts
+were signed off as their run records give, and none of their views may be
+mixed with release 1.2.1's.
 
 The hand-off views are not checked by sign-off. The LEF, the Liberty models
 and the port-only SDCs have been read into a top of the block alone and
-timed against the block (Timing with the models). On release 1.0.2's
+timed against the block (Timing with the models). On release 1.2.1's
 build no model reads better than the block at any port, and none reads
-more than 0.012 ps worse, and the same holds for release 1.1.1's views.
-They have not been read into a chip-level run, and flat timing of the block in
-the channel has not been run.
+more than 1.089 ps worse (at ``strap_rate_lo`` and ``dfi_frequency``, whose
+path through the idle gate the model writer does not fit exactly).
+The port comparison keeps each port's worst slack, and at ``strap_rate_lo``
+that is the path to ``dfi_frequency``, so it can't show that the models'
+checks from the strap to its internal registers read up to 16 ps better
+than the block's own (678.1 against 662.4 ps at the slow corner in
+scan_shift). That matters only to a chip that loosens the strap's path to
+``dfi_frequency``. The views have not been read into a chip-level run, and
+flat timing of the block in the channel has not been run.

@@ -12,9 +12,10 @@ routed layout, ``routed.png`` shows the routing layers M2 to M7
 (``make image_routed``) and ``layout.png`` the units, macros, power straps
 and clock trunk (``make image_layout``). ``signoff.csv`` is written by ``signoff
 run signoff/angora_pcs.toml --record`` and holds the main figures of the
-sign-off run on release 1.0.2's build A, for the record check. Both
+sign-off run on release 1.2.1's layout, for the record check. Both
 pictures show the layout of release 1.0.2, and ``layout_1_2.png`` and
-``routed_1_2.png`` the same views of release 1.2.
+``routed_1_2.png`` the same views of releases 1.2 and 1.2.1, whose cells
+and wires are the same.
 
 .. list-table::
    :header-rows: 1
@@ -491,4 +492,26 @@ pictures show the layout of release 1.0.2, and ``layout_1_2.png`` and
      - 0 router, DRC passes
      - 11,671
      - 76,278
+     - ``release.rst``
+   * - Release 1.2.1, release 1.2's layout through its ECO route with the swap stage taking scan flops and a new shift-hold swap stage; ``signoff run --record``, ``--release``, ``make signoff``
+     - 644a3a8, 6492d62, c912d41
+     - sign-off PASS (also ``--release``), own checks PASS, gate-level runs (phase open), ``make signoff`` OPEN
+     - +2.5 / +2.5 (extracted)
+     - 0
+     - +5.6, +0.45 (scan_shift)
+     - 0
+     - 0 router, DRC passes
+     - 11,671
+     - 76,278
+     - ``release.rst``
+   * - Clock inverters in the routed tree with a held ECO route (not adopted): the edit grew to 181 new cells and 443 nets, the held route left shorts at new cells' pins, and the second attempt was stopped
+     - 33a9bb7, 51e330d, with a marker step that was not committed
+     - ECO route, unfinished
+     - +10.8 / (estimate)
+     -
+     - +5.0 (estimate)
+     -
+     - 9 shorts, then 115 markers
+     -
+     -
      - ``release.rst``

@@ -1,3 +1,167 @@
+Release 1.2.1
+=============
+
+Release 1.2.1 is release 1.2's layout, through its ECO route, with two swap
+stages after it that change only Vt flavours, so no cell moves and no wire
+changes. The RTL, the constraints and every stage up to ``eco`` are release
+1.2's. It was built in the working checkout in a copy of release 1.2's
+build folder, whose stages up to ``eco`` ``make check_stamps`` accepts at
+86e04d8, so only the two swap stages ran again.
+
+1. ``make eco_shift_swap``: eco_swap 201 s (3 swaps), eco_shift_swap 100 s
+   (12 swaps), then ``make gds``.
+2. ``signoff run signoff/angora_pcs.toml --record -j 8`` (2,565 s beside
+   a held ECO route, below): ``SIGNOFF PASS angora_pcs: 29 passed; not applicable:
+   antenna, rebuilt, levels, faults, record``, committed as
+   ``runs/signoff.csv`` at 6492d62.
+3. ``make signoff`` at c912d41, reusing every built stage (3,648 s):
+   ``make signoff: OPEN (gate_sim_slow: shortest clk_sch phase 597 ps
+   against 625 ps, gate_sim_fast: shortest clk_sch phase 616 ps against
+   625 ps)``. Its sign-off run gives ``SIGNOFF PASS angora_pcs: 30 passed``
+   (1,956 s), record included. check_clock PASS (clk_sch 340/32 ps in
+   func_hi and 338/32 ps in func_lo, clk_fab 129/17 ps), check_slvt PASS
+   (8.9%, 6,764 of 76,278), check_scan PASS (48 chains, longest 260),
+   check_reset PASS, the floorplan check PASS (52.83%), four_state PASS.
+   The gate-level runs match the reference model at both corners (270, 181,
+   93 and 29 commands compared at the slow corner), with resets, handshake,
+   latency (8 cycles) and the counter clear passing, and fail on the phase
+   alone: 597 ps at a flop and 616 ps at the switch output at the slow
+   corner, 616 ps at a descriptor store's clock pin at the fast one. A
+   first ``make signoff``, started beside the release run and the
+   hand-off, lost its sign-off run to the kernel's memory limit after
+   757 s and was stopped; this one ran alone. The shift swap stage, run
+   again at 86e04d8 after a change of its comments, gave the same
+   database, DEF and netlist byte for byte, and a GDS that differs only in
+   its dates (``scripts/compare_builds.py --digest``).
+4. ``signoff run signoff/angora_pcs.toml --release --out ... -j 6`` at
+   6492d62 (3,544 s, beside the hand-off): ``SIGNOFF PASS angora_pcs: 30
+   passed; not applicable: antenna, rebuilt, levels, faults``, record 19 of
+   19 against the recorded figures. Its mutants check caught 29 of 30 and
+   20 of 20, where the recorded run had 19 of 20 in the control draw: the
+   survivor there, ``refresh_flush`` stuck at 1 in pseudo-channel 0's flush
+   count, is equivalent at the ports, and sign-off's own proof of it
+   finished this time (*Angora-PCS specification*, Verification).
+5. ``make -j2 handoff THREADS=2`` with the recorded run's extraction
+   (about 40 minutes, 3,742 s in the tool sessions, beside the release
+   run): every view written, and each of the six models passes its
+   comparison with the block, 0.007 to 1.089 ps worse and never better;
+   the hand-off extraction's total capacitance equals sign-off's
+   (87,336.8 fF).
+
+Not run: ``make signoff`` from a clean checkout with an empty build folder
+in one invocation, which would repeat release 1.2's ECO route of 8,344 s,
+and a second build for ``make compare_builds``. CI from a clean clone of
+c912d41 passed in 1,471 s, beside ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.2
+     - Release 1.2.1
+   * - Setup, func_hi / func_lo / scan_shift, SS (ps)
+     - -6.342 / +2.520 / +345.3
+     - +2.508 / +2.520 / +345.3
+   * - Hold, func_hi and func_lo / scan_shift, FF (ps)
+     - +5.552 / -2.903
+     - +5.552 / +0.451
+   * - Hold, scan_shift, TT and SS (ps)
+     - +2.048 and +6.089
+     - +8.021 and +15.081
+   * - SLVT cells
+     - 6,790 of 76,278
+     - 6,764 of 76,278
+   * - Power, IR drop
+     - 46.6 mW, 2.67%
+     - 46.6 mW, 2.67%
+
+Setup
+-----
+
+Release 1.2's three failing paths start at the ingress FIFO's read
+pointer, ``u_ingress_fifo.read_binary[0]_reg``, an LVT scan flop whose
+clock-to-output delay of 76 ps was the largest stage of each path. Every
+gate after it was SLVT already, and the swap stage left registers alone, so
+it had nothing left to try. The stage now takes each path's launching and
+capturing scan flops as candidates too, against their SLVT twins, under the
+same hold floor at every pin of the cell. The launching flop's swap took the
+worst endpoint from -15.1 to +0.4 ps in the stage's timing, and two gates
+took the rest past the 2 ps margin: 3 swaps in all, where release 1.2 made
+29, and func_hi at +2.5 ps in the stage and in sign-off alike.
+
+Hold in scan_shift
+------------------
+
+Each SDC's port budgets (``at_mean_arrival``) reference the register
+nearest the mean clock arrival, which is chosen when the SDC is read.
+Sign-off reads the extraction first and the ECO sessions read the SDC
+first, so the sessions chose another register, whose arrival came 11 ps
+later with the extraction. Scan input hold read +8.2 ps in the flow where
+sign-off found -2.90 ps (``scan_in[11]`` to
+``u_scheduler.g_bank[15].u_timer.count[34]_reg/SI``), and no ECO session saw
+the miss. Read in sign-off's order, a session gives -2.90 ps as sign-off
+does. The swap stage now reads the extraction first, and a new last stage,
+``eco_shift_swap``, times scan_shift at the fast corner alone in that order.
+It swaps cells that only shift paths use (every load a scan input, a scan
+output or another such cell) to slower twins, RVT among them, which the
+flow bars elsewhere. Its 12 swaps, 6 scan input buffers and 6 hold buffers
+of the chains to RVT, took the worst hold at the fast corner from -2.9 to
++0.5 ps, and sign-off found +0.451 ps. The edit sessions of release 1.2's
+ECO still read the SDC first. Changing them changes the ECO and its route
+(below).
+
+Hand-off
+--------
+
+The port-only SDC took each output's capture arrival from its worst slack
+and its worst arrival separately, which for ``dfi_frequency`` in
+scan_shift came from two paths, the strap's bounded path and the clocked
+one. That put the capture 8.9 ns early and wrote output delays of 8,934 ps
+(slow) and 9,067 ps (fast), so the models read 8,535 and 8,668 ps worse than
+the block. The capture arrival now comes from the worst clocked path to the
+port, and a bounded input's path to an output gets a bound of its own,
+moved with that output's budget. The models still read up to 16 ps better
+than the block on the strap's paths to its internal registers, which no
+port comparison shows, since the strap-to-``dfi_frequency`` path is about
+280 ps tighter and sets the port's slack.
+
+Rate-switch phase
+-----------------
+
+Release 1.2.1 keeps release 1.2's clock tree, so its phase is release
+1.2's, 597 ps at a flop at the slow corner and 616 ps at the fast one,
+1 ps under release 1.1.1's. Static timing (``scripts/check_duty.tcl``,
+sign-off extraction) gives 600.4 ps and 613.3 ps on this layout. The
+routed-tree inverters of the record *clk_sch duty on the routed layout*,
+the root and three H-tree levels turned into CKINVDC cells of their
+buffers' outlines, give 610.2 ps and 617.9 ps on it in static timing, with
+the buffers' parasitics, but their pins lie elsewhere in the cell, so they
+need an ECO route.
+
+That ECO was tried with a route that holds every other wire (the held
+route of the record *Counter clear ECO route*), in place of release 1.2's
+route, which had stopped twice on pins without access (DRT-1231) and then
+routed every net again. It was not finished:
+
+* Without the inverters, on release 1.2's ECO (52 nets), the held route was
+  clean after 555 s, and the router's rule check of the spliced database
+  over one region the size of the core was killed at 48 GB. Over 32 tiles of
+  30 um it took 10.5 minutes at 7 GB and found 43 markers between routed
+  and held nets.
+* With the inverters, and with the edit sessions reading the extraction
+  first, the edit grew to 181 new cells (81 in func_hi, 100 hold buffers in
+  scan_shift, whose hold read -21.7 ps at the fast corner before repair)
+  and 443 nets. Its held route left 9 shorts after ten iterations, each between a new
+  cell's pin and a held M2 wire, because the edit places new cells by
+  detailed placement and not on sites with free tracks. With shorts
+  forcing the held net into the route, and the other markers as
+  obstructions, the first attempt left 115 markers (10 shorts), and the
+  second was stopped at 31 violations after five iterations, each attempt
+  taking about 45 minutes.
+
+So the phase stays where release 1.2 left it, and the inverters, with new
+cells placed on sites with free tracks, are the next step for it.
+
 Release 1.2
 ===========
 

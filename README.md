@@ -9,10 +9,10 @@ It is one flat block in ASAP7 for 800 MHz (`func_hi`) and 600 MHz (`func_lo`)
 on one layout, with full scan (`scan_shift`) and eight `fakeregfile_32x46`
 descriptor stores.
 
-![Layout of release 1.0.2](runs/layout.png)
+![Layout of release 1.2.1](runs/layout_1_2.png)
 
-The layout of release 1.0.2, drawn from its database by `make image_layout`
-(release 1.2's is runs/layout_1_2.png).
+The layout of release 1.2.1, drawn from its database by `make image_layout`.
+Its cells and wires are release 1.2's, so the picture is the same.
 The registers are tinted by unit as in the placement picture, and the rest
 of the logic is grey, because synthesis keeps only the register names. The
 descriptor stores sit flush with the north and south edges inside their
@@ -22,72 +22,64 @@ from the PHY clock pins at the middle of the east edge through the clock
 switch to the root buffer at the centre, and the first three levels of the
 tree fan out from there.
 
-**Release 1.2 is a new run of the flow from RTL that mends four faults of
-release 1.1.1, and the sign-off command fails it on slack: func_hi setup misses by 6.3 ps at 3 endpoints and scan_shift hold by 2.9 ps at 6.** The faults were a bank that livelocked at
-`BYPASS_LIMIT` 0, a `BYPASS_LIMIT` write that did not reach an open row, an
-ingress word that a clk_fab reset inside an accepting edge's window could
-tear, and PHY controls left at unknown or stale values for up to seven
-source periods after `rst_sch_n` rose (record *Four RTL faults of release
-1.1.1*). Each has a test that fails on release 1.1.1 and passes now: two
-bench cases in `test=config`, the new own check `make check_reset` on the
-synthesized netlist, and `make four_state`, which now looks at every control
-output from the release of the reset pin behind it. The counter clear of
-release 1.1 is in the RTL, so its ECO scripts and patches have left the
-build and CI and run at commit 75af94b. The layout missed because its ECO route stopped twice on scan-enable pins without an access point (DRT-1231), so the stage routed every signal net again, which cost the 27 ps that the ECO sessions had gained, and Vt swaps took back only part of it (record *Release 1.2*). Release 1.2 was built in
-the working checkout from an empty build folder, and every stage matches
-the stage files of commit 3d21bf6 and later (`make check_stamps`), but it
-was not built from a clean checkout in one invocation, and no second build
-was compared with it.
+**The sign-off command gives SIGNOFF PASS on release 1.2.1's layout, also
+with `--release`, and `make signoff`, reusing every built stage, is OPEN on
+the rate-switch phase alone. The design is not signed off against every
+target, because that phase is missed (below), and this build was not made
+from a clean checkout in one invocation.**
 
-Release 1.1.1 is the counter clear ECO of release 1.1 routed again with
-every other wire held, on the layout of release 1.0.2; its ECO
-configuration gave SIGNOFF OPEN on one goal, 110 nets rerouted against
-109 (record *Counter clear ECO route*). Release 1.0.2 is the layout of
-commit de4f00e, built by `make signoff` in one invocation from a clean
-checkout with an empty build folder, with SIGNOFF PASS, and a second clean
-build agreed with it byte for byte (record *Repeatable builds*). One target
-of the requirements is missed on every release: on the routed netlist, the
-rate switch's shortest clk_sch phase is under 625 ps at the slow corner
-(part gate_sim_slow), because every cell on the clk_sch path delays the
-falling edge 2 to 5 ps more than the rising one. Three different attempts
-missed it, and it stays listed in `signoff/pending`.
+Release 1.2.1 has release 1.2's RTL, which mends four faults of release
+1.1.1 (record *Four RTL faults of release 1.1.1*), and release 1.2's layout
+through the ECO route, after which two swap stages change only Vt
+flavours: three cells on func_hi setup paths, the ingress FIFO's read
+pointer flop among them, and twelve cells that only shift paths use (record
+*Release 1.2.1*). It was
+built in the working checkout on release 1.2's build folder, whose stages
+match this commit's stage files (`make check_stamps`), so only the two swap
+stages ran again.
+
+One target is open. On the routed netlist the rate switch's shortest
+clk_sch phase is under 625 ps (597 ps at a flop at the slow corner, 616 ps
+at the fast one, as in release 1.2), because every cell on the clk_sch path
+delays the falling edge 2 to 5 ps more than the rising one. Three
+different attempts missed the target, and it stays listed in
+`signoff/pending`. Its figure is 1 ps under release 1.1.1's (598 and
+617 ps). Clock inverters in the routed tree, which static timing puts at
+610 and 618 ps, need an ECO route that was not finished.
 
 ## Targets and results
 
-Release 1.2's figures come from its build (stage files of commit d8bb62e,
-the swap stage's of 3d21bf6; record *Release 1.2*): "sign-off" is `signoff
-run signoff/angora_pcs.toml` on its final layout, the own checks and
-gate-level runs ran on the same layout with that run's extraction, and
-"bench" is the function checks at 007517d. Release 1.1.1's figures come from the ECO
-stages of commit c2f45c4 run in release 1.0.2's build folder, the ECO
-sign-off run with `--record`, and the own checks and `make
-handoff_counter_clear` on that layout (record *Counter clear ECO route*).
-"CI" is `make ci` from a clean checkout.
+Release 1.2.1's figures come from its build, whose stages match the stage
+files of commit 86e04d8 (record *Release 1.2.1*): "sign-off" is `signoff run
+signoff/angora_pcs.toml --record` on its final layout at 6492d62, and the
+own checks and gate-level runs are those of `make signoff` on the same
+layout at c912d41, with its run's extraction. Release 1.2's come from its
+build (record *Release 1.2*). "CI" is `make ci` from a clean checkout.
 
-| Target | Specification | Release 1.2 | Release 1.1.1 | Run |
+| Target | Specification | Release 1.2.1 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Sustained throughput, 800 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 51.2 GB/s | 51.2 GB/s | 51.2 GB/s | bench `test=workload_hi` |
 | Sustained throughput, 600 MHz, on row hits that visit the 32 banks in turn, as a linear address stream does | 38.4 GB/s | 38.4 GB/s | 38.4 GB/s | bench `test=workload_lo` |
 | Latency, idle bank, worst clk_fab phase | at most 10 clk_sch cycles | 8 (RTL); 8 on the routed netlist at both corners | 8 (RTL); 8 on the routed netlist at both corners | bench and gate_sim |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 12 of 12 (BYPASS_LIMIT and reset cases added); 29 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches | 12 of 12; 28 of 30 and 20 of 20; 99.6% of lines, 99.2% of branches; other draws in *Mutant survivors of other draws* | sign-off; ECO sign-off |
-| Setup, slow corner, 5% OCV | met in every mode | -6.3 ps func_hi (3 endpoints miss, open), +2.5 ps func_lo, scan_shift met | +3.8 ps func_hi, +9.7 ps func_lo, +292.5 ps scan_shift | sign-off; ECO sign-off |
-| Hold, slow, typical and fast corners | met in every mode | -2.9 ps scan_shift at the fast corner (6 endpoints from scan_in to SI miss, open), +6.0 ps func_hi and func_lo | +4.1 ps func_hi and func_lo, +5.1 ps scan_shift | sign-off; ECO sign-off |
-| clk_sch insertion and skew | at most 350 and 80 ps | 340 and 32 ps (func_hi), 338 and 32 ps (func_lo) | 332 and 29 ps (func_hi), 330 and 29 ps (func_lo); every clock pin within -0.02 and +0.11 ps of release 1.0.2 | check_clock |
-| clk_fab insertion and skew | at most 350 and 80 ps | 129 and 17 ps | 137 and 23 ps | check_clock |
-| Clock-pin slew, typical corner | at most 60 ps | 43.3 ps | 52.0 ps | sign-off; ECO sign-off |
-| SLVT share | at most 25% of cells | 8.9% (6,790 of 76,278) | 8.4% (6,450 of 76,647) | check_slvt |
-| Static IR drop | at most 3% per rail | 2.67% (18.7 mV) at 46.6 mW | 2.68% (18.8 mV) at 46.6 mW | sign-off; ECO sign-off |
-| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.83% | release 1.0.2's (52.84%), frozen passes | floorplan check; ECO sign-off |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 12 of 12; 29 of 30 and 19 of 20 in the recorded run and in `make signoff`, 20 of 20 in the `--release` run (the control survivor is proved equivalent); 99.6% of lines, 99.2% of branches | 12 of 12; 29 of 30 and 19 of 20; 99.6% of lines, 99.2% of branches | sign-off |
+| Setup, slow corner, 5% OCV | met in every mode | +2.5 ps func_hi, +2.5 ps func_lo, +345.3 ps scan_shift | -6.3 ps func_hi (3 endpoints), +2.5 ps func_lo | sign-off |
+| Hold, slow, typical and fast corners | met in every mode | +5.6 ps func_hi and func_lo, +0.45 ps scan_shift (fast corner; +8.0 ps typical, +15.1 ps slow) | -2.9 ps scan_shift at the fast corner (6 endpoints), +5.6 ps func_hi and func_lo | sign-off |
+| clk_sch insertion and skew | at most 350 and 80 ps | 340 and 32 ps (func_hi), 338 and 32 ps (func_lo) | 340 and 32 ps (func_hi), 338 and 32 ps (func_lo) | check_clock |
+| clk_fab insertion and skew | at most 350 and 80 ps | 129 and 17 ps | 129 and 17 ps | check_clock |
+| Clock-pin slew, typical corner | at most 60 ps | 43.3 ps | 43.3 ps | sign-off |
+| SLVT share | at most 25% of cells | 8.9% (6,764 of 76,278) | 8.9% (6,790 of 76,278) | check_slvt |
+| Static IR drop | at most 3% per rail | 2.67% (18.7 mV) at 46.6 mW | 2.67% (18.7 mV) at 46.6 mW | sign-off |
+| Outline, starting utilization | 2:1, 53%, frozen | die 213.84 x 106.92 um (22,864 um2), 52.83% | die 213.84 x 106.92 um (22,864 um2), 52.83% | floorplan check |
 | Scan chains | at most 300 flops | 48 chains, longest 260; flush and pattern pass on the routed netlist | 48 chains, longest 260; flush and pattern pass on the routed netlist | check_scan |
-| Reset capture (own check) | no flop takes a reset's asynchronous assertion into D unless that reset clears it | passes on the synthesized netlist (6,906 flops take rst_sch_n and 3 take rst_fab_n, all cleared) | fails: the 416 ingress FIFO word flops for each reset pin | check_reset |
-| Four-state start-up (own check) | no control output unknown after reset | passes, from each reset pin's release, PHY controls at their reset values | fails from the rst_sch_n release to the first clk_sch edge (275 unknown samples) | four_state |
-| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181, 93 and 29 compared at the slow corner), resets, handshake and the `counter_clear` run pass at both corners; shortest low phase 597 ps at a flop, 616 ps at the switch output at the slow corner, 616 ps at the fast one (open) | commands, resets, handshake and the `counter_clear` run match at both corners; shortest low phase 598 ps at a flop at the slow corner, 617 ps at the fast one (open) | gate_sim |
-| DRC, LVS, routing, slew | no error beyond a stock block's | routing, DRC and LVS pass, 0 router violations; slew passes | all pass; the ECO route's own rule check clean | sign-off; ECO sign-off |
-| Netlist against RTL | matches | equiv passes; rtl passes against the RTL | rtl against the patched RTL, equiv against its synthesis | sign-off; ECO sign-off |
-| ECO stages against the routed layout | logic, pins and outline kept | frozen passes against the routed stage | frozen passes: 48 cells added, 8 removed, 1 resized, none moved, 110 nets rerouted against the goal of 109 (open), no clock net | sign-off; ECO sign-off |
-| Cells after synthesis | ceiling 100,000 | 74,930 (76,278 routed) | 75,183 (76,647 routed) | sign-off; ECO sign-off |
-| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | fails in scan_shift: the models read up to 8,668 ps worse than the block at `strap_rate_lo` and `dfi_frequency`, the new path from the strap through the idle gate (not examined); func_hi and func_lo pass, 0.007 to 1.089 ps worse, never better | 0.008 to 0.012 ps worse at every port, mode and corner (`make handoff_counter_clear`) | hand-off |
-| CI time | aim 20 minutes | 1,317 s (007517d, beside a detailed route) | 630 s (3ea3899) | CI |
+| Reset capture (own check) | no flop takes a reset's asynchronous assertion into D unless that reset clears it | passes on the synthesized netlist (6,906 flops take rst_sch_n and 3 take rst_fab_n, all cleared) | passes on the synthesized netlist | check_reset |
+| Four-state start-up (own check) | no control output unknown after reset | passes, from each reset pin's release, PHY controls at their reset values | passes | four_state |
+| Rate switch on the routed netlist | no clk_sch phase under 625 ps, commands match | commands match (270, 181, 93 and 29 compared at the slow corner), resets, handshake and the `counter_clear` run pass at both corners; shortest low phase 597 ps at a flop, 616 ps at the switch output at the slow corner, 616 ps at the fast one (open) | commands, resets, handshake and the `counter_clear` run pass at both corners; shortest low phase 597 ps at a flop, 616 ps at the switch output at the slow corner, 616 ps at the fast one (open) | gate_sim |
+| DRC, LVS, routing, slew | no error beyond a stock block's | routing, DRC and LVS pass, 0 router violations; slew passes | the same | sign-off |
+| Netlist against RTL | matches | equiv and rtl pass | equiv and rtl pass | sign-off |
+| ECO stages against the routed layout | logic, pins and outline kept | frozen passes against the routed stage | frozen passes | sign-off |
+| Cells after synthesis | ceiling 100,000 | 74,930 (76,278 routed) | 74,930 (76,278 routed) | sign-off |
+| Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | passes in every mode at both corners: 0.007 to 1.089 ps worse, never better (`make handoff`) | fails in scan_shift (up to 8,668 ps worse at `strap_rate_lo` and `dfi_frequency`) | hand-off |
+| CI time | aim 20 minutes | 1,471 s (c912d41, beside `make signoff`) | 1,317 s (007517d, beside a detailed route) | CI |
 
 ## What is closed and what is open
 
@@ -107,30 +99,24 @@ routed netlist at both corners), each seen to fail on a bad input
 notes (doc/integration.rst), with each Liberty model compared with the
 block's own port timing (`make handoff_compare`); two clean builds of
 release 1.0.2 agree byte for byte at every stage and in the GDS apart from
-its dates. For release 1.2: the four RTL mends, each with a test that fails on release 1.1.1 and passes now, and the flow run to GDS, on which every check of the sign-off command but slack passes.
+its dates. Release 1.2.1, the layout of the mended RTL, passes the
+sign-off command, also with `--release`.
 
 Open:
 
 - gate_sim, in `signoff/pending`: every cell on the clk_sch path delays
   the falling edge 2 to 5 ps more than the rising one, so with the PLL's
-  50% clocks the shortest low phase at a flop is under 625 ps at the slow
-  corner (597 ps on release 1.2, 616 ps at the fast corner), in steady running as well as across the switch. Vt and
+  50% clocks the shortest low phase at a flop is under 625 ps (597 ps at
+  the slow corner and 616 ps at the fast one on release 1.2.1, 1 ps under
+  release 1.1.1), in steady running as well as across the switch. Vt and
   drive swaps, inverting levels in the routed tree and a tree rebuilt with
   six inverting levels were studied on release 1.0.2, and none reaches
-  625 ps at every sink (*clk_sch duty on the routed layout*). Commands,
-  resets, handshake, latency and the counter clear run pass in the same
-  runs.
-- Release 1.2 misses timing: the sign-off command gives setup -6.3 ps in
-  func_hi at 3 endpoints (ingress FIFO head to bank 30's entry registers)
-  and hold -2.9 ps in scan_shift at the fast corner at 6 endpoints (scan
-  inputs to SI pins), so it is not signed off and `signoff run --release`
-  was not run. The ECO route stopped twice with DRT-1231 on scan flops' SE
-  pins that the ECO sessions had not touched, each stop after about 20
-  minutes, and its last attempt routed every signal net again; the swap
-  stage then took func_hi from -15.1 to -6.3 ps with 29 Vt swaps. A fix
-  needs another ECO round on the routed database, with the pins that lack
-  access found before the route, which was not done in the time (record
-  *Release 1.2*).
+  625 ps at every sink (*clk_sch duty on the routed layout*). The routed
+  tree's inverters would give about 610 and 618 ps on this layout, but the
+  ECO route that they need did not finish: with the edit's new cells
+  placed by detailed placement, the held route left shorts at their pins
+  (record *Release 1.2.1*). Commands, resets, handshake, latency and the
+  counter clear run pass in the same runs.
 - A packet offered at the first clk_fab edge after a reset pin falls, with
   `fab_req_ready` already low at the port, can still be written whole into
   the ingress FIFO, and under a clk_fab reset alone dispatch can issue it as
@@ -159,22 +145,33 @@ Open:
   draws*). Those draws were not repeated on release 1.2's RTL. One mutant of
   the default draw survives, equivalent to the design at the ports
   (*Angora-PCS specification*, Verification); 29 of 30 is over the bar.
+  In the control draw, `refresh_flush` stuck at 1 in pseudo-channel 0's
+  flush count survives when sign-off's proof of it runs out of time (19 of
+  20 in release 1.2.1's recorded run and in `make signoff`, 20 of 20 in
+  its `--release` run), and a proof by k-induction shows it equivalent at
+  the ports (*Angora-PCS specification*, Verification).
 - The descriptor store's Liberty view is typical only, so every macro path
   and the IR drop figure that includes its power are estimates.
-- `make handoff` on release 1.2 fails its comparison in scan_shift at both
-  corners: the Liberty models read up to 8,668 ps worse than the block at
-  `strap_rate_lo` and `dfi_frequency`, whose combinational path through the
-  east port idle gate is new in release 1.2. The cause in the model writer
-  was not examined. func_hi and func_lo pass (0.007 to 1.089 ps worse).
 - The hand-off views have not been read into a chip-level run. The models
   are fitted with the BUFx4 driver of the block's constraints at every
   input, and the figures for other drivers at the reset and strap pins in
-  doc/integration.rst were measured on release 1.0.2 and not repeated.
+  doc/integration.rst were measured on release 1.0.2 and not repeated. The
+  models' checks from `strap_rate_lo` to its internal registers read up to
+  16 ps better than the block's, which the port comparison can't show,
+  because the strap's path to `dfi_frequency` sets the port's slack. The
+  port-only SDC's `-to` output bound would count a non-zero output budget
+  twice; only `scan_out` takes that branch, with a budget of 0.
+- Release 1.2.1 was built on release 1.2's build folder, which came from an
+  empty folder in the working checkout, and only its two swap stages ran
+  again. It was not built from a clean checkout in one invocation of `make
+  signoff`, which would take about five hours with release 1.2's ECO route
+  of 8,344 s, and no second build was compared with it.
 
 ## Releases
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
+| 1.2.1 | 86e04d8 (stages of release 1.2 up to its ECO route, swap stages of 644a3a8 and 86e04d8, the same layout) | release 1.2's build folder, the two swap stages, `signoff run --record`, then `make signoff` reusing every stage | 3,648 s with every stage built, OPEN (gate_sim) | 3,544 s, SIGNOFF PASS | +2.5 / +2.5, hold +0.45 (scan_shift) | 597 ps |
 | 1.2 | 3d21bf6 (stages of d8bb62e, swap stage of 3d21bf6) | working checkout, empty build folder, `make gds` (the swap stage run three times), then the sign-off run and the own checks one by one | not run as one invocation | not run (the sign-off run fails on slack) | -6.3 / met, hold -2.9 (scan_shift) | 597 ps |
 | 1.1.1 | c2f45c4 (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
 | 1.1 | 520dfee (ECO scripts of 09103f3 on the layout of de4f00e, hand-off scripts of 323d1b2) | release 1.0.2's build folder, ECO stages run one by one, then `make signoff` reusing them | 4,413 s with every stage built, OPEN (gate_sim, counter_clear_gate_sim) | about 32 min, SIGNOFF PASS (ECO configuration) | +2.0 / +9.6, +4.1 | 598 ps |
@@ -183,7 +180,10 @@ Open:
 | 1.0 | 4683fee | clean checkout, build folder reused from earlier runs | 1,608 s (flow reused), PASS (the gate-level runs were outside it) | about 21 min, SIGNOFF PASS | +2.3 / +6.4, +4.2 | 598 ps (by hand) |
 | clean rebuild of 33a46e0 | 33a46e0 | clean checkout, empty build folder | 19,504 s, FAIL (setup -3.6 ps) | not run | -3.6 / not given, +4.0 | not run |
 
-Release 1.2 is a new run of the flow from mended RTL, at 8 threads, with
+Release 1.2.1 keeps release 1.2's layout through its ECO route and swaps
+Vt flavours after it, in the swap stage with scan flops as candidates and
+in a new stage for shift hold (record *Release 1.2.1*). Release 1.2 is a
+new run of the flow from mended RTL, at 8 threads, with
 the floorplan, constraints and flow scripts of release 1.0.2 but for the
 swap stage's trials (record *Release 1.2*). Release 1.1.1 keeps release 1.1's patch and edit, with the
 new cells on sites with free tracks, and routes it with every other wire
@@ -230,7 +230,7 @@ holds the starting utilization to 52 to 54% of the frozen outline, and
 
 `make signoff` builds the layout to GDS (stages synth, floorplan, pdn, place,
 cts, postcts, shift_hold, grt, route, then the ECO stages eco_func, eco_shift,
-eco and eco_swap, then gds), runs the whole `signoff run` and then the project's own
+eco, eco_swap and eco_shift_swap, then gds), runs the whole `signoff run` and then the project's own
 checks: `make check_clock` (clk_sch and clk_fab insertion and skew on the
 routed database with the sign-off run's extracted parasitics), `make
 check_slvt`, `make check_scan` (a flush and a pattern through every chain of
@@ -250,8 +250,11 @@ and `make signoff` exits non-zero unless every part passes. The ECO stages
 time the routed layout with the sign-off command's own extraction of it
 (`signoff run -D layout=route --only parasitics`), fix clock-pin slew, slew,
 setup and hold mode by mode, route only the nets that the edits touched,
-and then swap Vt flavours on the routed ECO layout with its own extraction
-until no func_hi path is within 2 ps (record *ECO on the routed database*).
+and then swap Vt flavours on the routed ECO layout with its own extraction,
+scan flops included, until no func_hi path is within 2 ps, and cells that
+only shift paths use to slower flavours until no scan_shift hold path at the
+fast corner is within 2 ps (records *ECO on the routed database* and
+*Release 1.2.1*).
 From an empty build folder it took 11,064 s in one invocation for release
 1.0.2, on a 15-core machine with 47 GiB at the default 6 threads (stage
 times in *Release 1.0.2*). A detailed route needs about 25 GB, so two
