@@ -51,7 +51,8 @@ build folder, whose stages up to ``eco`` ``make check_stamps`` accepts at
 Not run: ``make signoff`` from a clean checkout with an empty build folder
 in one invocation, which would repeat release 1.2's ECO route of 8,344 s,
 and a second build for ``make compare_builds``. CI from a clean clone of
-c912d41 passed in 1,471 s, beside ``make signoff``.
+c912d41 passed in 1,471 s, beside ``make signoff``, and from a clean clone of
+8bb2277, with its records, in 1,251 s.
 
 .. list-table::
    :header-rows: 1

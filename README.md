@@ -79,7 +79,7 @@ build (record *Release 1.2*). "CI" is `make ci` from a clean checkout.
 | ECO stages against the routed layout | logic, pins and outline kept | frozen passes against the routed stage | frozen passes | sign-off |
 | Cells after synthesis | ceiling 100,000 | 74,930 (76,278 routed) | 74,930 (76,278 routed) | sign-off |
 | Hand-off models against the block's port slack (own check) | never better, at most 3 ps worse | passes in every mode at both corners: 0.007 to 1.089 ps worse, never better (`make handoff`) | fails in scan_shift (up to 8,668 ps worse at `strap_rate_lo` and `dfi_frequency`) | hand-off |
-| CI time | aim 20 minutes | 1,471 s (c912d41, beside `make signoff`) | 1,317 s (007517d, beside a detailed route) | CI |
+| CI time | aim 20 minutes | 1,251 s (8bb2277; 1,471 s at c912d41 beside `make signoff`) | 1,317 s (007517d, beside a detailed route) | CI |
 
 ## What is closed and what is open
 
