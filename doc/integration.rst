@@ -648,7 +648,9 @@ What is signed off
 
 On the layout of release 1.2.1 the sign-off command gives SIGNOFF PASS, in
 ``signoff run signoff/angora_pcs.toml --record`` and with ``--release``
-(run record *Release 1.2.1*). ``make signoff``, reusing every built stage, runs the sign-off command with the same verdict and every own check, and is OPEN on the rate-switch phase alone. The design is not
+(run record *Release 1.2.1*). ``make signoff``, reusing every built stage,
+runs the sign-off command with the same verdict and every own check, and is
+OPEN on the rate-switch phase alone. The design is not
 signed off against every target: the gate-level run of the rate switch
 misses its 625 ps phase target (597 ps at a flop at the slow corner, 616 ps
 at the fast one), because every cell of the clk_sch path delays the falling
