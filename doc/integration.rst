@@ -168,7 +168,8 @@ front end must do the following.
    * - ``rst_sch_n``
      - May still receive credits in the first three clk_fab edges after the
        pin falls. The first word after the reset is a reset credit, on which
-       it reclaims every outstanding ID and write-buffer pointer.
+       it reclaims every outstanding ID and write-buffer pointer, unless a
+       clk_fab reset drops it first.
    * - Both
      - Gets a reset credit with nothing to reclaim.
    * - Any

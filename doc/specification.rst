@@ -1004,7 +1004,7 @@ the first one after power-up included. ``sched_open`` rises six clk_sch edges
 after the reset credit is written into the credit FIFO. The credit and
 ``sched_open`` then cross into clk_fab through synchronizers of the same
 length, and the credit reaches the west port at least five clk_sch cycles
-before ``fab_req_ready`` can rise.
+before ``fab_req_ready`` can rise, unless a clk_fab reset drops it first.
 
 ``dfi_frequency`` gives the strap's rate from the fall of ``rst_sch_n`` (see
 Resets), and ``dfi_init_start`` stays low in this sequence.
@@ -1769,8 +1769,9 @@ Their writer had to decide these points, and the design follows them:
   effect by holding the epoch.
 * Credits held in the block belong to the front end that was reset and are
   dropped with it (protocol model).
-* The link opens only after the reset credit has reached the front end, and
-  only when the data path is empty (protocol model).
+* The link opens only after the reset credit has reached the front end, or a
+  clk_fab reset has dropped it, and only when the data path is empty
+  (protocol model).
 * The front end retires a request only when its credit and both halves of data
   are in (protocol model).
 
