@@ -28,6 +28,7 @@ previous_eco_swap := eco
 previous_eco_shift_swap := eco_swap
 FINAL_STAGE := eco_shift_swap
 scripts_floorplan := flow/scan_swap.tcl
+scripts_cts := scripts/clock_duty.tcl
 scripts_place := flow/scan_stitch.tcl flow/place_guide.tcl
 sdc_shift_hold := $(SDC_DIR)/scan_shift.sdc
 scripts_eco_func := flow/eco_edit.tcl flow/eco_common.tcl flow/eco.mk

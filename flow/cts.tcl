@@ -67,6 +67,19 @@ puts "cts: trunk buffer [$trunk getName] drives [$trunk_net getName]"
 create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
+# clock inverters
+# Every buffer of the clk_sch path delays the falling edge 2 to 5 ps more
+# than the rising one, which shortens the low phase at the sinks. The trunk,
+# the root, the three H-tree levels and the cluster level become CKINVDC
+# inverters, six inverting levels, so that each edge takes the rising delay
+# of half of them and the falling delay of the others. The leaves stay
+# buffers: the macro clock gates join the cluster nets above them. The
+# inverters are wider than some of their buffers, and detailed placement
+# below legalizes them.
+source scripts/clock_duty.tcl
+lassign [clock_duty::apply_inverters $block $clock_duty::rebuilt_inverters 0] inverted inverted_nets
+puts "cts: [llength $inverted] tree buffers turned into clock inverters"
+
 # macro clock gates on the register tree
 # Each gate takes the net one level above the leaf of the nearest scan flop:
 # the gate then stands in for the leaf buffer, so the macro clock pin is

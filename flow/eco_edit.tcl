@@ -6,17 +6,19 @@ source flow/load.tcl
 read_checkpoint
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-read_constraints $::env(SDC_DIR)/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# parasitics
+# parasitics, then constraints
 # Nets that an earlier ECO session changed keep the extraction of the routed
 # layout, which was taken before that change. These are a few nets, and the
 # sign-off run judges the result with a new extraction.
+# The constraints' port budgets take their reference register when they are
+# read, so the extraction comes first, as in sign-off.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+read_constraints $::env(SDC_DIR)/$mode.sdc
 write_timing_report $stage_dir/timing_before_$mode.rpt $mode
 
 remove_fillers

@@ -81,8 +81,9 @@ if { $fix != {} } {
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $corner
 set sdc_dir [expr { [info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints" }]
-read_sdc $sdc_dir/$mode.sdc
+# extraction first, as in sign-off
 read_spef $::env(SPEF)
+read_sdc $sdc_dir/$mode.sdc
 
 set clock [sta::find_clock $clock_name]
 if { $clock == "NULL" } {

@@ -18,14 +18,16 @@ foreach lib $::env(CHECK_LIBS) {
 # macro derate of this corner.
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $corner
-read_sdc $::env(SDC_DIR)/$mode.sdc
 
 # parasitics
 # Tree dummy loads drive no net and stay unannotated. Any other driver that
-# the SPEF leaves out is listed for the judge.
+# the SPEF leaves out is listed for the judge. An extraction is read ahead of
+# the SDC, as in sign-off, since the port budgets take their reference
+# register when it is read; estimated parasitics need the SDC's clocks first.
 set unannotated {}
 if { $::env(SPEF) != {} } {
   read_spef $::env(SPEF)
+  read_sdc $::env(SDC_DIR)/$mode.sdc
   set parasitics "SPEF $::env(SPEF)"
   utl::redirectStringBegin
   report_parasitic_annotation -report_unannotated
@@ -46,6 +48,7 @@ if { $::env(SPEF) != {} } {
     }
   }
 } else {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
