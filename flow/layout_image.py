@@ -87,11 +87,11 @@ canvas.shapes(layers["macro"]).insert(macros.merged())
 canvas.shapes(layers["keepout"]).insert(keepouts.merged() - macros)
 canvas.shapes(layers["outline"]).insert(die)
 
-# names of the root buffer, below it, and of the clock switch, west of it
+# names of the tree root, below it, and of the clock switch, west of it
 text_size = 2600
 for label, box in labels:
     if label == "root":
-        text = pya.Text("root buffer", pya.Trans(pya.Point(box.center().x, box.bottom - 1500)))
+        text = pya.Text("tree root", pya.Trans(pya.Point(box.center().x, box.bottom - 1500)))
         text.halign = pya.HAlign.HAlignCenter
         text.valign = pya.VAlign.VAlignTop
     else:

@@ -147,7 +147,7 @@ proc output_net { inst } {
 # clk_sch trunk and first tree levels
 # We start at the PHY clock pins and follow only buffers and the clock path
 # cells. The trunk runs on past the test mux while each net has one sink, and
-# the first net with more than one is the root buffer's, tree level 1.
+# the first net with more than one is the tree root's, tree level 1.
 foreach port $::env(PHY_CLOCK_PORTS) {
   set bterm [$block findBTerm $port]
   if { $bterm == "NULL" } {
@@ -180,7 +180,7 @@ while { [llength $frontier] > 0 } {
       set root [[$net getFirstOutput] getInst]
       write_box "label root" [$root getBBox]
       lassign [$root getLocation] root_x root_y
-      puts [format "picture: root buffer %s at (%.1f, %.1f)" [$root getName] [expr { $root_x / double($dbu) }] \
+      puts [format "picture: tree root %s at (%.1f, %.1f)" [$root getName] [expr { $root_x / double($dbu) }] \
         [expr { $root_y / double($dbu) }]]
     }
     if { $level > $tree_levels } {
@@ -193,7 +193,7 @@ while { [llength $frontier] > 0 } {
       set inst [$iterm getInst]
       set inst_name [$inst getName]
       set clock_cell [expr { [lsearch -exact $::env(CLOCK_PATH_CELLS) $inst_name] >= 0 }]
-      if { ![$iterm isInputSignal] || !($clock_cell || [string match BUF* [[$inst getMaster] getName]]) } {
+      if { ![$iterm isInputSignal] || !($clock_cell || [regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]) } {
         continue
       }
       set sink_net [output_net $inst]
