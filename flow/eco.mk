@@ -12,9 +12,11 @@ ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 5
 
 # The ECO route tries again when the router finds a pin without access
-# (DRT-1231), with that pin's net unrouted too. The last attempt routes every
-# signal net from its guides.
-ECO_ROUTE_ATTEMPTS := 3
+# (DRT-1231), with the nets of every such pin so far unrouted too. The last
+# attempt routes every signal net from its guides, which takes longer than
+# the first route and loses the edits' setup gains, so two stops are
+# followed by one more targeted attempt before it.
+ECO_ROUTE_ATTEMPTS := 4
 
 # The swap stage changes only Vt flavours and same-outline drives, so the
 # extraction of the routed ECO layout stays valid. It stops short of the SLVT
