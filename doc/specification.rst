@@ -1130,13 +1130,15 @@ bank region, because the loop budget spends it. The clk_fab tree is local to
 the west strip under the same limits.
 
 The switch sits at the middle of the east edge, but the clk_sch loads fill the
-whole die, so the tree has a trunk. A strong buffer beside the test mux drives
-about 100 um of wire to the root buffer at the centre of the loads, with
-double width and spacing. From there a balanced H-tree of four levels reaches
-clusters of about 30 flops within 40 um, each with its own leaf buffer. The
-clock cells ahead of the tree and every tree buffer are SLVT, which saves
-about 8 ps a stage at the slow corner, and cost about 500 cells of the SLVT
-share. The macro clock gates are the strongest SLVT gate (ICGx8DC), because
+whole die, so the tree has a trunk. A strong clock inverter beside the test
+mux drives about 100 um of wire to the root inverter at the centre of the
+loads, with double spacing. From there a balanced H-tree of four levels
+reaches clusters of about 30 flops within 40 um, each with its own leaf
+buffer. The trunk, the root, the three H-tree levels below it and the
+cluster level are CKINVDC clock inverters, six inverting levels, and the
+leaves are buffers (see the rate switch's phase below). The clock cells
+ahead of the tree and every tree cell are SLVT, which saves about 8 ps a
+stage at the slow corner, and cost about 500 cells of the SLVT share. The macro clock gates are the strongest SLVT gate (ICGx8DC), because
 the macro's clock pin is about 25 fF. Each takes the net one level above the
 leaf of its nearest flop, so the gate stands in for a leaf buffer and the
 macro is clocked with the flops.
@@ -1158,10 +1160,10 @@ then pass their gate instead of a leaf buffer.
    * - Clock gate, OR and test mux
      - 60
      - 80
-   * - Trunk buffer
+   * - Trunk inverter
      - 25
      - 105
-   * - Trunk wire and root buffer
+   * - Trunk wire and root inverter
      - 50
      - 155
    * - Three H-tree levels
@@ -1180,15 +1182,18 @@ their difference from a leaf buffer. clk_fab has no trunk: its tree starts at
 the west test mux beside the clk_fab pin and spans the west strip in two or
 three levels, about 150 ps.
 
-Every stage of the path is non-inverting, and every ASAP7 buffer and gate on
-it delays the falling edge by 2 to 5 ps more than the rising edge. With the
-PLL's 50% clock, the low phase at the sinks is therefore about 25 ps shorter
-than half the period at the slow corner and about 12 ps at the fast one.
-The rate switch target asks for no phase under 625 ps, which only equal edge
-delays at every sink would meet. Same-footprint swaps, inverting tree levels
-on the routed layout and a tree rebuilt with six inverting levels were
-studied (run record *clk_sch duty on the routed layout*), and none reaches
-625 ps at every sink, so the miss is listed as open.
+Every ASAP7 buffer and gate on the clk_sch path delays the falling edge by 2
+to 5 ps more than the rising edge, so a tree of buffers alone would make the
+low phase at the sinks about 25 ps shorter than half the period at the slow
+corner and about 12 ps at the fast one, with the PLL's 50% clock. With six
+inverting levels, each edge takes the rising delay of half of them and the
+falling delay of the others, and the two largely cancel. The leaves can't
+join them, because the macro clock gates hang on the cluster nets above the
+leaves. What is left is the switch ahead of the tree and the leaf or macro
+gate stage, which varies with each leaf's load. The rate switch target asks
+for no phase under 625 ps, which only equal edge delays at every sink would
+meet, so the miss is listed as open, at the figure of the gate-level runs
+(run record *clk_sch duty on the routed layout*).
 
 Modes
 -----

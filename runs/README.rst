@@ -15,7 +15,8 @@ run signoff/angora_pcs.toml --record`` and holds the main figures of the
 sign-off run on release 1.2.1's layout, for the record check. Both
 pictures show the layout of release 1.0.2, and ``layout_1_2.png`` and
 ``routed_1_2.png`` the same views of releases 1.2 and 1.2.1, whose cells
-and wires are the same.
+and wires are the same. ``layout_1_3_route.png`` is the layout view of the
+routed stage of release 1.3's unfinished build, before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -514,4 +515,15 @@ and wires are the same.
      - 9 shorts, then 115 markers
      -
      -
+     - ``release.rst``
+   * - Release 1.3 build: six inverting tree levels, ECO edits reading the extraction first; ``make signoff`` from a clean checkout, stopped in the ECO route (DRT-1231 on release 1.2's pin)
+     - 176c836
+     - ECO route, unfinished
+     - -2.2 after detailed route, +11.0 after eco_func (extracted)
+     - -5.9, then 0
+     - +5.2 func_hi, +5.1 scan_shift (eco sessions)
+     - 0
+     - 0 router (detailed route)
+     - 11,727 (route)
+     - 77,019 (route)
      - ``release.rst``
