@@ -527,3 +527,14 @@ routed stage of release 1.3's unfinished build, before its ECO.
      - 11,727 (route)
      - 77,019 (route)
      - ``release.rst``
+   * - Second build of release 1.3: the same ECO routed by hand with the nets of both DRT-1231 pins unrouted, swap stages, GDS; ``signoff run`` (23 checks passed, the rest still running)
+     - 176c836 (stages), 4d92645
+     - sign-off, unfinished
+     - +6.9 / +6.9 (extracted)
+     - 0
+     - +5.2, +5.1 (scan_shift)
+     - 0
+     - 0 router, DRC passes
+     -
+     - 77,039
+     - ``release.rst``

@@ -1,3 +1,123 @@
+Release 1.3 build (unfinished)
+==============================
+
+Commit 176c836 changes the flow in two places, for the rate-switch phase
+and for the order in which the ECO sessions read their inputs:
+
+* The clock tree stage turns the trunk, the root, the three H-tree levels
+  and the cluster level into CKINVDC clock inverters, six inverting levels
+  (``clock_duty::apply_inverters`` with the plan ``rebuilt_inverters``, record
+  *clk_sch duty on the routed layout*), before detailed placement legalizes
+  them. The leaves stay buffers.
+* The ECO edit sessions read the sign-off extraction before the
+  constraints, as sign-off and the swap stages do, so that the port budgets
+  take the reference register that sign-off takes. The clock arrivals of
+  ``make check_clock`` and ``scripts/check_duty.tcl`` read them in the same
+  order; on release 1.2.1's layout ``make check_clock`` gives the same
+  figures as before (clk_sch 340/32 ps and 338/32 ps, clk_fab 129/17 ps).
+
+``make signoff`` ran in one invocation from a clean clone of 176c836 with
+an empty build folder. It was stopped after 3 h 34 min, in the second
+attempt of the ECO route, because the rest of it (the ECO route, the swap
+stages, the sign-off run and the own checks) could not end within the
+session. Its stages: synth 309 s, floorplan 46, pdn 89, place 359, cts 113,
+postcts 975, shift_hold 290, grt 2,291, route 5,523 (0 violations),
+eco_func 378, eco_shift 268. The synthesis, floorplan and power grid
+netlists and DEFs equal release 1.2's. A second build in the working
+checkout, with release 1.2's stages up to placement (which ``make
+check_stamps`` accepts at 176c836), gave the same DEF as the clean build at
+cts, postcts, shift_hold and grt, and was stopped there, since two detailed
+routes don't fit in memory together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the flow
+     - Release 1.3 build
+     - Release 1.2
+   * - Shortest clk_sch phase, placement estimate after the tree, slow / fast (ps)
+     - 621.6 / 622.7
+     - 601.0 / 613.4
+   * - clk_sch insertion after the tree, slow corner, estimate (ps)
+     - 342.6
+     - 335.9
+   * - func_hi WNS / fast hold after the tree's repair (ps)
+     - +12.9 / +3.4
+     - +12.2 / +5.5
+   * - func_hi WNS / TNS at global route after repair (ps)
+     - -3.7 / -4.6
+     - -9.0 / -57.9
+   * - func_hi WNS / TNS after detailed route, sign-off extraction (ps)
+     - -2.2 / -5.9
+     - -23.4 / -281.9
+   * - func_hi WNS / fast hold after eco_func (ps)
+     - +11.0 / +5.2
+     - +11.8 / not given
+   * - scan_shift fast hold before / after eco_shift (ps)
+     - -11.7 / +5.1
+     - not comparable (constraints read first)
+
+The placement estimates come from ``scripts/check_duty.tcl`` with the
+placement parasitics of the tree stage's database written as SPEF. Release
+1.2's figures are read from its build folder's stage reports; its own
+record's table gives +10.3 ps for global route after repair, where the
+report of that stage gives -9.0 ps. eco_func
+added 2 cells, resized 4 and swapped 16 in place (63 nets to route), and
+eco_shift added 18 hold buffers (99 nets in all), against release 1.2's 52
+nets.
+
+Gate-level runs on the routed stage, before the ECO, with the sign-off
+extraction of that stage (``make gate_sim ODB=.../route/angora_pcs.odb``,
+outside ``make signoff``): at the slow corner the shortest clk_sch phase is
+618 ps at a flop (low; high 625 ps) and 617 ps at the switch output (low;
+high 633 ps), against release 1.2.1's 597 and 616 ps, and at the fast
+corner 621 ps at a flop (high 621 ps and low 622 ps at the sinks, 625 ps
+at the switch output), against 616 ps. Latency is 8 cycles at both
+corners, and at the slow corner the replays match the reference model
+(270, 181, 93 and 29 commands compared); every error is a phase error. So
+the tree now loses about 1 ps at the slow corner, and most of what is left
+comes from the switch ahead of it. The replay through the reference model did not run at the fast
+corner, because the two corners' sessions were started together and built
+the checker in one folder at once; so commands were not compared there.
+
+The ECO route's first attempt stopped after 1,254 s with DRT-1231 on
+``u_scheduler.g_bank[16].u_queue.entry_row[28]_reg/SE``, the same pin as
+release 1.2's first attempt, although the two ECOs touch other nets and no
+new cell lies near it. Release 1.2's second attempt had stopped on
+``u_scheduler.g_bank[24].u_queue.order[13]_reg/SE`` with the first pin's
+net unrouted, and its third attempt, which routes every signal net, took
+5,954 s and lost 27 ps of setup slack. The same ECO of release 1.3 was
+routed once more by hand in the second build (``flow/eco_route.tcl`` with
+both pins' nets unrouted from the start, as a third targeted attempt would
+have them): it ended with 0 violations after 3,091 s, 38 min 49 s of it in
+the detailed route, at 26.8 GB at most. Whether the second attempt of the
+stage stops on the same pin in release 1.3 was not seen, since the build
+was stopped in it. The stage now makes four attempts (``ECO_ROUTE_ATTEMPTS``
+in ``flow/eco.mk``), so that two such stops are followed by a targeted
+attempt before the last one routes every net.
+
+The second build then ran the stages after the ECO route on that database
+(``make eco_shift_swap gds`` at 4d92645, whose stage files equal 176c836's):
+with the new extraction, func_hi read -1.7 ps (TNS -4.1 ps) and fast hold
++0.2 ps after the ECO route, eco_swap made 2 Vt swaps (272 s) and left
++6.9 ps, and eco_shift_swap found scan_shift hold at +5.1 ps at the fast
+corner and swapped nothing (104 s); 77,039 cells, 6,797 of them SLVT.
+``signoff run signoff/angora_pcs.toml -j 8`` on that layout, without
+``--record``, had at the time of this record passed 23 checks in 2,613 s
+and failed none: lock, size, structure, design, placement, frozen, equiv,
+lvs, grid, macros, electrical, parasitics, slack, corners, coverage, bench,
+crossings, power, rtl, ir, routing, gatesim and drc. Its slack: setup +6.9
+ps in func_hi and func_lo and +336.5 ps in scan_shift at the slow corner;
+hold +5.2 ps in func_hi and func_lo and +5.1 ps in scan_shift at the fast
+corner. Its remaining checks (clocks, sdc, constrained, exceptions, goals,
+mutants and record) were still running, and the record check can only
+fail, since ``runs/signoff.csv`` holds release 1.2.1's figures. This layout
+is not release 1.3: its ECO route was not made by the stage as committed.
+
+Not run on this build: the ECO route to its end, the swap stages, the GDS,
+the sign-off run, the own checks and gate-level runs of the final layout,
+``signoff run --record`` and ``--release``, and ``make handoff``.
+
 Release 1.2.1
 =============
 

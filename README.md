@@ -25,27 +25,40 @@ tree fan out from there.
 **The sign-off command gives SIGNOFF PASS on release 1.2.1's layout, also
 with `--release`, and `make signoff`, reusing every built stage, is OPEN on
 the rate-switch phase alone. The design is not signed off against every
-target, because that phase is missed (below), and this build was not made
-from a clean checkout in one invocation.**
+target, because that phase is missed (below), and release 1.2.1 was not
+built from a clean checkout in one invocation.**
 
 Release 1.2.1 has release 1.2's RTL, which mends four faults of release
 1.1.1 (record *Four RTL faults of release 1.1.1*), and release 1.2's layout
 through the ECO route, after which two swap stages change only Vt
 flavours: three cells on func_hi setup paths, the ingress FIFO's read
 pointer flop among them, and twelve cells that only shift paths use (record
-*Release 1.2.1*). It was
-built in the working checkout on release 1.2's build folder, whose stages
-match this commit's stage files (`make check_stamps`), so only the two swap
-stages ran again.
+*Release 1.2.1*). It was built in the working checkout on release 1.2's
+build folder, whose stages match the stage files of commit 86e04d8 (`make
+check_stamps`), so only the two swap stages ran again. Every figure of
+release 1.2.1 below comes from that build.
 
-One target is open. On the routed netlist the rate switch's shortest
-clk_sch phase is under 625 ps (597 ps at a flop at the slow corner, 616 ps
-at the fast one, as in release 1.2), because every cell on the clk_sch path
-delays the falling edge 2 to 5 ps more than the rising one. Three
-different attempts missed the target, and it stays listed in
-`signoff/pending`. Its figure is 1 ps under release 1.1.1's (598 and
-617 ps). Clock inverters in the routed tree, which static timing puts at
-610 and 618 ps, need an ECO route that was not finished.
+The flow at this commit no longer builds release 1.2.1's layout. From
+commit 176c836 on, the clock tree stage turns six levels of the clk_sch
+tree into clock inverters, and the ECO edit sessions read the extraction
+before the constraints, as sign-off does. Its build, release 1.3, is
+unfinished (record *Release 1.3 build (unfinished)*): `make signoff` from a
+clean checkout ran through detailed routing and the ECO edits, and was
+stopped in the ECO route for time. A second build of the same flow, whose
+ECO was routed by hand as the stage's new targeted attempt routes it,
+passed every sign-off check that had ended (23, slack among them: setup
++6.9 ps, hold +5.1 ps) when its run was stopped; it is not a release. To
+rebuild release 1.2.1, check out 86e04d8.
+
+One target is open. On release 1.2.1's routed netlist the rate switch's
+shortest clk_sch phase is under 625 ps (597 ps at a flop at the slow
+corner, 616 ps at the fast one, as in release 1.2), because every cell on
+the clk_sch path delays the falling edge 2 to 5 ps more than the rising
+one. It stays listed in `signoff/pending`, 1 ps under release 1.1.1's
+figure (598 and 617 ps). On release 1.3's routed stage, before its ECO, the
+inverting tree gives 618 ps at a flop and 617 ps at the switch output at
+the slow corner and 621 ps at the fast one in the gate-level runs, still
+under 625 ps.
 
 ## Targets and results
 
@@ -106,17 +119,15 @@ Open:
 
 - gate_sim, in `signoff/pending`: every cell on the clk_sch path delays
   the falling edge 2 to 5 ps more than the rising one, so with the PLL's
-  50% clocks the shortest low phase at a flop is under 625 ps (597 ps at
-  the slow corner and 616 ps at the fast one on release 1.2.1, 1 ps under
-  release 1.1.1), in steady running as well as across the switch. Vt and
-  drive swaps, inverting levels in the routed tree and a tree rebuilt with
-  six inverting levels were studied on release 1.0.2, and none reaches
-  625 ps at every sink (*clk_sch duty on the routed layout*). The routed
-  tree's inverters would give about 610 and 618 ps on this layout, but the
-  ECO route that they need did not finish: with the edit's new cells
-  placed by detailed placement, the held route left shorts at their pins
-  (record *Release 1.2.1*). Commands, resets, handshake, latency and the
-  counter clear run pass in the same runs.
+  50% clocks the shortest low phase at a flop of release 1.2.1 is under
+  625 ps (597 ps at the slow corner and 616 ps at the fast one, 1 ps under
+  release 1.1.1), in steady running as well as across the switch. Commands,
+  resets, handshake, latency and the counter clear run pass in the same
+  runs. The flow now builds the tree with six inverting levels, which
+  gives 618 ps at a flop at the slow corner and 621 ps at the fast one on
+  release 1.3's routed stage before its ECO; what
+  is left is the switch ahead of the tree and the leaf stage (*Angora-PCS
+  specification*, Clock trees).
 - A packet offered at the first clk_fab edge after a reset pin falls, with
   `fab_req_ready` already low at the port, can still be written whole into
   the ingress FIFO, and under a clk_fab reset alone dispatch can issue it as
@@ -163,14 +174,28 @@ Open:
   twice; only `scan_out` takes that branch, with a budget of 0.
 - Release 1.2.1 was built on release 1.2's build folder, which came from an
   empty folder in the working checkout, and only its two swap stages ran
-  again. It was not built from a clean checkout in one invocation of `make
-  signoff`, which would take about five hours with release 1.2's ECO route
-  of 8,344 s, and no second build was compared with it.
+  again. Release 1.3, the flow of 176c836 from a clean checkout in one
+  invocation of `make signoff`, was stopped in its ECO route after 3 h 34
+  min, so no release since 1.0.2 has been built from a clean checkout to
+  the end. A second build of release 1.3 in the working checkout gave the
+  same DEF through global routing and was stopped there; no second build
+  of release 1.2.1 was made.
+- The ECO route stops with DRT-1231 (a pin without an access point) on a
+  scan flop's SE pin that no edit touched, on the same pin in release 1.2
+  and release 1.3 (`u_scheduler.g_bank[16].u_queue.entry_row[28]_reg/SE`).
+  Each such stop costs about 20 minutes, and the stage's last attempt
+  routes every signal net, which took 1 h 40 min in release 1.2 and lost
+  setup slack. With the nets of both pins that stopped release 1.2 unrouted
+  from the start, release 1.3's ECO routed clean in 3,091 s, and the stage
+  now makes a targeted third attempt before routing every net. Why the
+  router finds no access point there, where pin access reports none
+  missing, was not found.
 
 ## Releases
 
 | Release | Commit | Build | `make signoff` | `signoff run --release` | Setup func_hi / func_lo, hold (ps) | Rate-switch phase |
 |---|---|---|---|---|---|---|
+| 1.3 (unfinished) | 176c836 | clean checkout, empty build folder, one invocation | stopped in the ECO route after 12,830 s | not run | -2.2 func_hi after detailed route, +11.0 after eco_func (flow's figures) | 618 ps (slow), 621 ps (fast) on the routed stage before the ECO |
 | 1.2.1 | 86e04d8 (stages of release 1.2 up to its ECO route, swap stages of 644a3a8 and 86e04d8, the same layout) | release 1.2's build folder, the two swap stages, `signoff run --record`, then `make signoff` reusing every stage | 3,648 s with every stage built, OPEN (gate_sim) | 3,544 s, SIGNOFF PASS | +2.5 / +2.5, hold +0.45 (scan_shift) | 597 ps |
 | 1.2 | 3d21bf6 (stages of d8bb62e, swap stage of 3d21bf6) | working checkout, empty build folder, `make gds` (the swap stage run three times), then the sign-off run and the own checks one by one | not run as one invocation | not run (the sign-off run fails on slack) | -6.3 / met, hold -2.9 (scan_shift) | 597 ps |
 | 1.1.1 | c2f45c4 (the same patch, routed again) | release 1.0.2's build folder, ECO stages by `make counter_clear`, then the ECO sign-off run with `--record`, own checks and hand-off | not run | not run (OPEN: nets_rerouted 110 against 109) | +3.8 / +9.7, +4.1 | 598 ps |
@@ -248,7 +273,9 @@ only when its key stands in `signoff/pending`, and gate_sim only when the
 phase is all that fails. The last line names the open and the failed parts,
 and `make signoff` exits non-zero unless every part passes. The ECO stages
 time the routed layout with the sign-off command's own extraction of it
-(`signoff run -D layout=route --only parasitics`), fix clock-pin slew, slew,
+(`signoff run -D layout=route --only parasitics`), read before the
+constraints as in sign-off, since the port budgets take their reference
+register when the constraints are read, fix clock-pin slew, slew,
 setup and hold mode by mode, route only the nets that the edits touched,
 and then swap Vt flavours on the routed ECO layout with its own extraction,
 scan flops included, until no func_hi path is within 2 ps, and cells that
