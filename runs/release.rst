@@ -110,7 +110,7 @@ crossings, power, rtl, ir, routing, gatesim and drc. Its slack: setup +6.9
 ps in func_hi and func_lo and +336.5 ps in scan_shift at the slow corner;
 hold +5.2 ps in func_hi and func_lo and +5.1 ps in scan_shift at the fast
 corner. Its remaining checks (clocks, sdc, constrained, exceptions, goals,
-mutants and record) were still running, and the record check can only
+mutants and record) were still running, and the record check is expected to
 fail, since ``runs/signoff.csv`` holds release 1.2.1's figures. This layout
 is not release 1.3: its ECO route was not made by the stage as committed.
 
